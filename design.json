@@ -16,13 +16,13 @@
     "rtl/peu_fold.sv",
     "rtl/peu_mac.sv",
     "rtl/peu_march.sv",
-    "rtl/peu_mem_basis.sv",
-    "rtl/peu_mem_scalar.sv",
+    "rtl/peu_mem_collar.sv",
     "rtl/peu_mulred.sv",
     "rtl/peu_operand_buffer.sv",
     "rtl/peu_parity_check.sv",
     "rtl/peu_parity_generate.sv",
     "rtl/peu_partition_link.sv",
+    "rtl/peu_reset_sync.sv",
     "rtl/peu_reset.sv",
     "rtl/peu_result_buffer.sv",
     "rtl/peu_result_fifo.sv",

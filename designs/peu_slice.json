@@ -8,8 +8,7 @@
     "rtl/peu_operand_buffer.sv",
     "rtl/peu_slice_config.sv",
     "rtl/peu_basis_sequencer.sv",
-    "rtl/peu_mem_basis.sv",
-    "rtl/peu_mem_scalar.sv",
+    "rtl/peu_mem_collar.sv",
     "rtl/peu_march.sv",
     "rtl/peu_adder.sv",
     "rtl/peu_compressor.sv",
@@ -43,6 +42,7 @@
       "rtl/peu_decoder.sv",
       "rtl/peu_distribution.sv",
       "rtl/peu_partition_link.sv",
+      "rtl/peu_reset_sync.sv",
       "rtl/peu_reset.sv",
       "rtl/peu_result_buffer.sv",
       "rtl/peu_scan_async_flop.sv",

@@ -185,8 +185,8 @@ instead. The macro models take the plusargs ``+fault_mem=PATH``,
 ``+fault_bit=N`` and ``+fault_kind=stuck0|stuck1|flip_on_read``, and apply
 the fault to every read of the macro whose instance path contains PATH. The path is compared with
 backslashes and spaces removed and ``/`` read as a dot, so
-``u_slice3.g_bank[5]`` finds the macro in RTL (``u_slice3.g_bank[5].u_mem.u_ram``)
-and in the netlists, where it is ``\g_bank[5].u_mem.u_ram`` inside
+``u_slice3.g_bank[5]`` finds the macro in RTL (``u_slice3.g_bank[5].u_mem.g_ram.u_ram``)
+and in the netlists, where it is ``\g_bank[5].u_mem.g_ram.u_ram`` inside
 ``u_slice3``. The model prints a ``FAULT`` line for the macro that it
 changes. The case file names the same fault, and the run fails if the
 plusargs disagree with it.

@@ -46,27 +46,27 @@ SLICE_FINAL_INPUTS = $(SLICE_BACKEND)
 slice-synth:
 	@mkdir -p $(SLICE_WORK)
 	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/synth --inputs $(SLICE_SYNTH_INPUTS) \
-	  --outputs $(SLICE_RESULTS)/1_synth.odb -- \
+	  --outputs $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc -- \
 	  bash -c "$(SLICE_ORFS) clean_synth && $(SLICE_ORFS) synth"
 
 slice-floorplan: slice-synth
 	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/floorplan --after $(SLICE_STAMPS)/synth \
-	  --inputs $(SLICE_FLOORPLAN_INPUTS) --outputs $(SLICE_RESULTS)/2_floorplan.odb -- \
+	  --inputs $(SLICE_FLOORPLAN_INPUTS) --outputs $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc -- \
 	  bash -c "$(SLICE_ORFS) clean_floorplan && $(SLICE_ORFS) do-floorplan"
 
 slice-place: slice-floorplan
 	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/place --after $(SLICE_STAMPS)/floorplan \
-	  --inputs $(SLICE_PLACE_INPUTS) --outputs $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/scan_chains.json -- \
+	  --inputs $(SLICE_PLACE_INPUTS) --outputs $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(SLICE_RESULTS)/scan_chains.json -- \
 	  bash -c "$(SLICE_ORFS) clean_place && $(SLICE_ORFS) do-place"
 
 slice-cts: slice-place
 	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/cts --after $(SLICE_STAMPS)/place \
-	  --inputs $(SLICE_CTS_INPUTS) --outputs $(SLICE_RESULTS)/4_cts.odb -- \
+	  --inputs $(SLICE_CTS_INPUTS) --outputs $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc -- \
 	  bash -c "$(SLICE_ORFS) clean_cts && $(SLICE_ORFS) do-cts"
 
 slice-route: slice-cts
 	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/route --after $(SLICE_STAMPS)/cts \
-	  --inputs $(SLICE_ROUTE_INPUTS) --outputs $(SLICE_RESULTS)/5_route.odb -- \
+	  --inputs $(SLICE_ROUTE_INPUTS) --outputs $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc -- \
 	  bash -c "$(SLICE_ORFS) clean_route && $(SLICE_ORFS) do-route"
 
 # fill is placed with the route; here the final database, its parasitics and the GDS

@@ -47,22 +47,22 @@ TOP_CTS_INPUTS = $(TOP_SETTINGS) flow/top/clock_trunk.tcl flow/top/clock_balance
 top-synth:
 	@mkdir -p $(TOP_WORK)
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/synth --inputs $(TOP_SYNTH_INPUTS) \
-	  --outputs $(TOP_RESULTS)/1_synth.odb -- \
+	  --outputs $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc -- \
 	  bash -c "$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth"
 
 top-floorplan: top-synth
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/floorplan --after $(TOP_STAMPS)/synth \
-	  --inputs $(TOP_FLOORPLAN_INPUTS) --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
+	  --inputs $(TOP_FLOORPLAN_INPUTS) --outputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc -- \
 	  bash -c "$(TOP_ORFS) clean_floorplan && $(TOP_ORFS) do-floorplan"
 
 top-place: top-floorplan
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/place --after $(TOP_STAMPS)/floorplan \
-	  --inputs $(TOP_PLACE_INPUTS) --outputs $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/scan_chains.json -- \
+	  --inputs $(TOP_PLACE_INPUTS) --outputs $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_RESULTS)/scan_chains.json -- \
 	  bash -c "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place"
 
 top-cts: top-place
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/cts --after $(TOP_STAMPS)/place \
-	  --inputs $(TOP_CTS_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb -- \
+	  --inputs $(TOP_CTS_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
 	  bash -c "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts"
 
 # global route of the placed top, for the congestion of the spine and the channels

@@ -17,76 +17,35 @@ module peu_reset #(
   output logic [UNITS-1:0] unit_rst_n
 );
 
-  logic first_n;
   logic central_n;
   logic [UNITS-1:0] unit_stage_n;
-
-  // synchroniser
-  peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_first (
-    .clk(clk),
-    .reset_n(rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(1'b0),
-    .d(1'b1),
-    .q(first_n)
-  );
-
-  peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_second (
-    .clk(clk),
-    .reset_n(rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(1'b0),
-    .d(first_n),
-    .q(sync_n)
-  );
 
   // The stream handshakes at the west and east edges are closed by synchronisers of
   // their own beside the ports, because one copy cannot reach both edges and an output
   // budget of 470 ps. Each clears at once with rst_n and may release a cycle apart from
   // the others, which is harmless: the units leave reset three cycles later.
-  logic west_first_n;
-  logic east_first_n;
-
-  peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_west_first (
-    .clk(clk),
-    .reset_n(rst_n),
+  peu_reset_sync u_central (
+    .clk      (clk),
+    .rst_n    (rst_n),
     .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(1'b0),
-    .d(1'b1),
-    .q(west_first_n)
+    .scan_en  (scan_en),
+    .sync_n   (sync_n)
   );
 
-  peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_west_second (
-    .clk(clk),
-    .reset_n(rst_n),
+  peu_reset_sync u_west (
+    .clk      (clk),
+    .rst_n    (rst_n),
     .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(1'b0),
-    .d(west_first_n),
-    .q(west_sync_n)
+    .scan_en  (scan_en),
+    .sync_n   (west_sync_n)
   );
 
-  peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_east_first (
-    .clk(clk),
-    .reset_n(rst_n),
+  peu_reset_sync u_east (
+    .clk      (clk),
+    .rst_n    (rst_n),
     .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(1'b0),
-    .d(1'b1),
-    .q(east_first_n)
-  );
-
-  peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_east_second (
-    .clk(clk),
-    .reset_n(rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(1'b0),
-    .d(east_first_n),
-    .q(east_sync_n)
+    .scan_en  (scan_en),
+    .sync_n   (east_sync_n)
   );
 
   // pipeline

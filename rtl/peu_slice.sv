@@ -225,7 +225,10 @@ module peu_slice
   logic [31:0] scalar_read_data;
 
   for (genvar b = 0; b < BASIS; b++) begin : g_bank
-    peu_mem_basis u_mem (
+    peu_mem_collar #(
+      .WIDTH(64),
+      .READ_RUNS(1'b1)
+    ) u_mem (
       .clk          (clk),
       .rst_n        (reset_n),
       .test_mode    (test_mode),
@@ -243,7 +246,10 @@ module peu_slice
     );
   end
 
-  peu_mem_scalar u_mem_scalar (
+  peu_mem_collar #(
+    .WIDTH(32),
+    .READ_RUNS(1'b0)
+  ) u_mem_scalar (
     .clk          (clk),
     .rst_n        (reset_n),
     .test_mode    (test_mode),

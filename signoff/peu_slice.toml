@@ -1,10 +1,15 @@
 include = "signoff/peu_slice.limits.toml"
 design = "designs/peu_slice.json"
 
+# The slice's own build. An ECO's variant or a kept copy of a run can stand
+# in with -D base=FOLDER.
+[vars]
+base = "build/flow/peu_slice/results/asap7/peu_slice/base"
+
 [files]
-synth = "build/flow/peu_slice/results/asap7/peu_slice/base/1_2_yosys.v"
-odb = "build/flow/peu_slice/results/asap7/peu_slice/base/6_final.odb"
-gds = "build/flow/peu_slice/results/asap7/peu_slice/base/6_final.gds"
+synth = "$base/1_2_yosys.v"
+odb = "$base/6_final.odb"
+gds = "$base/6_final.gds"
 
 # The kit's Liberty times both corners. For power, the typical view is a
 # run-time copy without the clock pin's energy (make slice-views), and

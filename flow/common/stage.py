@@ -2,9 +2,11 @@
 """Run a flow stage only when the content of its inputs has changed.
 
 The stamp file holds a hash of the command, of every input file's content
-and of the stamps of the stages before it. The stage runs when that hash
-differs from the stamp or an output is missing, and the stamp is written
-only after the command succeeds.
+and of the outputs of the stages before it, and on a second line a hash of
+this stage's own outputs. The stage runs when the first line differs or an
+output is missing, and the stamp is written only after the command succeeds.
+Later stages read the second line, so a rerun that gives the same results
+(an RTL edit in assertions only, for example) stops there.
 """
 import argparse
 import hashlib
@@ -29,7 +31,23 @@ def digest(command, inputs, after):
         if not os.path.isfile(stamp):
             sys.exit(f"stage.py: earlier stage {stamp} has not run")
         with open(stamp) as handle:
-            sha.update(b"\0after\0" + handle.read().strip().encode())
+            lines = handle.read().split()
+        if len(lines) != 2:
+            sys.exit(f"stage.py: earlier stage {stamp} has no output hash")
+        sha.update(b"\0after\0" + lines[1].encode())
+    return sha.hexdigest()
+
+
+def output_digest(outputs):
+    sha = hashlib.sha256()
+    for path in outputs:
+        sha.update(b"\0output\0" + path.encode() + b"\0")
+        if os.path.isfile(path):
+            with open(path, "rb") as handle:
+                for block in iter(lambda: handle.read(1 << 24), b""):
+                    sha.update(block)
+        else:
+            sha.update(b"\0not a file\0")
     return sha.hexdigest()
 
 
@@ -50,7 +68,7 @@ def main():
     previous = ""
     if os.path.isfile(args.stamp):
         with open(args.stamp) as handle:
-            previous = handle.read().strip()
+            previous = (handle.read().split() or [""])[0]
     missing = [path for path in args.outputs if not os.path.exists(path)]
     if current == previous and not missing:
         print(f"{name}: up to date")
@@ -69,7 +87,7 @@ def main():
             sys.exit(f"stage.py: {name} left no {path}")
     os.makedirs(os.path.dirname(os.path.abspath(args.stamp)), exist_ok=True)
     with open(args.stamp, "w") as handle:
-        handle.write(current + "\n")
+        handle.write(current + "\n" + output_digest(args.outputs) + "\n")
     print(f"{name}: done in {time.monotonic() - start:.0f} s")
     return 0
 

@@ -11,4 +11,11 @@ export CTS_MEMORY_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_MEMORY_CLOCK_ADVANCE = 35
 export CTS_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+
+# Repair at global route works from estimated wires. Routed, the extracted
+# hold slack at FF came out 6 ps below the estimate and one pin 4% over its
+# capacitance limit (slice-12), and a top reads hold inside the block 4 to
+# 6 ps worse than the block alone, so repair aims well clear of both.
+export HOLD_SLACK_MARGIN = 20
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10

@@ -45,7 +45,7 @@ proc fence {block name pattern lx ly ux uy} {
 
 # Each stream edge has its own reset synchroniser, which closes that edge's
 # handshake and so must sit beside it.
-fence $block operand_input [list {*}$::env(TOP_INPUT_CELLS) u_reset.u_west_*] \
+fence $block operand_input [list {*}$::env(TOP_INPUT_CELLS) u_reset.u_west.*] \
   [$core xMin] [$core yMin] $west_ux [$core yMax]
-fence $block result_output [list {*}$::env(TOP_OUTPUT_CELLS) u_reset.u_east_*] \
+fence $block result_output [list {*}$::env(TOP_OUTPUT_CELLS) u_reset.u_east.*] \
   $east_lx [$core yMin] [$core xMax] $keepout_ly

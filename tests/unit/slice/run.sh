@@ -15,7 +15,7 @@ cd "$root"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module slice_tb -Mdir "$out/obj" -o slice_tb \
   "$package" rtl/peu_clock_gate.sv rtl/peu_parity_generate.sv rtl/peu_parity_check.sv \
-  rtl/peu_mem_basis.sv rtl/peu_mem_scalar.sv rtl/peu_march.sv rtl/peu_adder.sv rtl/peu_compressor.sv rtl/peu_fold.sv rtl/peu_mulred.sv \
+  rtl/peu_mem_collar.sv rtl/peu_march.sv rtl/peu_adder.sv rtl/peu_compressor.sv rtl/peu_fold.sv rtl/peu_mulred.sv \
   rtl/peu_accumulator.sv rtl/peu_mac.sv rtl/peu_operand_buffer.sv rtl/peu_result_fifo.sv \
   rtl/peu_slice_config.sv rtl/peu_basis_sequencer.sv rtl/peu_slice.sv \
   tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
