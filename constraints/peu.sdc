@@ -10,8 +10,14 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode flow
 }
-if {$mode ni {func bist shift tap flow}} {
+if {$mode ni {func bist shift tap flow view}} {
   error "peu.sdc: unknown mode $mode"
+}
+
+# The hand-off timing views are written in the view mode, which is the flow's without the driving cells.
+set view_mode [expr {$mode eq "view"}]
+if {$view_mode} {
+  set mode flow
 }
 
 # core clock
@@ -38,7 +44,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {!$view_mode} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # scan ports and the test controls

@@ -27,9 +27,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_STAGE = python3 flow/common/stage.py
 
-# stage inputs
+# Stage inputs. The stage's command is hashed too, so this file is left
+# out, and the settings from the clock tree on (backend.mk) reach only the
+# stages that use them.
 TOP_RTL = $(TOP_DESIGN) $(shell python3 flow/common/design_files.py $(TOP_DESIGN) 2>/dev/null)
-TOP_SETTINGS = flow/top.mk flow/top/config.mk flow/common/stage.py
+TOP_SETTINGS = flow/top/config.mk flow/common/stage.py
 TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/peu_slice.lef $(TOP_SLICE_VIEWS)/peu_slice_slow.lib \
   $(TOP_SLICE_VIEWS)/peu_slice_fast.lib
 TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_RTL) $(TOP_SLICE_FILES) constraints/peu.sdc \
@@ -38,10 +40,13 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/top/slices.tcl flow/top/keepout.tcl 
   flow/top/pins.tcl flow/top/fastroute.tcl flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/top/regions.tcl flow/top/regions_release.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl \
   flow/common/connect_supply.tcl $(TOP_SLICE_VIEWS)/scan_chains.json
-TOP_CTS_INPUTS = $(TOP_SETTINGS) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl constraints/peu.sdc \
+TOP_BACKEND = $(TOP_SETTINGS) flow/top/backend.mk
+TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl constraints/peu.sdc \
   constraints/peu_scan.sdc
+TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/fastroute.tcl flow/top/route_layers.tcl
+TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/final_rc.tcl $(TOP_SLICE_VIEWS)/6_final.gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-timing top-early top-picture top-targets \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-grt top-timing top-early top-picture top-targets \
   top-bumps top-clean
 
 top-synth:
@@ -64,6 +69,18 @@ top-cts: top-place
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/cts --after $(TOP_STAMPS)/place \
 	  --inputs $(TOP_CTS_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
 	  bash -c "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts"
+
+top-route: top-cts
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/cts \
+	  --inputs $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
+	  bash -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-route"
+
+# the final database, its parasitics and the GDS with the slices' layout merged in
+top-final: top-route
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/route \
+	  --inputs $(TOP_FINAL_INPUTS) \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds -- \
+	  bash -c "$(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
 # global route of the placed top, for the congestion of the spine and the channels
 top-grt: top-place

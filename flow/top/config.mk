@@ -80,20 +80,6 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.json
 
-# Clock: own trunk and tap buffers before the tree builder, which builds only
-# the register nets; the register trees are then balanced to the slices and
-# timing is repaired with the constraints read again.
-export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
-export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC = $(SDC_FILE)
-export TOP_SLICE_LIB_SLOW
-export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
-export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
-export TOP_CLOCK_BALANCE_PS = 10
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
-
 # placement and routing
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/regions_release.tcl
@@ -103,6 +89,7 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+include $(TOP_FLOW)/backend.mk
