@@ -11,12 +11,14 @@ module peu_tb;
   localparam int MARCH_CYCLES = 2560;
   localparam int BIST_LIMIT = 3000;
 
-  logic clk;
-  logic rst_n;
+  // Both resets are asserted from time 0 and nothing changes at time 0, so a random start
+  // state gives no edge before the first clock.
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
   logic tck;
-  logic tck_free;
-  bit tck_held;
-  logic trst_n;
+  logic tck_free = 1'b0;
+  bit tck_held = 1'b0;
+  logic trst_n = 1'b0;
 
   logic [447:0] s_axis_tdata;
   logic [7:0] s_axis_tuser;
@@ -38,7 +40,7 @@ module peu_tb;
   logic tdi;
   logic tdo;
   logic scan_en;
-  logic test_mode;
+  logic test_mode = 1'b0;
   logic [67:0] scan_in;
   logic [67:0] scan_out;
 
@@ -50,14 +52,14 @@ module peu_tb;
   int period_ps;
   int high_ps;
   int tck_phase_ps;
-  longint unsigned cycle_limit;
+  longint unsigned cycle_limit = 400000;
   longint unsigned tile;
   longint unsigned gap_limit;
-  real trst_fall_ps;
-  real tck_fall_ps;
-  real clk_fall_ps;
-  bit tap_checking;
-  bit tap_check_enabled;
+  real trst_fall_ps = -1.0;
+  real tck_fall_ps = -1.0;
+  real clk_fall_ps = -1.0;
+  bit tap_checking = 1'b0;
+  bit tap_check_enabled = 1'b0;
   logic [3:0] ir_codes [6] = '{IR_BYPASS, 4'b0000, 4'b0010, 4'b0101, 4'b0111, 4'b1110};
 
   peu dut (
@@ -126,7 +128,6 @@ module peu_tb;
 
   // clocks
   initial begin
-    clk = 1'b0;
     period_ns = 0.9434;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
@@ -140,7 +141,6 @@ module peu_tb;
   end
 
   initial begin
-    tck_free = 1'b0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     tck_phase_ps = 1000 + (seed * 7919) % 17000;
@@ -241,13 +241,19 @@ module peu_tb;
     trst_n = 1'b1;
   endtask
 
+  // Both resets are held from time 0. The design's assertions are off until the core reset
+  // ends, because the reset pipeline flops start at random and reach the units a few edges
+  // after rst_n, so no unit state means anything before then.
   task automatic power_up();
-    rst_n = 1'b1;
-    trst_n = 1'b1;
-    #(100ps);
     fork
-      tap_reset_pin();
-      hold_reset(16);
+      begin
+        #(TCK_PS * 1ps);
+        trst_n = 1'b1;
+      end
+      begin
+        hold_reset(16);
+        $asserton;
+      end
     join
     tap_checking = tap_check_enabled;
   endtask
@@ -851,6 +857,7 @@ module peu_tb;
   endtask
 
   initial begin
+    $assertoff;
     failures = 0;
     quiet = 0;
     trace = 0;
@@ -875,15 +882,6 @@ module peu_tb;
     engine_delay_sweep = 0;
     commit_serial = 0;
     bist_window = 0;
-    tck_held = 0;
-    test_mode = 1'b0;
-    clk_fall_ps = -1.0;
-    tap_checking = 0;
-    tap_check_enabled = 0;
-    trst_fall_ps = -1.0;
-    tck_fall_ps = -1.0;
-    rst_n = 1'b1;
-    trst_n = 1'b1;
     test = "workload";
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));

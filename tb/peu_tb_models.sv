@@ -581,17 +581,18 @@ module peu_tb_models
     cycle++;
     freed_now = '0;
 
-    if (!reset_seen) begin
-      // nothing is judged before the first reset
-    end else if (!rst_n) begin
-      if (s_axis_tready || m_axis_tvalid || cmd_valid || cpl_ready)
+    // At power-up rst_n is low from time 0, so the outputs are judged from the first edge after
+    // one in reset; nothing is judged before.
+    if (!rst_n) begin
+      if (reset_seen && (s_axis_tready || m_axis_tvalid || cmd_valid || cpl_ready))
         fail($sformatf("%s handshake output high in reset: s_axis_tready %b m_axis_tvalid %b cmd_valid %b cpl_ready %b",
                        where(), s_axis_tready, m_axis_tvalid, cmd_valid, cpl_ready));
+      reset_seen = 1;
       s_axis_tvalid <= 1'b0;
       cpl_valid <= 1'b0;
       release_cycles = 0;
       cpl_ready_seen = 0;
-    end else begin
+    end else if (reset_seen) begin
       release_cycles++;
 
       // held transfers
