@@ -5,10 +5,15 @@
         --netlist build/signoff/peu_slice/layout/final.v --sdc constraints/peu.sdc \
         --spef build/signoff/peu/parasitics/{corner}.spef \
         --block-spef peu_slice=build/signoff/peu_slice/parasitics/{corner}.spef
+    flat_timing.py --top peu_slice --netlist build/signoff/peu_slice/layout/final.v \
+        --sdc constraints/peu_slice.sdc --spef build/signoff/peu_slice/parasitics/{corner}.spef
     flat_timing.py ... --no-parasitics      placed netlists, wires not counted
+
+{corner} stands for SS or FF, as signoff names its parasitics.
 """
 import argparse
 import concurrent.futures
+import gzip
 import os
 import re
 import subprocess
@@ -16,10 +21,11 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sim_common import ROOT, CheckError, need_file, relative, strip_comments, write_netlist  # noqa: E402
+from sim_common import (ROOT, CheckError, ended, guarded, need_file, relative, strip_comments,  # noqa: E402
+                        table, write_netlist, write_report)
 
 MODES = ["func", "bist", "shift", "tap"]
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = ["SS", "FF"]
 GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
 MEMORIES = ["fakeram_256x64", "fakeram7_256x32"]
@@ -27,7 +33,39 @@ UNREACHABLE = 1e29
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
 
 
-def liberty(corner):
+# OpenSTA passes no clock edge through an ICG whose enable is held at 1 while
+# the arc has this condition, and the gated registers go untimed. signoff
+# drops it from its copy of the Liberty, and so does flat timing.
+GATE_CONDITION = re.compile(r'^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$', re.M)
+NUMBER = r"(-?\d+\.\d+)"
+MARKERS = {
+    "FLAT LINKED": r"FLAT LINKED (\S+) (\d+)",
+    "FLAT UNANNOTATED": r"FLAT UNANNOTATED (\S+)",
+    "FLAT ANNOTATION": r"FLAT ANNOTATION (\d+) (\d+)",
+    "FLAT RESULT": rf"FLAT RESULT (\S+) (\S+) setup {NUMBER} {NUMBER} hold {NUMBER} {NUMBER}",
+    "FLAT WORST": rf"FLAT WORST (setup|hold) {NUMBER} (\S+) (\S+)",
+    "FLAT DONE": r"FLAT DONE",
+}
+NOT_FOUND = re.compile(r"^Warning \d+: (.*?),? line \d+, (\w[\w ]*) '([^']*)' not found\.$", re.M)
+
+
+def ungated(path, work):
+    """A run-time copy of a sequential library without the clock gates' arc condition."""
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as file:
+        text = file.read()
+    text, count = GATE_CONDITION.subn("", text)
+    if not count:
+        raise CheckError(f"no clock gate arc condition in {path}: the kit's Liberty has changed")
+    os.makedirs(work, exist_ok=True)
+    copy = os.path.join(work, os.path.basename(path).removesuffix(".gz"))
+    with open(copy + ".tmp", "w") as file:
+        file.write(text)
+    os.replace(copy + ".tmp", copy)
+    return copy
+
+
+def liberty(corner, work):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CheckError("FLOW_HOME is not set")
@@ -38,11 +76,12 @@ def liberty(corner):
     files = []
     for flavour in FLAVOURS:
         for group in GROUPS:
-            pattern = re.compile(rf"^asap7sc7p5t_{group}_{flavour}_{CORNERS[corner]}_nldm_\d+\.lib(\.gz)?$")
+            pattern = re.compile(rf"^asap7sc7p5t_{group}_{flavour}_{corner}_nldm_\d+\.lib(\.gz)?$")
             matches = sorted(name for name in names if pattern.match(name))
             if not matches:
-                raise CheckError(f"no {group} {flavour} {CORNERS[corner]} Liberty in {directory}")
-            files.append(os.path.join(directory, matches[-1]))
+                raise CheckError(f"no {group} {flavour} {corner} Liberty in {directory}")
+            path = os.path.join(directory, matches[-1])
+            files.append(ungated(path, work) if group == "SEQ" else path)
     # The fakeram Liberty is one nominal view for every corner; the SDC derates it.
     files += [need_file(os.path.join(directory, f"{name}.lib"), "memory Liberty") for name in MEMORIES]
     return files
@@ -74,12 +113,12 @@ def instances(found, top, block):
     return paths
 
 
-def session(arguments, mode, corner, netlists, spef, work):
+def session(arguments, mode, corner, libraries, netlists, spef, work):
     report = os.path.join(work, f"{mode}_{corner}.paths")
     log = os.path.join(work, f"{mode}_{corner}.log")
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=arguments.top,
                        FLAT_PARASITICS="0" if arguments.no_parasitics else "1",
-                       FLAT_LIBERTY=" ".join(liberty(corner)), FLAT_NETLISTS=" ".join(netlists),
+                       FLAT_LIBERTY=" ".join(libraries), FLAT_NETLISTS=" ".join(netlists),
                        FLAT_SDC=" ".join(arguments.sdc), FLAT_REPORT=report,
                        FLAT_SPEF=arguments.spef.format(corner=corner) if spef else "",
                        FLAT_BLOCK_SPEF=" ".join(f"{instance} {path.format(corner=corner)}"
@@ -98,24 +137,35 @@ def session(arguments, mode, corner, netlists, spef, work):
     text = open(log, errors="replace").read()
     if result.returncode != 0:
         error = [line for line in text.splitlines() if "Error" in line or "ERROR" in line]
-        return mode, corner, None, f"sta exited with {result.returncode}: {(error or ['see ' + relative(log)])[0]}"
+        return mode, corner, None, f"{ended('sta', result.returncode)}: {(error or ['see ' + relative(log)])[0]}"
+    found = {name: [] for name in MARKERS}
+    for line in text.splitlines():
+        name = next((name for name in MARKERS if line.startswith(name + " ") or line == name), None)
+        if (name is None and line.startswith("FLAT")) or (name and not re.fullmatch(MARKERS[name], line)):
+            return mode, corner, None, f"unparsed line in {relative(log)}: {line[:200]}"
+        if name:
+            found[name].append(re.fullmatch(MARKERS[name], line).groups())
     if not arguments.no_parasitics:
-        annotation = re.search(r"^FLAT ANNOTATION (\d+) (\d+)$", text, re.M)
-        if not annotation:
+        if len(found["FLAT ANNOTATION"]) != 1:
             return mode, corner, None, f"no annotation count in {relative(log)}"
-        if int(annotation.group(1)):
-            return mode, corner, None, f"{annotation.group(1)} loaded drivers without parasitics ({relative(log)})"
+        unannotated = int(found["FLAT ANNOTATION"][0][0])
+        if unannotated:
+            return mode, corner, None, f"{unannotated} loaded drivers without parasitics ({relative(log)})"
     boxes = [cell for cell, _ in re.findall(r"module (\S+) not found\. Creating black box for (\S+)", text)
              if not PHYSICAL_ONLY.match(cell)]
     if boxes:
         return mode, corner, None, f"no netlist or Liberty for {', '.join(sorted(set(boxes)))}"
-    match = re.search(r"^FLAT RESULT \S+ \S+ setup (\S+) (\S+) hold (\S+) (\S+)$", text, re.M)
-    if not match or "FLAT DONE" not in text:
+    unmatched = [f"{kind} {name}" for source, kind, name in NOT_FOUND.findall(text)
+                 if os.path.basename(source) != "flat_timing.tcl"]
+    if unmatched:
+        return mode, corner, None, f"the SDC names what is not in the design: {', '.join(sorted(set(unmatched))[:5])}"
+    if len(found["FLAT RESULT"]) != 1 or not found["FLAT DONE"]:
         return mode, corner, None, f"no result line in {relative(log)}"
-    values = [float(value) for value in match.groups()]
+    values = [float(value) for value in found["FLAT RESULT"][0][2:]]
+    worst = {check: (float(slack), start, end) for check, slack, start, end in found["FLAT WORST"]}
     if abs(values[0]) >= UNREACHABLE or abs(values[2]) >= UNREACHABLE:
         return mode, corner, None, "no constrained path"
-    return mode, corner, values + [time.time() - started], None
+    return mode, corner, values + [time.time() - started, worst], None
 
 
 def main():
@@ -124,7 +174,7 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="netlist of a level (repeat)")
     parser.add_argument("--odb", action="append", default=[], help="database whose netlist OpenROAD writes")
     parser.add_argument("--sdc", action="append", default=[], help="the top's SDC, read for each mode")
-    parser.add_argument("--spef", help="the top's SPEF; {corner} stands for slow or fast")
+    parser.add_argument("--spef", help="the top's SPEF; {corner} stands for SS or FF")
     parser.add_argument("--block-spef", action="append", default=[], metavar="MODULE=SPEF",
                         help="a block's SPEF, read for every copy of the module")
     parser.add_argument("--no-parasitics", action="store_true", help="time the netlists with pin loads only")
@@ -158,6 +208,7 @@ def main():
         found = modules(netlists)
         if arguments.top not in found:
             raise CheckError(f"no module {arguments.top} in the netlists")
+        libraries = {corner: liberty(corner, os.path.join(work, "liberty", corner)) for corner in corners}
 
         spef = []
         if not arguments.no_parasitics:
@@ -187,7 +238,8 @@ def main():
     jobs = [(mode, corner) for mode in modes for corner in corners]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        futures = [pool.submit(session, arguments, mode, corner, netlists, spef, work) for mode, corner in jobs]
+        futures = [pool.submit(session, arguments, mode, corner, libraries[corner], netlists, spef, work)
+                   for mode, corner in jobs]
         for future in concurrent.futures.as_completed(futures):
             try:
                 mode, corner, values, error = future.result()
@@ -205,18 +257,23 @@ def main():
             rows.append((mode, corner, "-", "-", "-", "-", "-", "FAIL"))
             failures.append(f"{mode} {corner}: {error}")
             continue
-        setup_wns, setup_tns, hold_wns, hold_tns, seconds = values
+        setup_wns, setup_tns, hold_wns, hold_tns, seconds, _ = values
         verdict = "PASS" if setup_wns >= 0 and hold_wns >= 0 else "FAIL"
         if verdict == "FAIL":
             failures.append(f"{mode} {corner}: setup {setup_wns:.1f} ps, hold {hold_wns:.1f} ps")
         rows.append((mode, corner, f"{setup_wns:.1f}", f"{setup_tns:.1f}", f"{hold_wns:.1f}", f"{hold_tns:.1f}",
                      f"{seconds:.0f}", verdict))
-    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    table = "\n".join(" ".join(value.ljust(width) for value, width in zip(row, widths)) for row in rows)
+    paths = []
+    for check, column in (("setup", 0), ("hold", 2)):
+        timed = [job for job in jobs if results[job][0]]
+        if not timed:
+            continue
+        mode, corner = min(timed, key=lambda job: results[job][0][column])
+        slack, start, end = results[(mode, corner)][0][5].get(check, (None, "-", "-"))
+        paths.append(f"worst {check}: {mode} {corner}, {start} to {end}")
     summary = f"slack in ps{label}; paths and logs in {relative(work)}; {time.time() - started:.0f} s in all"
-    with open(os.path.join(work, "report.txt"), "w") as file:
-        file.write(f"{table}\n\n{summary}\n")
-    print(f"{table}\n\n{summary}")
+    text = "\n".join([table(rows), ""] + paths + [summary])
+    write_report(work, text + "\n")
     for failure in failures:
         print(f"flat_timing.py: {failure}")
     if failures:
@@ -230,4 +287,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(guarded(main, "FLAT TIMING", "flat_timing.py"))

@@ -16,14 +16,18 @@ foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
 link_design $::env(FLAT_TOP)
-puts "FLAT LINKED $::env(FLAT_TOP) [llength [get_cells -hierarchical *]] instances"
+puts "FLAT LINKED $::env(FLAT_TOP) [llength [get_cells -hierarchical *]]"
 
-# parasitics: each copy of a block by its own path, then the top
-if {$parasitics} {
+proc read_parasitics {} {
   foreach {instance file} $::env(FLAT_BLOCK_SPEF) {
     read_spef -path $instance $file
   }
   read_spef $::env(FLAT_SPEF)
+}
+
+# parasitics: each copy of a block by its own path, then the top
+if {$parasitics} {
+  read_parasitics
 
   # A driver without parasitics counts only where its net has a load. Nets
   # that cross a block's edge are annotated in part by each SPEF.
@@ -35,11 +39,19 @@ if {$parasitics} {
   set section ""
   set unannotated 0
   set partial 0
+  set sections 0
   foreach line $lines {
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count part]} {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.?$} $line -> count part]} {
       set section [expr {$part eq "" ? "none" : "part"}]
       if {$section eq "part"} { set partial $count }
-    } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
+      incr sections
+    } elseif {[string trim $line] eq ""} {
+      continue
+    } elseif {$section eq "" || ![regexp {^ ( ?)(\S+)$} $line -> load name]
+              || ($load ne "" && $section ne "part")} {
+      # a partially annotated driver lists its loads below it, one space further in
+      error "unparsed line in $annotation: $line"
+    } elseif {$section eq "none"} {
       # a pin, or else a port and its net of the same name
       set pin [get_pins -quiet $name]
       if {[llength $pin]} {
@@ -47,7 +59,7 @@ if {$parasitics} {
       } else {
         set net [get_nets -quiet $name]
       }
-      if {![llength $net]} continue
+      if {![llength $net] || $net eq "NULL"} continue
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
       if {$loads} {
@@ -55,6 +67,9 @@ if {$parasitics} {
         puts "FLAT UNANNOTATED $name"
       }
     }
+  }
+  if {$sections != 2} {
+    error "report_parasitic_annotation gave $sections of its two sections"
   }
   puts "FLAT ANNOTATION $unannotated $partial"
   set ::clock_tree_built 1
@@ -64,13 +79,34 @@ if {$parasitics} {
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::SIGNOFF_MODE $mode
+set ::SIGNOFF_CORNER $corner
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
 
-# Routed levels have their clock trees, placed ones not yet.
+# The memories' Liberty is one nominal view for every corner, which the
+# slice's SDC derates by 10%. A top's SDC sees no memory, so the flat session
+# applies the slice's derate to every copy.
+set memories [get_lib_cells -quiet */fakeram*]
+if {[llength $memories]} {
+  set_timing_derate -early -cell_delay 0.90 $memories
+  set_timing_derate -late -cell_delay 1.10 $memories
+}
+
+# Routed levels have their clock trees, placed ones not yet. Checks as signoff
+# makes them: on-chip variation, recovery and removal, clock gating.
 if {$parasitics} {
   set_propagated_clock [all_clocks]
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# An SDC that asked for a clock arrival leaves each net's reduced model
+# behind, which misses a load set after it. The SPEF is read again, as
+# signoff does.
+if {$parasitics} {
+  read_parasitics
 }
 
 # slack
@@ -79,6 +115,14 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 puts [format "FLAT RESULT %s %s setup %.2f %.2f hold %.2f %.2f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+foreach {side check} {max setup min hold} {
+  set path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $path]} {
+    set path [lindex $path 0]
+    puts [format "FLAT WORST %s %.2f %s %s" $check [expr {[get_property $path slack]}] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins} -digits 1 > $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 3 -fields {slew cap input_pins} -digits 1 >> $::env(FLAT_REPORT)

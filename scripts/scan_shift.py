@@ -5,7 +5,6 @@
     scan_shift.py --chains peu/scan_chains.json --netlist peu.v --netlist peu_slice.v
 """
 import argparse
-import json
 import os
 import random
 import sys
@@ -13,7 +12,8 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import asap7_models  # noqa: E402
-from sim_common import ROOT, CheckError, need_file, ports, relative, run, signal_bit, write_netlist  # noqa: E402
+from sim_common import (ROOT, CheckError, guarded, load_json, marker_lines, need_file, ports, relative,  # noqa: E402
+                        run, signal_bit, table, write_netlist, write_report)
 
 # targets of the specification
 SHIFT_PERIOD_NS = 10.0
@@ -24,11 +24,7 @@ HEADER = [0] * 8 + [1] + [0] * 8 + [0, 0, 1, 1] * 8
 
 
 def load_chains(path):
-    need_file(path, "scan chain definitions")
-    try:
-        description = json.load(open(path))
-    except json.JSONDecodeError as error:
-        raise CheckError(f"can't read {relative(path)}: {error}")
+    description = load_json(path, "scan chain definitions")
     chains = list(description.get("chains", [])) + list(description.get("segments", []))
     if not chains:
         raise CheckError(f"{relative(path)} lists no chains")
@@ -203,16 +199,13 @@ def main():
         image = os.path.join(work, "scan_shift.vvp")
         run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_bench", bench_file, models]
             + MEMORY_MODELS + arguments.models + netlists, os.path.join(work, "compile.log"), arguments.timeout)
-        output = run(["vvp", "-n", image], os.path.join(work, "simulate.log"), arguments.timeout)
+        log = os.path.join(work, "simulate.log")
+        output = run(["vvp", "-n", image], log, arguments.timeout)
 
-        samples = {}
-        for line in output.splitlines():
-            words = line.split()
-            if len(words) == 3 and words[0] == "SAMPLE":
-                if len(words[2]) != len(chains):
-                    raise CheckError(f"unreadable sample line: {line}")
-                samples[int(words[1])] = words[2][::-1]
-        if "SCAN BENCH DONE" not in output or sorted(samples) != list(range(cycles)):
+        found = marker_lines(output, {"SCAN BENCH DONE": "SCAN BENCH DONE",
+                                      "SAMPLE": rf"SAMPLE (\d+) ([01xz]{{{len(chains)}}})"}, log)
+        samples = {int(cycle): bits[::-1] for cycle, bits in found["SAMPLE"]}
+        if not found["SCAN BENCH DONE"] or sorted(samples) != list(range(cycles)):
             raise CheckError(f"the simulation printed {len(samples)} of {cycles} samples")
     except CheckError as error:
         print(f"scan_shift.py: {error}")
@@ -250,17 +243,12 @@ def main():
         failures.append(f"chain balance: {min(lengths)} to {max(lengths)} flops, {100 * worst:.2f}% from the mean "
                         f"of {mean:.1f} (at most {100 * BALANCE_LIMIT:.0f}%)")
 
-    widths = [max(len(str(row[column])) for row in rows + [("chain", "scan_in", "scan_out", "length", "measured",
-                                                              "inversions", "result")]) for column in range(7)]
     header = ("chain", "scan_in", "scan_out", "length", "measured", "inversions", "result")
-    table = [" ".join(str(value).ljust(width) for value, width in zip(row, widths)) for row in [header] + rows]
-    report = "\n".join(table)
-    report += (f"\n\n{len(chains)} chains of {top}, {min(lengths)} to {max(lengths)} flops, mean {mean:.2f}, "
+    text = table([header] + rows)
+    text += (f"\n\n{len(chains)} chains of {top}, {min(lengths)} to {max(lengths)} flops, mean {mean:.2f}, "
                f"worst {100 * worst:.2f}% from the mean (at most {100 * BALANCE_LIMIT:.0f}%)\n"
                f"{size} pattern bits, {cycles} cycles at {SHIFT_PERIOD_NS:g} ns, {time.time() - started:.0f} s\n")
-    with open(os.path.join(work, "report.txt"), "w") as file:
-        file.write(report)
-    print(report, end="")
+    write_report(work, text)
     for failure in failures:
         print(f"scan_shift.py: {failure}")
     if failures:
@@ -273,4 +261,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(guarded(main, "SCAN SHIFT", "scan_shift.py"))

@@ -1,29 +1,37 @@
 # The project's own sign-off scripts: scan shift, four-state reset check, flat timing
 #
-# They read each level's database of SCRIPTS_STAGE (6_final for sign-off,
-# 3_place while the levels are only placed) and, for flat timing, the final
-# netlists and parasitics that signoff writes under build/signoff.
+# Each level's final netlist and parasitics are those that its signoff run
+# writes (build/signoff/NAME/layout/final.v, parasitics/SS.spef and FF.spef),
+# and its scan chain file is the flow's. A kept run can stand in, for example
+# SCRIPTS_SLICE_SIGNOFF=build/views/signoff-slice-12. A netlist variable may
+# also name a database (3_place.odb while a level is only placed), whose
+# netlist OpenROAD then writes.
 
 SCRIPTS_PYTHON ?= python3
-SCRIPTS_STAGE ?= 6_final
 SCRIPTS_JOBS ?= 3
 SCRIPTS_SLICE_RESULTS ?= build/flow/peu_slice/results/asap7/peu_slice/base
 SCRIPTS_TOP_RESULTS ?= build/flow/peu/results/asap7/peu/base
 SCRIPTS_SIGNOFF ?= build/signoff
+SCRIPTS_SLICE_SIGNOFF ?= $(SCRIPTS_SIGNOFF)/peu_slice
+SCRIPTS_TOP_SIGNOFF ?= $(SCRIPTS_SIGNOFF)/peu
+SCRIPTS_SLICE_NETLIST ?= $(SCRIPTS_SLICE_SIGNOFF)/layout/final.v
+SCRIPTS_TOP_NETLIST ?= $(SCRIPTS_TOP_SIGNOFF)/layout/final.v
+
+scripts_netlist = $(if $(filter %.odb,$(1)),--odb,--netlist) $(1)
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
-  flat-timing flat-timing-placed scripts-selftest
+  flat-timing flat-timing-slice flat-timing-top flat-timing-placed scripts-selftest
 
 scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice:
 	$(SCRIPTS_PYTHON) scripts/scan_shift.py --chains $(SCRIPTS_SLICE_RESULTS)/scan_chains.json \
-	  --odb $(SCRIPTS_SLICE_RESULTS)/$(SCRIPTS_STAGE).odb
+	  $(call scripts_netlist,$(SCRIPTS_SLICE_NETLIST))
 
 # The top's chains 4 to 67 run through the slice copies, so both netlists are simulated.
 scan-shift-top:
 	$(SCRIPTS_PYTHON) scripts/scan_shift.py --chains $(SCRIPTS_TOP_RESULTS)/scan_chains.json \
-	  --odb $(SCRIPTS_TOP_RESULTS)/$(SCRIPTS_STAGE).odb --odb $(SCRIPTS_SLICE_RESULTS)/$(SCRIPTS_STAGE).odb
+	  $(call scripts_netlist,$(SCRIPTS_TOP_NETLIST)) $(call scripts_netlist,$(SCRIPTS_SLICE_NETLIST))
 
 xprop: xprop-rtl xprop-netlist
 
@@ -33,21 +41,30 @@ xprop-rtl:
 
 xprop-netlist:
 	$(SCRIPTS_PYTHON) scripts/xprop_sim.py --design designs/peu_slice.json \
-	  --odb $(SCRIPTS_SLICE_RESULTS)/$(SCRIPTS_STAGE).odb
+	  $(call scripts_netlist,$(SCRIPTS_SLICE_NETLIST))
 	$(SCRIPTS_PYTHON) scripts/xprop_sim.py --design design.json \
-	  --odb $(SCRIPTS_TOP_RESULTS)/$(SCRIPTS_STAGE).odb --odb $(SCRIPTS_SLICE_RESULTS)/$(SCRIPTS_STAGE).odb
+	  $(call scripts_netlist,$(SCRIPTS_TOP_NETLIST)) $(call scripts_netlist,$(SCRIPTS_SLICE_NETLIST))
 
-flat-timing:
+# The slice alone must agree with its own signoff run; the top is timed
+# through every slice copy, each with the slice's parasitics.
+flat-timing: flat-timing-slice flat-timing-top
+
+flat-timing-slice:
+	$(SCRIPTS_PYTHON) scripts/flat_timing.py --top peu_slice --jobs $(SCRIPTS_JOBS) \
+	  --netlist $(SCRIPTS_SLICE_NETLIST) --sdc constraints/peu_slice.sdc \
+	  --spef '$(SCRIPTS_SLICE_SIGNOFF)/parasitics/{corner}.spef'
+
+flat-timing-top:
 	$(SCRIPTS_PYTHON) scripts/flat_timing.py --top peu --jobs $(SCRIPTS_JOBS) \
-	  --netlist $(SCRIPTS_SIGNOFF)/peu/layout/final.v --netlist $(SCRIPTS_SIGNOFF)/peu_slice/layout/final.v \
-	  --sdc constraints/peu.sdc --spef $(SCRIPTS_SIGNOFF)/peu/parasitics/{corner}.spef \
-	  --block-spef peu_slice=$(SCRIPTS_SIGNOFF)/peu_slice/parasitics/{corner}.spef
+	  --netlist $(SCRIPTS_TOP_NETLIST) --netlist $(SCRIPTS_SLICE_NETLIST) --sdc constraints/peu.sdc \
+	  --spef '$(SCRIPTS_TOP_SIGNOFF)/parasitics/{corner}.spef' \
+	  --block-spef 'peu_slice=$(SCRIPTS_SLICE_SIGNOFF)/parasitics/{corner}.spef'
 
-# before routing: the placed netlists with pin loads only, which is no sign-off result
+# before routing: the placed databases with pin loads only, which is no sign-off result
 flat-timing-placed:
 	$(SCRIPTS_PYTHON) scripts/flat_timing.py --top peu --jobs $(SCRIPTS_JOBS) --no-parasitics \
 	  --odb $(SCRIPTS_TOP_RESULTS)/3_place.odb --odb $(SCRIPTS_SLICE_RESULTS)/3_place.odb \
-	  --sdc constraints/peu.sdc
+	  --sdc constraints/peu.sdc --work build/scripts/flat_timing/peu_placed
 
 # each script is seen to fail on bad inputs and settings
 scripts-selftest:

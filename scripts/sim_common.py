@@ -1,6 +1,8 @@
 """Shared steps of the project's own simulation scripts: tools with time-outs, port lists, netlists."""
+import json
 import os
 import re
+import signal
 import subprocess
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -22,9 +24,73 @@ def run(command, log, timeout, cwd=ROOT):
             raise CheckError(f"{command[0]} is not installed")
     if result.returncode != 0:
         tail = "".join(open(log, errors="replace").readlines()[-15:])
-        tool = os.path.basename(command[0])
-        raise CheckError(f"{tool} exited with {result.returncode} (log {relative(log)})\n{tail}")
+        raise CheckError(f"{ended(command[0], result.returncode)} (log {relative(log)})\n{tail}")
     return open(log, errors="replace").read()
+
+
+def ended(tool, status):
+    """How a tool ended, by exit status or by the signal that killed it."""
+    tool = os.path.basename(tool)
+    if status < 0:
+        try:
+            name = signal.Signals(-status).name
+        except ValueError:
+            name = f"signal {-status}"
+        return f"{tool} crashed ({name})"
+    return f"{tool} exited with {status}"
+
+
+def load_json(path, what):
+    need_file(path, what)
+    try:
+        with open(path) as file:
+            return json.load(file)
+    except (json.JSONDecodeError, UnicodeDecodeError) as error:
+        raise CheckError(f"can't read {relative(path)}: {error}")
+
+
+# Icarus's own line at $finish; every other line of a bench's output is one of its markers.
+FINISH = re.compile(r"^\S+:\d+: \$finish called at \d+ \(\w+\)$")
+
+
+def marker_lines(output, markers, log):
+    """{marker: [match groups]} of a simulation's output; a marker line of the wrong form or any stray line fails."""
+    found = {name: [] for name in markers}
+    for number, line in enumerate(output.splitlines(), 1):
+        if not line.strip() or FINISH.match(line):
+            continue
+        name = next((name for name in markers if line.startswith(name)), None)
+        if name is None:
+            raise CheckError(f"unexpected line {number} of {relative(log)}: {line[:200]}")
+        match = re.fullmatch(markers[name], line)
+        if not match:
+            raise CheckError(f"unparsed line {number} of {relative(log)}: {line[:200]}")
+        found[name].append(match.groups())
+    return found
+
+
+def guarded(main, verdict, script):
+    """main's exit status; a crash of the script itself ends in FAIL with its cause."""
+    try:
+        return main()
+    except Exception as error:
+        print(f"{script}: crashed: {type(error).__name__}: {error}")
+        print(f"{verdict} FAIL: the script crashed ({type(error).__name__}: {error})")
+        return 1
+
+
+def table(rows):
+    """Rows of values as columns padded to their widest entry."""
+    widths = [max(len(str(row[column])) for row in rows) for column in range(len(rows[0]))]
+    return "\n".join(" ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
+                     for row in rows)
+
+
+def write_report(work, text):
+    """Prints the result table and keeps it as report.txt in the build folder."""
+    with open(os.path.join(work, "report.txt"), "w") as file:
+        file.write(text)
+    print(text, end="")
 
 
 def relative(path):

@@ -7,7 +7,6 @@
     xprop_sim.py --design designs/peu_slice.json --odb 6_final.odb
 """
 import argparse
-import json
 import os
 import re
 import sys
@@ -15,7 +14,8 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import asap7_models  # noqa: E402
-from sim_common import ROOT, CheckError, need_file, ports, relative, run, write_netlist  # noqa: E402
+from sim_common import (ROOT, CheckError, guarded, load_json, marker_lines, need_file, ports,  # noqa: E402
+                        relative, run, table, write_netlist, write_report)
 
 # the specification's minimum reset of the core clock, in its cycles
 RESET_CYCLES = 16
@@ -31,11 +31,7 @@ MEMORY_MODELS = [os.path.join(ROOT, "tb", "models", name) for name in ("fakeram_
 
 
 def load_design(path):
-    need_file(path, "design description")
-    try:
-        design = json.load(open(path))
-    except json.JSONDecodeError as error:
-        raise CheckError(f"can't read {relative(path)}: {error}")
+    design = load_json(path, "design description")
     for key in ("top", "files", "clocks", "reset"):
         if not design.get(key):
             raise CheckError(f"{relative(path)} has no {key}")
@@ -176,12 +172,15 @@ def main():
         log = run(["iverilog", "-g2012", "-gsupported-assertions", "-o", image, "-s", "xprop_bench", bench_file,
                    asap7_models.models()] + MEMORY_MODELS + arguments.models + sources,
                   os.path.join(work, "compile.log"), arguments.timeout)
-        output = run(["vvp", "-n", image], os.path.join(work, "simulate.log"), arguments.timeout)
-        if "XPROP BENCH DONE" not in output:
+        simulate_log = os.path.join(work, "simulate.log")
+        output = run(["vvp", "-n", image], simulate_log, arguments.timeout)
+        found = marker_lines(output, {"XPROP BENCH DONE": "XPROP BENCH DONE",
+                                      "XPROP UNKNOWN": r"XPROP UNKNOWN (\w+) (\d+) ([01xz]+) +(\d+)",
+                                      "XPROP SAMPLES": r"XPROP SAMPLES (\w+) (\d+) ([01xz]+)"}, simulate_log)
+        if not found["XPROP BENCH DONE"]:
             raise CheckError("the simulation ended before its last cycle")
-        samples = {name: (number, value)
-                   for name, number, value in re.findall(r"^XPROP SAMPLES (\w+) (\d+) (\S+)$", output, re.M)}
-        missing = [name for name in outputs if int(samples.get(name, (0,))[0]) == 0]
+        samples = {name: (int(number), value) for name, number, value in found["XPROP SAMPLES"]}
+        missing = [name for name in outputs if samples.get(name, (0,))[0] == 0]
         if missing:
             raise CheckError(f"no samples of {', '.join(missing)}")
     except CheckError as error:
@@ -196,21 +195,18 @@ def main():
     for message, places in omitted(log).items():
         print(f"xprop_sim.py: Icarus left out or approximated in {len(places)} places ({places[0]} first): {message}")
     unknown = {}
-    for name, number, value in re.findall(r"^XPROP UNKNOWN (\w+) (\d+) (\S+)", output, re.M):
+    for name, number, value, _ in found["XPROP UNKNOWN"]:
         unknown.setdefault(name, []).append((int(number), value))
     rows = [("output", "samples", "unknown", "first unknown", "at the end")]
     for name in outputs:
         seen = unknown.get(name, [])
         first = f"sample {seen[0][0]}, {seen[0][1]}" if seen else "-"
         rows.append((name, samples[name][0], len(seen), first, samples[name][1]))
-    widths = [max(len(str(row[column])) for row in rows) for column in range(5)]
-    report = "\n".join(" ".join(str(value).ljust(width) for value, width in zip(row, widths)) for row in rows)
-    report += (f"\n\n{top} {kind}, {len(sources)} source files, reset {RESET_CYCLES} cycles, "
+    text = table(rows)
+    text += (f"\n\n{top} {kind}, {len(sources)} source files, reset {RESET_CYCLES} cycles, "
                f"{arguments.cycles} cycles checked after it{', TAP reset by trst_n and tms' if tap else ''}, "
                f"{time.time() - started:.0f} s\n")
-    with open(os.path.join(work, "report.txt"), "w") as file:
-        file.write(report)
-    print(report, end="")
+    write_report(work, text)
     if unknown:
         names = ", ".join(f"{name} ({len(seen)} sample{'s' if len(seen) > 1 else ''})"
                           for name, seen in unknown.items())
@@ -221,4 +217,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(guarded(main, "XPROP", "xprop_sim.py"))

@@ -6,11 +6,13 @@ capacitance and a star of resistors a net, so that no parasitics are committed.
 """
 import os
 import re
-import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-HERE = os.path.join(ROOT, "tests", "flat_timing")
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from selftest import CASES, Case, edited, broken, place, run_cases  # noqa: E402
+
+INPUTS = os.path.join(CASES, "flat_timing")
 WORK = os.path.join(ROOT, "build", "scripts", "tests", "flat_timing")
 SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.py")
 OUTPUT_PINS = {"Y", "QN", "Q"}
@@ -51,77 +53,70 @@ def spef(path, blocks, left_out=()):
     return "\n".join(lines) + "\n"
 
 
-def write(work, name, text):
-    path = os.path.join(work, name)
-    with open(path, "w") as file:
-        file.write(text)
-    return path
-
-
 def main():
-    os.makedirs(WORK, exist_ok=True)
-    top_netlist = os.path.join(HERE, "pair_top.v")
-    block_netlist = os.path.join(HERE, "pair_block.v")
-    sdc = os.path.join(HERE, "pair_top.sdc")
+    top_netlist = os.path.join(INPUTS, "pair_top.v")
+    block_netlist = os.path.join(INPUTS, "pair_block.v")
+    sdc = os.path.join(INPUTS, "pair_top.sdc")
     blocks = {"pair_block": port_directions(module_text(block_netlist))}
-    top_spef = write(WORK, "pair_top.spef", spef(top_netlist, blocks))
-    block_spef = write(WORK, "pair_block.spef", spef(block_netlist, blocks))
-    short_spef = write(WORK, "pair_block_short.spef", spef(block_netlist, blocks, left_out=("stage_2",)))
-    text = open(sdc).read()
-    fast_clock = write(WORK, "fast_clock.sdc", text.replace("set period 400.0", "set period 100.0"))
-    no_hold_margin = write(WORK, "no_hold_margin.sdc", text.replace("-min 30.0", "-min 0.0"))
+
+    # parasitics named by corner, as signoff writes them
+    for corner in ("SS", "FF"):
+        place(os.path.join(WORK, "top", f"{corner}.spef"), spef(top_netlist, blocks))
+        place(os.path.join(WORK, "block", f"{corner}.spef"), spef(block_netlist, blocks))
+        place(os.path.join(WORK, "short", f"{corner}.spef"), spef(block_netlist, blocks, left_out=("stage_2",)))
+    place(os.path.join(WORK, "old_names", "slow.spef"), spef(block_netlist, blocks))
+    place(os.path.join(WORK, "old_names", "fast.spef"), spef(block_netlist, blocks))
+    top_spef = os.path.join(WORK, "top", "{corner}.spef")
+    block_spef = os.path.join(WORK, "block", "{corner}.spef")
+    short_spef = os.path.join(WORK, "short", "{corner}.spef")
+    fast_clock = place(os.path.join(WORK, "fast_clock.sdc"), edited(sdc, ("set period 400.0", "set period 100.0")))
+    no_hold_margin = place(os.path.join(WORK, "no_hold_margin.sdc"), edited(sdc, ("-min 30.0", "-min 0.0")))
+    unmatched = place(os.path.join(WORK, "unmatched.sdc"),
+                      edited(sdc, ("{data_in spare_in}]\nset_input_delay -clock clk -min",
+                                   "{data_in spare_in data_valid}]\nset_input_delay -clock clk -min")))
+
+    garbled, crashing = broken(os.path.join(WORK, "stubs"), "sta",
+                               "FLAT RESULT func SS setup fast 0.00 hold 1.00 0.00")
 
     netlists = ["--netlist", top_netlist, "--netlist", block_netlist]
     parasitics = ["--spef", top_spef, "--block-spef", f"pair_block={block_spef}"]
     plain = ["--top", "pair_top", "--modes", "func,shift", "--jobs", "3"]
-    # name, arguments, PATH, expected exit, text the output must hold
-    cases = [
-        ("placed netlists without parasitics", plain + netlists + ["--sdc", sdc, "--no-parasitics"], None, 0,
-         "(no parasitics"),
-        ("both copies with their SPEF", plain + netlists + ["--sdc", sdc] + parasitics, None, 0,
+    placed = plain + netlists + ["--sdc", sdc, "--no-parasitics"]
+    # name, arguments, expected exit, text the output must hold, PATH
+    table = [
+        ("placed netlists without parasitics", placed, 0, "(no parasitics"),
+        ("both copies with their SPEF", plain + netlists + ["--sdc", sdc] + parasitics, 0,
          "block SPEF under u_block0, u_block1"),
-        ("clock too fast for the block's path", plain + netlists + ["--sdc", fast_clock, "--no-parasitics"], None, 1,
-         "func slow: setup -"),
-        ("input without hold margin", plain + netlists + ["--sdc", no_hold_margin, "--no-parasitics"], None, 1,
-         "hold -"),
+        ("clock too fast for the block's path", plain + netlists + ["--sdc", fast_clock, "--no-parasitics"], 1,
+         "func SS: setup -"),
+        ("input without hold margin", plain + netlists + ["--sdc", no_hold_margin, "--no-parasitics"], 1, "hold -"),
+        ("SDC names a port that is not there", plain + netlists + ["--sdc", unmatched, "--no-parasitics"], 1,
+         "the SDC names what is not in the design: port data_valid"),
         ("a net left out of the block's SPEF", plain + netlists + ["--sdc", sdc, "--spef", top_spef,
                                                                    "--block-spef", f"pair_block={short_spef}"],
-         None, 1, "loaded drivers without parasitics"),
-        ("block netlist missing", plain + ["--netlist", top_netlist, "--sdc", sdc, "--no-parasitics"], None, 1,
+         1, "loaded drivers without parasitics"),
+        ("block netlist missing", plain + ["--netlist", top_netlist, "--sdc", sdc, "--no-parasitics"], 1,
          "no netlist or Liberty for pair_block"),
-        ("SPEF missing", plain + netlists + ["--sdc", sdc, "--spef", top_spef,
-                                             "--block-spef", f"pair_block={WORK}/none.spef"], None, 1,
-         "could not run (no slow SPEF"),
+        ("SPEF named slow and fast, not SS and FF",
+         plain + netlists + ["--sdc", sdc, "--spef", top_spef, "--block-spef",
+                             f"pair_block={os.path.join(WORK, 'old_names', '{corner}.spef')}"], 1,
+         "could not run (no SS SPEF"),
         ("SPEF of a block that is not there", plain + netlists + ["--sdc", sdc, "--spef", top_spef,
                                                                   "--block-spef", f"other_block={block_spef}"],
-         None, 1, "could not run (pair_top has no copy of other_block)"),
-        ("no SPEF and no flag", plain + netlists + ["--sdc", sdc], None, 1, "could not run (no SPEF for the top"),
-        ("SDC missing", plain + netlists + ["--sdc", f"{WORK}/none.sdc", "--no-parasitics"], None, 1,
+         1, "could not run (pair_top has no copy of other_block)"),
+        ("no SPEF and no flag", plain + netlists + ["--sdc", sdc], 1, "could not run (no SPEF for the top"),
+        ("SDC missing", plain + netlists + ["--sdc", f"{WORK}/none.sdc", "--no-parasitics"], 1,
          "could not run (no SDC"),
-        ("no timer", plain + netlists + ["--sdc", sdc, "--no-parasitics"], "/nonexistent", 1, "FLAT TIMING FAIL"),
-        ("time-out", plain + netlists + ["--sdc", sdc, "--no-parasitics", "--timeout", "1"], None, 1, "timed out"),
+        ("no timer", placed, 1, "sta is not installed", "/nonexistent"),
+        ("unparsed result line", placed, 1, "unparsed line in", garbled),
+        ("timer crash", placed, 1, "sta crashed (SIGSEGV)", crashing),
+        ("time-out", placed + ["--timeout", "1"], 1, "timed out"),
     ]
-
-    failed = 0
-    for number, (name, arguments, path, expected, wanted) in enumerate(cases):
-        environment = dict(os.environ)
-        if path:
-            environment["PATH"] = path
-        command = [sys.executable, SCRIPT, "--work", os.path.join(WORK, f"case{number}")] + arguments
-        result = subprocess.run(command, capture_output=True, text=True, env=environment, timeout=900)
-        lines = result.stdout.strip().splitlines()
-        closing = lines[-1] if lines else ""
-        good = (result.returncode == expected and wanted in result.stdout
-                and closing.startswith("FLAT TIMING PASS" if expected == 0 else "FLAT TIMING FAIL"))
-        print(f"{'ok  ' if good else 'MISS'} {name}: exit {result.returncode}, {closing}")
-        if not good:
-            failed += 1
-            print(f"     wanted exit {expected} and {wanted!r}\n{result.stdout}{result.stderr}")
-    if failed:
-        print(f"test_flat_timing.py: FAIL, {failed} of {len(cases)} cases not as expected")
-        return 1
-    print(f"test_flat_timing.py: PASS, both good runs pass and all {len(cases) - 2} bad inputs fail")
-    return 0
+    cases = []
+    for number, (name, arguments, expected, wanted, *path) in enumerate(table):
+        work = ["--work", os.path.join(WORK, f"case{number}")]
+        cases.append(Case(name, work + arguments, expected, wanted, *path))
+    return run_cases("test_flat_timing.py", SCRIPT, "FLAT TIMING", cases)
 
 
 if __name__ == "__main__":
