@@ -11,6 +11,7 @@ Every target prints PASS or FAIL with its figure; a target that can't be
 judged fails. The exit status is 1 when any target fails.
 """
 import argparse
+import glob
 import json
 import os
 import re
@@ -39,6 +40,7 @@ FLUSH_UM = 0.05
 CHANNEL_MIN_UM = 4.0
 CLOCK_PIN_TOLERANCE_UM = 0.25
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 # facts, collected inside OpenROAD
@@ -85,19 +87,30 @@ def collect(design, lefs, output):
                 shapes.append({"layer": shape.getTechLayer().getName(), "box": box(shape)})
         ports.append({"name": bterm.getName(), "kind": bterm.getSigType(), "shapes": shapes})
     wires = {}
+    segments = {}
     special = {}
     for net in block.getNets():
         wire = net.getWire()
         if wire is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
-                if layer is None or layer.getRoutingLevel() == 0:
-                    continue
-                entry = wires.setdefault(layer.getName(), [])
-                entry.append(box(shape.getBox()))
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            step = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(step):
+                    shape = step.shape
+                    # a via lands on two layers, and its pads are no routing on them
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        layers = [via.getBottomLayer(), via.getTopLayer()]
+                    else:
+                        layers = [shape.getTechLayer()]
+                        name = layers[0].getName()
+                        if net.getSigType() not in ("POWER", "GROUND"):
+                            segments[name] = segments.get(name, 0) + 1
+                    for layer in layers:
+                        if layer is not None and layer.getRoutingLevel() > 0:
+                            wires.setdefault(layer.getName(), []).append(box(shape.getBox()))
         for swire in net.getSWires():
             for shape in swire.getWires():
                 layer = shape.getTechLayer()
@@ -111,6 +124,7 @@ def collect(design, lefs, output):
         "instances": instances,
         "ports": ports,
         "wires": wires,
+        "segments": segments,
         "special": special,
         "blockages": [box(blockage.getBBox()) for blockage in block.getBlockages()],
     }
@@ -303,8 +317,11 @@ def check_layers(report, facts, settings, limits):
     supply = routing.get("top_supply_layer")
     levels = facts["levels"]
     configured = settings.get("MAX_ROUTING_LAYER")
-    report.judge("routing_layer_setting", top is not None and configured == top,
-                 f"MAX_ROUTING_LAYER = {configured}, the specification's top layer {top}")
+    lowest = settings.get("MIN_ROUTING_LAYER")
+    report.judge("routing_layer_setting", top is not None and configured == top and lowest in levels
+                 and levels[lowest] <= levels.get(top, 0),
+                 f"MIN_ROUTING_LAYER = {lowest}, MAX_ROUTING_LAYER = {configured}, the specification's top layer "
+                 f"{top}")
     if top not in levels:
         report.judge("routing_layers", False, f"top layer {top} is not in the technology")
         return
@@ -312,12 +329,37 @@ def check_layers(report, facts, settings, limits):
     pins_above = sorted({shape["layer"] for port in facts["ports"] if port["kind"] not in ("POWER", "GROUND")
                          for shape in port["shapes"] if levels.get(shape["layer"], 0) > levels[top]})
     report.judge("routing_layers", not above and not pins_above,
-                 f"signal wires on {sorted(facts['wires']) or 'no layer yet'}, pins above {top}: {pins_above}, "
+                 f"wires and via pads on {sorted(facts['wires']) or 'no layer yet'}, pins above {top}: {pins_above}, "
                  f"wires above {top}: {above}")
+
+    # signal routing between the flow's own layers, vias' pads aside
+    low, high = levels.get(lowest, 0), levels.get(configured, 0)
+    outside = {layer: count for layer, count in facts["segments"].items() if not low <= levels[layer] <= high}
+    report.judge("signal_layers", bool(low and high) and not outside,
+                 f"{sum(facts['segments'].values())} signal wire segments on "
+                 f"{sorted(facts['segments'], key=levels.get) or 'no layer yet'}, "
+                 f"{sum(outside.values())} outside {lowest} to {configured} {sorted(outside)}")
     supply_layers = sorted({shape["layer"] for port in facts["ports"] if port["kind"] in ("POWER", "GROUND")
                             for shape in port["shapes"]})
     report.judge("supply_pins", supply is not None and supply_layers == [supply],
                  f"supply pins on {supply_layers}, the specification's {supply}")
+
+
+# A limit on clock-path slew in an SDC calls for the project's own reading of
+# the slew at every clock-tree pin, corner and mode; no such reading is written
+# while no SDC sets one.
+CLOCK_SLEW_LIMIT = re.compile(r"^\s*set_max_transition\b[^#\n]*-clock_path", re.M)
+
+
+def check_clock_slew(report, sdc_files):
+    limited = []
+    for path in sdc_files:
+        with open(path) as handle:
+            text = handle.read()
+        limited += [f"{path}:{text.count(chr(10), 0, match.start()) + 1}" for match in CLOCK_SLEW_LIMIT.finditer(text)]
+    report.judge("clock_slew_limit", bool(sdc_files) and not limited,
+                 f"{len(sdc_files)} SDC files, clock-path slew limited at {limited or 'no line'}"
+                 f"{'; the own slew measurement that it needs is not written' if limited else ''}")
 
 
 def load_chains(path):
@@ -328,22 +370,25 @@ def load_chains(path):
 def check_chains(report, facts, chain_files, level):
     own = load_chains(chain_files[0])
     chains = own["chains"]
+    segments = own.get("segments", []) if level == "top" else []
     wanted = SLICE_CHAINS if level == "slice" else TOP_CHAINS
     report.judge("chain_count", len(chains) == wanted, f"{len(chains)} chains, want {wanted}")
 
+    # at the top the 64 segments behind the slices are stitched from the top's own flops too
     names = {inst["name"]: inst for inst in facts["instances"]}
     scan_flops = {inst["name"] for inst in facts["instances"] if inst["master"].startswith("SDFH")}
-    listed = [flop for chain in chains for flop in chain["flops"]]
+    listed = [flop for chain in chains + segments for flop in chain["flops"]]
     missing = [flop for flop in listed if flop not in scan_flops]
     unchained = scan_flops - set(listed)
     twice = len(listed) - len(set(listed))
     report.judge("chain_membership", listed and not missing and not unchained and not twice,
-                 f"{len(listed)} flops in chains, {len(scan_flops)} scan flops in the layout, "
-                 f"{len(missing)} unknown, {len(unchained)} unchained, {twice} listed twice")
-    lockups = [chain.get("lockup") for chain in chains]
+                 f"{len(listed)} flops in chains{' and segments' if segments else ''}, {len(scan_flops)} scan flops "
+                 f"in the layout, {len(missing)} unknown, {len(unchained)} unchained, {twice} listed twice")
+    lockups = [chain.get("lockup") for chain in chains + segments]
     bad_lockups = [name for name in lockups if name not in names or not names[name]["master"].startswith("DLL")]
     report.judge("lockup_latches", not bad_lockups,
-                 f"{len(lockups) - len(bad_lockups)} of {len(lockups)} chains end on a DLL lockup latch {bad_lockups[:3]}")
+                 f"{len(lockups) - len(bad_lockups)} of {len(lockups)} chains end on a DLL lockup latch "
+                 f"{bad_lockups[:3]}")
 
     lengths = [len(chain["flops"]) for chain in chains]
     if level == "slice":
@@ -351,25 +396,43 @@ def check_chains(report, facts, chain_files, level):
         report.judge("chain_balance", lengths and spread <= 1,
                      f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}, equal within one flop")
         return
-    # at the top every slice copy brings its own chains, and all shift together
     if len(chain_files) < 2:
+        report.judge("chain_segments", False, "the slice's chain file is needed at the top")
         report.judge("chain_balance", False, "the slice's chain file is needed at the top")
         return
+
+    # Each of the 68 chains shifts through the slice copy's chain and then its
+    # top segment, so a segment counts with the slice's own chain length.
     slice_lengths = [len(chain["flops"]) for chain in load_chains(chain_files[1])["chains"]]
-    segments = own.get("segments", [])
-    if len(segments) != SLICE_COUNT * SLICE_CHAINS:
-        report.judge("chain_balance", False, f"{len(segments)} top segments, want {SLICE_COUNT * SLICE_CHAINS}")
-        return
+    wanted_sources = {(f"u_slice{copy}", index) for copy in range(SLICE_COUNT) for index in range(SLICE_CHAINS)}
+    sources = set()
+    faults = []
     combined = list(lengths)
-    for copy in range(SLICE_COUNT):
-        for index, length in enumerate(slice_lengths):
-            segment = segments[copy * SLICE_CHAINS + index]
-            combined.append(length + len(segment["flops"]))
+    for segment in segments:
+        source = segment.get("slice") or {}
+        key = (source.get("instance"), source.get("chain"))
+        if key not in wanted_sources or key in sources or key[1] >= len(slice_lengths):
+            faults.append(f"{segment['name']} follows {key}")
+            continue
+        sources.add(key)
+        length = slice_lengths[key[1]]
+        if source.get("length") != length:
+            faults.append(f"{segment['name']} stitched for a slice chain of {source.get('length')}, "
+                          f"the slice has {length}")
+        if segment.get("length") != length + len(segment["flops"]):
+            faults.append(f"{segment['name']} states {segment.get('length')}, not {length} + {len(segment['flops'])}")
+        combined.append(length + len(segment["flops"]))
+    absent = len(wanted_sources - sources)
+    report.judge("chain_segments", len(slice_lengths) == SLICE_CHAINS and not absent and not faults,
+                 f"{len(segments)} segments behind {len(slice_lengths)} slice chains of "
+                 f"{min(slice_lengths, default=0)} to {max(slice_lengths, default=0)} flops, "
+                 f"{absent} slice chains without a segment, faults {faults[:3]}")
+    count = TOP_CHAINS + SLICE_COUNT * SLICE_CHAINS
     mean = sum(combined) / len(combined)
     worst = max(abs(length - mean) / mean for length in combined)
-    report.judge("chain_balance", worst <= CHAIN_SPREAD_MAX,
-                 f"{len(combined)} chains, mean {mean:.1f}, lengths {min(combined)} to {max(combined)}, "
-                 f"worst {100 * worst:.2f}% from the mean (at most {100 * CHAIN_SPREAD_MAX:.0f}%)")
+    report.judge("chain_balance", len(combined) == count and worst <= CHAIN_SPREAD_MAX,
+                 f"{len(combined)} chains (want {count}), mean {mean:.1f}, lengths {min(combined)} to "
+                 f"{max(combined)}, worst {100 * worst:.2f}% from the mean (at most {100 * CHAIN_SPREAD_MAX:.0f}%)")
 
 
 def check_top_floorplan(report, facts):
@@ -436,11 +499,14 @@ def main():
     parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--chains", action="append", default=[],
                         help="scan chain file of the level, then (at the top) the slice's")
+    parser.add_argument("--sdc", action="append", default=[],
+                        help="constraints searched for a clock-path slew limit (default constraints/*.sdc)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
 
-    for path in [args.design, args.config, args.limits] + args.chains:
+    sdc_files = args.sdc or sorted(glob.glob(os.path.join(ROOT, "constraints", "*.sdc")))
+    for path in [args.design, args.config, args.limits] + args.chains + sdc_files:
         if not os.path.isfile(path):
             print(f"FAIL inputs: {path} is missing")
             return 1
@@ -460,6 +526,7 @@ def main():
     check_supply(report, facts)
     check_slvt(report, facts)
     check_layers(report, facts, settings, limits)
+    check_clock_slew(report, sdc_files)
     check_chains(report, facts, args.chains, args.level)
     if args.level == "slice":
         check_utilization(report, facts)

@@ -1,39 +1,90 @@
 #!/usr/bin/env python3
-"""The floorplan and scan target check must fail on a deliberately bad slice.
+"""The floorplan and scan target check must fail on a deliberately bad slice and a bad top.
 
-The inputs in tests/cases/check_targets break one target each: overlapping
-memories, cells without supply, SLVT cells over a quarter, a top routing
-layer of M7, pins on M7 and on the north edge, no supply pins, unequal
-chains without lockup latches or scan flops, too low a utilization, a memory
-off the north edge and unpaired, unmirrored banks.
+The inputs in tests/cases/check_targets break one target each. The slice has
+overlapping memories, cells without supply, SLVT cells over a quarter, a top
+routing layer of M7, pins on M7 and on the north edge, no supply pins,
+unequal chains without lockup latches or scan flops, too low a utilization,
+a memory off the north edge and unpaired, unmirrored banks. The top has a
+signal wire on M1 and one on M8, an SDC that limits clock-path slew, and
+chain files (written here) whose segments follow a slice chain of the wrong
+length and whose 68 chains are far apart.
 """
+import json
 import os
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "check_targets")
-EXPECTED = [
-    "macro_legal", "supply_connected", "slvt_share", "routing_layer_setting", "routing_layers", "supply_pins", "chain_membership",
-    "lockup_latches", "chain_balance", "utilization", "pin_sides", "clock_pin", "memory_row",
+WORK = os.path.join(ROOT, "build", "scripts", "tests", "check_targets")
+SCRIPT = os.path.join(ROOT, "scripts", "check_targets.py")
+SLICE_EXPECTED = [
+    "macro_legal", "supply_connected", "slvt_share", "routing_layer_setting", "routing_layers", "supply_pins",
+    "chain_membership", "lockup_latches", "chain_balance", "utilization", "pin_sides", "clock_pin", "memory_row",
     "memory_orientation",
 ]
+TOP_EXPECTED = ["routing_layers", "signal_layers", "clock_slew_limit", "chain_segments", "chain_balance"]
 
 
-def main():
-    command = [sys.executable, os.path.join(ROOT, "scripts", "check_targets.py"), "--level", "slice",
-               "--design", os.path.join(CASES, "bad_slice.def"),
-               "--config", os.path.join(CASES, "bad_config.mk"),
-               "--limits", os.path.join(ROOT, "signoff", "peu_slice.limits.toml"),
-               "--chains", os.path.join(CASES, "bad_chains.json")]
+def chain(name, port, flops, **more):
+    return dict(name=name, scan_in=f"scan_in[{port}]", scan_out=f"scan_out[{port}]", lockup="lockup",
+                flops=flops, length=len(flops), **more)
+
+
+def top_chains():
+    """Four top chains of one flop and 64 segments of one flop behind slice chains of ten."""
+    slice_chains = {"design": "peu_slice", "chains": [chain(f"chain{index}", index, [f"slice_flop_{index}_{bit}"
+                                                                                    for bit in range(10)])
+                                                      for index in range(8)]}
+    top = {"design": "peu", "chains": [chain(f"chain{index}", index, ["flop_a" if index else "flop_b"])
+                                       for index in range(4)], "segments": []}
+    for copy in range(8):
+        for index in range(8):
+            port = 4 + 8 * copy + index
+            # one segment stitched for a slice chain of nine flops
+            stated = 9 if (copy, index) == (3, 5) else 10
+            segment = chain(f"chain{port}", port, [f"segment_flop_{port}"],
+                            slice={"instance": f"u_slice{copy}", "chain": index, "length": stated})
+            segment["length"] = stated + 1
+            top["segments"].append(segment)
+    os.makedirs(WORK, exist_ok=True)
+    paths = []
+    for name, description in (("top_chains.json", top), ("slice_chains.json", slice_chains)):
+        paths.append(os.path.join(WORK, name))
+        with open(paths[-1], "w") as file:
+            json.dump(description, file, indent=1)
+    return paths
+
+
+def run(level, arguments, expected):
+    command = [sys.executable, SCRIPT, "--level", level] + arguments
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
     print(result.stdout, end="")
     failed = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("FAIL ")}
-    missed = [name for name in EXPECTED if name not in failed]
+    missed = [name for name in expected if name not in failed]
     if result.returncode != 1 or missed:
-        print(f"test_check_targets: FAIL (exit {result.returncode}, not caught: {missed})\n{result.stderr}")
+        print(f"test_check_targets: {level} not as expected (exit {result.returncode}, not caught: {missed})\n"
+              f"{result.stderr}")
+        return False
+    return True
+
+
+def main():
+    good = run("slice", ["--design", os.path.join(CASES, "bad_slice.def"),
+                         "--config", os.path.join(CASES, "bad_config.mk"),
+                         "--limits", os.path.join(ROOT, "signoff", "peu_slice.limits.toml"),
+                         "--chains", os.path.join(CASES, "bad_chains.json")], SLICE_EXPECTED)
+    top, slice_chains = top_chains()
+    good &= run("top", ["--design", os.path.join(CASES, "bad_top.def"),
+                        "--config", os.path.join(CASES, "top_config.mk"),
+                        "--limits", os.path.join(ROOT, "signoff", "peu.limits.toml"),
+                        "--sdc", os.path.join(CASES, "clock_slew.sdc"),
+                        "--chains", top, "--chains", slice_chains], TOP_EXPECTED)
+    if not good:
+        print("test_check_targets: FAIL")
         return 1
-    print(f"test_check_targets: PASS, all {len(EXPECTED)} planted faults caught")
+    print(f"test_check_targets: PASS, all {len(SLICE_EXPECTED) + len(TOP_EXPECTED)} planted faults caught")
     return 0
 
 
