@@ -64,7 +64,15 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=two_jobs",
+      "+test=misorder",
+      "+test=completions",
+      "+test=resets",
+      "+test=bist",
+      "+test=parity",
+      "+test=faults +fault_mem=u_slice3.g_bank[5] +fault_bit=9 +fault_kind=stuck1"
     ]
   },
   "spec": "doc/plan.rst",

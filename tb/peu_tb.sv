@@ -9,6 +9,10 @@ module peu_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam int TCK_PS = 20000;
   localparam int MARCH_CYCLES = 2560;
+  // A COMMIT held by a run is accepted within this many cycles after the run's 2,560 March
+  // operations: the START crossing, the pipeline to the partitions and back, and the input
+  // register. A run measures 25.
+  localparam int RUN_MARGIN = 64;
   localparam int BIST_LIMIT = 3000;
 
   // Both resets are asserted from time 0 and nothing changes at time 0, so a random start
@@ -694,6 +698,9 @@ module peu_tb;
         fail($sformatf("[cycle %0d] COMMIT %0d cycles from START: DONE not seen", cycle, distance));
       else if (!captured[1] && distance < MARCH_CYCLES)
         fail($sformatf("[cycle %0d] a run was taken with a COMMIT accepted %0d cycles from START", cycle, distance));
+      else if (!captured[1] && distance > MARCH_CYCLES + RUN_MARGIN)
+        fail($sformatf("[cycle %0d] a run held the COMMIT until %0d cycles from START, over %0d", cycle, distance,
+                       MARCH_CYCLES + RUN_MARGIN));
       else if (captured[1] && distance > 2 * TCK_PS / period_ps)
         fail($sformatf("[cycle %0d] START refused with the COMMIT accepted %0d cycles after it", cycle, distance));
       note($sformatf("[cycle %0d] COMMIT %0d cycles from START: %s", cycle, distance, captured[1] ? "refused" : "run"));
