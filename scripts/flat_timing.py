@@ -187,7 +187,10 @@ def main():
 
     label = " (no parasitics: wires not counted, not a sign-off result)" if arguments.no_parasitics else ""
     started = time.time()
-    work = arguments.work or os.path.join(ROOT, "build", "scripts", "flat_timing", arguments.top)
+    # The timer runs from the project's root, where the SDC finds its own sources, so every path goes in whole.
+    work = os.path.abspath(arguments.work or os.path.join(ROOT, "build", "scripts", "flat_timing", arguments.top))
+    arguments.sdc = [os.path.abspath(path) for path in arguments.sdc]
+    arguments.spef = arguments.spef and os.path.abspath(arguments.spef)
     os.makedirs(work, exist_ok=True)
     modes = arguments.modes.split(",")
     corners = arguments.corners.split(",")
@@ -195,7 +198,7 @@ def main():
         for corner in corners:
             if corner not in CORNERS:
                 raise CheckError(f"unknown corner {corner}")
-        netlists = [need_file(path, "netlist") for path in arguments.netlist]
+        netlists = [os.path.abspath(need_file(path, "netlist")) for path in arguments.netlist]
         for number, odb in enumerate(arguments.odb):
             netlists.append(write_netlist(odb, os.path.join(work, f"netlist_{number}.v"),
                                           os.path.join(work, f"netlist_{number}.log"), arguments.timeout))
@@ -219,7 +222,7 @@ def main():
                 copies = instances(found, arguments.top, block)
                 if not copies:
                     raise CheckError(f"{arguments.top} has no copy of {block}")
-                spef += [(copy, path) for copy in copies]
+                spef += [(copy, os.path.abspath(path)) for copy in copies]
             spef.append(("", arguments.spef))
             for corner in corners:
                 for _, path in spef:
