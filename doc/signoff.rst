@@ -4,24 +4,64 @@ PEU sign-off
 Each level signs off with the ``signoff`` command, configured in
 ``signoff/peu_slice.toml`` for the partition and ``signoff/peu.toml`` for the
 top. The command judges the testbench, equivalence, timing of each level,
-layout and power. Three checks lie outside it, and we cover them with
+layout and power. It times the top with the partition's Liberty view, so it
+never sees a path inside a partition copy together with the top, and it
+traces no scan chain. Three checks lie outside it, and we cover them with
 scripts of our own: a scan shift simulation through every chain, a
 four-state simulation that no control output is unknown after reset, and
-flat timing across the hierarchy. The floorplan and scan targets of each
-placement are held by ``scripts/check_targets.py`` (``make slice-targets``
-and ``make top-targets``). The design is signed off when every level gives
-SIGNOFF PASS and these scripts pass on the final netlists.
+flat timing across the hierarchy. The floorplan and scan targets are held
+by ``scripts/check_targets.py``. The design is signed off when every level
+gives SIGNOFF PASS and these scripts pass on the final netlists.
 
 Sign-off scripts
 ----------------
 
-Each script prints a table, writes it to ``report.txt`` in its build folder,
-and ends on one line that starts with ``SCAN SHIFT``, ``XPROP`` or
-``FLAT TIMING``, followed by ``PASS`` or ``FAIL``. The exit status is 0 only
-with PASS. A script that can't run fails: a missing database, netlist, SPEF,
-SDC or tool, a tool that exits with an error, output that can't be read,
-and a time-out (30 minutes for each tool by default, ``--timeout``) all end
-in FAIL with the cause. Build products go under ``build/scripts/``.
+Each script prints a table, writes it to ``report.txt`` in its build folder
+under ``build/scripts/``, and ends on one line that starts with
+``SCAN SHIFT``, ``XPROP`` or ``FLAT TIMING``, followed by ``PASS`` or
+``FAIL``. The exit status is 0 only with PASS. A script that can't run
+fails with the cause on that line. This covers a missing database,
+netlist, SPEF, SDC or tool, a tool that exits with an error or is killed
+by a signal, a time-out (30 minutes for each tool by default,
+``--timeout``), and a crash of the script itself. Tool output is read
+strictly. Every line that a simulation prints must be one of the bench's
+own lines or Icarus's ``$finish`` line, and a line of the right kind in the
+wrong form fails as an unparsed line. The timing sessions' result lines are
+read the same way.
+
+Inputs
+~~~~~~
+
+The final netlist and the parasitics of a level are those that its signoff
+run writes. The scan chain file is the one that the flow writes with the
+placement, since signoff keeps none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - file
+     - make variable
+   * - final netlist
+     - ``build/signoff/NAME/layout/final.v``
+     - ``SCRIPTS_SLICE_NETLIST``, ``SCRIPTS_TOP_NETLIST``
+   * - parasitics
+     - ``build/signoff/NAME/parasitics/SS.spef`` and ``FF.spef``
+     - ``SCRIPTS_SLICE_SIGNOFF``, ``SCRIPTS_TOP_SIGNOFF`` (the run's folder)
+   * - scan chains
+     - ``build/flow/NAME/results/asap7/NAME/base/scan_chains.json``
+     - ``SCRIPTS_SLICE_RESULTS``, ``SCRIPTS_TOP_RESULTS``
+   * - constraints
+     - ``constraints/peu_slice.sdc``, ``constraints/peu.sdc``
+     - none
+
+Note that signoff names the parasitics by corner (``SS``, ``FF``, ``TT``),
+not by the flow's names slow and fast. A kept run can stand in for the
+latest one, for example
+``make flat-timing-slice SCRIPTS_SLICE_SIGNOFF=build/views/signoff-slice-12``.
+A netlist variable may also name a database, whose netlist OpenROAD then
+writes, so ``SCRIPTS_SLICE_NETLIST=build/flow/peu_slice/results/asap7/peu_slice/base/3_place.odb``
+runs a simulation on the placement.
 
 .. list-table::
    :header-rows: 1
@@ -29,20 +69,18 @@ in FAIL with the cause. Build products go under ``build/scripts/``.
    * - make target
      - runs
    * - ``scan-shift-slice``, ``scan-shift-top``, ``scan-shift``
-     - ``scripts/scan_shift.py`` on the partition, on the top, or both
+     - ``scripts/scan_shift.py`` on the partition, on the top with the partition's netlist, or both
    * - ``xprop-rtl``, ``xprop-netlist``, ``xprop``
-     - ``scripts/xprop_sim.py`` on the RTL or the netlists of both levels, or all four
-   * - ``flat-timing``
-     - ``scripts/flat_timing.py`` on the final netlists and SPEF that signoff writes
+     - ``scripts/xprop_sim.py`` on the RTL or the final netlists of both levels, or all four
+   * - ``flat-timing-slice``, ``flat-timing-top``, ``flat-timing``
+     - ``scripts/flat_timing.py`` on the partition alone, on the top through all eight copies, or both
    * - ``flat-timing-placed``
-     - the same on the placed netlists without parasitics
+     - the top and the partition placed, without parasitics
    * - ``scripts-selftest``
      - the bad-input tests of all three scripts
 
-The targets are in ``scripts/scripts.mk``. They read the database of
-``SCRIPTS_STAGE`` of each level, ``6_final`` by default. While the levels
-are only placed, ``make scan-shift-slice SCRIPTS_STAGE=3_place`` runs on the
-placement. ``SCRIPTS_JOBS`` (3) sets how many timing sessions run at once.
+``SCRIPTS_JOBS`` (3) sets how many timing sessions run at once, each on
+one thread.
 
 Cell models
 ~~~~~~~~~~~
@@ -63,13 +101,12 @@ the project's models in ``tb/models/``, which start unknown.
 Scan shift
 ~~~~~~~~~~
 
-The chains come from the scan chain definitions that the flow writes with
-each placement (``scan_chains.json``): ``chains`` at the partition, and at
-the top ``chains`` for its own four and ``segments`` for the 64 that run
-through the partitions. Icarus simulates the netlist that OpenROAD writes
-from the database, at the top together with the partition's netlist, with
-``test_mode`` at 1, ``scan_en`` at the file's shift value, the clock at
-10 ns (100 MHz) and every other input at 0.
+The chains come from the scan chain file: ``chains`` at the partition, and
+at the top ``chains`` for its own four and ``segments`` for the 64 that run
+through the partitions. Icarus simulates the final netlist, at the top
+together with the partition's netlist, which every copy uses. It holds
+``test_mode`` at 1, ``scan_en`` at the file's shift value and every other
+input at 0, and runs the clock at 10 ns (100 MHz).
 
 Every scan input receives 177 bits at once: a walking one (eight zeros, a
 one, eight zeros), eight times ``0011``, and 128 random bits seeded for each
@@ -97,15 +134,15 @@ Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Icarus (``-g2012``) simulates the RTL that ``design.json`` or
-``designs/peu_slice.json`` lists, or a netlist with ``--odb`` or
-``--netlist``. Every input is held at 0, so ``scan_en`` and ``test_mode``
-are 0, and the memories start unknown. ``rst_n`` is held low for 16 clock
-cycles, the minimum that the specification gives, and released at a falling
-edge. At the top, ``trst_n`` is held low for two TCK periods and ``tms`` is
-then held at 1 for five TCK edges. From the release of ``rst_n``, each
-control output is sampled at every falling edge of ``clk`` for 400 cycles,
-and ``tdo`` at every rising edge of ``tck`` after the TAP reset. A sample
-that holds an X or Z bit fails.
+``designs/peu_slice.json`` lists, or a netlist with ``--netlist`` or
+``--odb``. Every input is held at 0, so ``scan_en`` and ``test_mode`` are
+0, and the memories start unknown. ``rst_n`` is held low for 16 clock
+cycles, the minimum that the specification gives, and released at a
+falling edge. At the top, ``trst_n`` is held low for two TCK periods and
+``tms`` is then held at 1 for five TCK edges. From the release of
+``rst_n``, each control output is sampled at every falling edge of ``clk``
+for 400 cycles, and ``tdo`` at every rising edge of ``tck`` after the TAP
+reset. A sample that holds an X or Z bit fails.
 
 .. list-table::
    :header-rows: 1
@@ -118,49 +155,105 @@ that holds an X or Z bit fails.
      - ``res_valid``, ``sts_busy``, ``sts_done``, ``sts_tag_error``, ``sts_parity_error``, ``bist_done``, ``op_credit``
 
 Icarus reads all of the RTL, with three limits that the script reports in
-each run. It skips the concurrent assertions (26 at the top, 16 in the
-partition, run with ``-gsupported-assertions``), ignores the ``unique``
-qualifier of four case statements, and makes the ``always_comb`` blocks with
-constant bit selects sensitive to the whole vector (12 places at the top,
-one in the partition). None of these changes what the outputs show.
+each run. It skips the concurrent assertions (run with
+``-gsupported-assertions``), ignores the ``unique`` qualifier of case
+statements, and makes the ``always_comb`` blocks with constant bit selects
+sensitive to the whole vector. None of these changes what the outputs show.
+An assertion that Icarus does check and that fails prints a line of its
+own, which fails the run.
 
 Flat timing
 ~~~~~~~~~~~
 
-Each mode (func, bist, shift, tap) and corner (slow at SS, fast at FF) is
-one OpenSTA session of ``scripts/flat_timing.tcl``. The session reads the
-corner's Liberty of all three flavours and the fakeram views, reads every
-level's netlist and links the top through them, so that the top and all
-eight copies of the partition are timed cell by cell. It then reads the
-partition's SPEF once for each copy with ``read_spef -path u_slice<k>``,
-the top's SPEF, and ``constraints/peu.sdc`` with ``SIGNOFF_MODE`` set to the
-mode, and propagates the clocks. Setup and hold are reported at both
-corners, and any negative slack fails. A session also fails when a driver
-with a load has no parasitics, when a cell other than a tap, filler or
-decap links as a black box, or when no path is constrained. Nets that cross
-a partition's edge are annotated in part by each SPEF and are not counted
-as missing.
+Each mode (func, bist, shift, tap) and corner (SS and FF) is one OpenSTA
+session of ``scripts/flat_timing.tcl``. The session reads the corner's
+Liberty of all three flavours and the fakeram views, reads every level's
+netlist and links the top through them, so that the top and all eight
+copies of the partition are timed cell by cell. It reads the partition's
+SPEF once for each copy with ``read_spef -path u_slice<k>``, then the top's
+SPEF, and then the SDC with ``SIGNOFF_MODE`` set to the mode, as signoff
+sets it. The clocks are propagated, with on-chip variation, recovery,
+removal and clock gating checks as in signoff. Setup and hold are reported,
+and any negative slack fails.
 
-Before routing, ``--no-parasitics`` times the placed netlists with pin loads
-only and ideal clocks. Every line of such a run says so, and it is not a
-sign-off result. The flow's final netlist and SPEF for sign-off are those
-that signoff writes, ``build/signoff/NAME/layout/final.v`` and
-``build/signoff/NAME/parasitics/CORNER.spef``:
+Four details keep the session equal to signoff's own timing.
 
-.. code-block:: none
+* The SPEF is read again after the SDC. The SDC asks for the mean clock
+  arrival, and the timer then keeps each net's reduced model, which a load
+  set later does not reach.
+* OpenSTA passes no clock edge through an ICG whose enable is held at 1
+  while its arc has the condition ``(ENA) + (!ENA * SE)``. Like signoff,
+  the script times the sequential cells from a run-time copy of the kit's
+  Liberty without that condition, in ``build/scripts/flat_timing/TOP/liberty``.
+* The fakeram Liberty is one nominal view for every corner, which
+  ``constraints/peu_slice.sdc`` derates by 10%. The top's SDC has no memory
+  of its own, so the session applies the same derate to the memories of
+  every copy.
+* A name in the SDC that matches nothing fails the session, as does a
+  driver with a load and no parasitics, a cell other than a tap, filler or
+  decap that links as a black box, and a mode without a constrained path.
+  Nets that cross a partition's edge are annotated in part by each SPEF and
+  are not counted as missing.
 
-   scripts/flat_timing.py --top peu \
-     --netlist build/signoff/peu/layout/final.v --netlist build/signoff/peu_slice/layout/final.v \
-     --sdc constraints/peu.sdc --spef build/signoff/peu/parasitics/{corner}.spef \
-     --block-spef peu_slice=build/signoff/peu_slice/parasitics/{corner}.spef
+Two differences remain. In flat timing the port budgets of ``peu.sdc``
+count from the register nearest the mean arrival of all registers, those
+inside the partition copies and the memories' clock pins included, while
+signoff's run at the top sees only the top's own registers. In bist mode
+the partition's case analysis on the March controller is not applied at
+the top, so both collar positions are timed there, which can only be more
+pessimistic.
+
+``flat-timing-slice`` runs the partition alone with its own SDC, so its
+figures can be held against the partition's signoff run. Before routing,
+``--no-parasitics`` times placed netlists with pin loads only and ideal
+clocks. Every line of such a run says so, and it is not a sign-off result.
+
+Floorplan and scan targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_targets.py`` reads a placed or routed database of one
+level in OpenROAD's Python and holds it and the flow's settings to the
+targets: utilization, macro legality and supply, SLVT share, routing layers,
+pin sides, the clock pin, the memory row, the slices' orientation and
+channels, the keep-out, and the scan chains. ``make slice-targets`` and
+``make top-targets`` run it. The checks that concern sign-off are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - ``routing_layer_setting``
+     - ``MAX_ROUTING_LAYER`` of the flow is the specification's top layer (M6 in the partition, M7 at the top), and ``MIN_ROUTING_LAYER`` lies below it
+   * - ``routing_layers``
+     - no wire, via pad or signal pin above the specification's top layer
+   * - ``signal_layers``
+     - every signal wire segment between the flow's ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` (M2 to M6 in the partition, M2 to M7 at the top); via pads are not counted
+   * - ``chain_membership``, ``lockup_latches``
+     - every scan flop in exactly one chain or top segment, and every chain and segment ends on a DLL lockup latch
+   * - ``chain_segments``
+     - the 64 top segments follow each of the eight chains of each of the eight copies once, each was stitched for the length that the partition's chain file gives now, and its stated length is that length plus its own flops
+   * - ``chain_balance``
+     - the partition's chains equal within one flop; at the top all 68 chains (the four own chains, and each segment with the partition chain ahead of it) within 3% of their mean
+   * - ``clock_slew_limit``
+     - no SDC (``constraints/*.sdc`` unless ``--sdc`` names others) has ``set_max_transition -clock_path``
+
+None of our SDCs limits clock-path slew, so signoff's own clock-pin slew
+check stands alone, and no reading of the slew at every clock-tree pin is
+written. ``clock_slew_limit`` fails as soon as an SDC sets such a limit, so
+that the reading at every corner and mode is written before the limit can
+pass unmeasured.
 
 Bad-input tests
 ~~~~~~~~~~~~~~~
 
 Each script is seen to fail. The tests feed it a small design of their own
-and bad variants of it, written into ``build/scripts/tests/``, and check
-the exit status, the closing line and its cause. ``make scripts-selftest``
-runs all three in about a minute and a half.
+from ``tests/cases/`` and bad variants of it, written into
+``build/scripts/tests/``, and check the exit status, the closing line and
+its cause. A garbled line and a crash are made by a stand-in for the tool
+(``vvp`` or ``sta``) placed first on ``PATH``. ``scripts/selftest.py``
+runs the cases of all three tests. ``make scripts-selftest`` takes about a
+minute and a half.
 
 .. list-table::
    :header-rows: 1
@@ -169,72 +262,128 @@ runs all three in about a minute and a half.
      - good input that passes
      - bad inputs and settings that fail
    * - ``tests/scan_shift/test_scan_shift.py``
-     - two chains of six flops with lockup latches (``scan_pair.v``)
-     - a flop left out of a chain, a wrong length, a wrong inversion count, an open scan input, chains 6 and 5 long, scan_en held off, no netlist, an unreadable chain file, no simulator, a time-out
+     - two chains of six flops with lockup latches (``tests/cases/scan_shift/scan_pair.v``)
+     - a flop left out of a chain, a wrong length, a wrong inversion count, an open scan input, chains 6 and 5 long, scan_en held off, no netlist, an unreadable chain file, no simulator, a garbled sample line, a simulator crash, a time-out
    * - ``tests/xprop/test_xprop.py``
-     - a small state machine with a memory read behind a valid (``xprop_unit.sv``)
-     - a state flop without reset, memory data on an output, a reset of the wrong polarity, an output that is not there, a source Icarus can't read, a missing source, no simulator, a time-out
+     - a small state machine with a memory read behind a valid (``tests/cases/xprop/xprop_unit.sv``)
+     - a state flop without reset, memory data on an output, a reset of the wrong polarity, an output that is not there, a source Icarus can't read, a missing source, no simulator, a garbled sample line, a simulator crash, a time-out
    * - ``tests/flat_timing/test_flat_timing.py``
-     - a top with two copies of a small block (``pair_top.v``, ``pair_block.v``), without and with SPEF
-     - a clock too fast, an input without hold margin, a net left out of the block's SPEF, no block netlist (black box), a missing SPEF, a SPEF for a block that is not there, no SPEF without the flag, a missing SDC, no timer, a time-out
+     - a top with two copies of a small block (``tests/cases/flat_timing/pair_top.v``, ``pair_block.v``), without and with SPEF named ``SS.spef`` and ``FF.spef``
+     - a clock too fast, an input without hold margin, an SDC that names a port that is not there, a net left out of the block's SPEF, no block netlist (black box), SPEF named slow and fast, a SPEF for a block that is not there, no SPEF without the flag, a missing SDC, no timer, a garbled result line, a timer crash, a time-out
+   * - ``tests/test_check_targets.py``
+     - none (the routed partition below passes)
+     - a slice with one fault for each of 14 checks (``tests/cases/check_targets/bad_slice.def``), and a top with signal wires on M1 and M8, an SDC that limits clock-path slew, a segment stitched for a partition chain of the wrong length and 68 chains far apart (``bad_top.def``, ``clock_slew.sdc``)
 
 The flat timing test writes the SPEF of both levels from their netlists,
-one lumped capacitance and a star of resistors for each net.
+one lumped capacitance and a star of resistors for each net, and the target
+test writes its top's chain files, so that neither is committed.
 
-Results before routing
-----------------------
+Results
+-------
 
-Nothing is routed yet, so the scripts have run on placements only.
+The partition's routed database of run slice-12 (commit 3b2d87a) is kept in
+``build/views/slice-3b2d87a``, and its signoff output in
+``build/views/signoff-slice-12``, whose ``layout/final.v`` is the same file
+as the flow's ``6_final.v``. The top is not routed yet. Its runs below used
+the top's placement that followed run top-9 (40,963 instances, copied to
+``build/scripts/runs/top_place_copy``), which was stitched against the
+slice-12 chain file.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - database
+     - inputs
      - result
      - time
    * - scan shift, partition
-     - ``peu_slice`` placement
+     - ``build/views/slice-3b2d87a``
      - PASS, 8 chains of 696 to 697 flops, each delivered after its length, 0.11% from the mean
      - 21 s
    * - scan shift, top
-     - ``peu`` trial placement, with the partition's placement
-     - FAIL: chains 0 to 3 (654 to 655 flops) pass, the 64 others deliver after 885 to 887 cycles instead of 649 to 650
-     - 9 min
+     - top placement, partition's final netlist
+     - PASS, 68 chains of 788 to 795 flops, each delivered after its length, 0.84% from the mean
+     - 4.5 min
    * - four-state, RTL
      - ``peu`` and ``peu_slice``
      - PASS, no control output unknown in 400 cycles
      - 3 s
    * - four-state, netlists
-     - ``peu_slice`` placement, and ``peu`` trial placement with it
+     - ``build/views/signoff-slice-12``, and the top placement with it
      - PASS at both levels
-     - 7 s and 3.5 min
-   * - flat timing without parasitics
-     - ``peu`` trial placement with the ``peu_slice`` placement
-     - setup met in every mode at both corners (worst 116.6 ps, slow), hold met at slow (5.7 ps) and missed at fast (-15.8 ps)
-     - 73 s
+     - 7 s and 57 s
+   * - flat timing, partition alone
+     - ``build/views/signoff-slice-12``, ``constraints/peu_slice.sdc``
+     - PASS, setup 60.2 ps (func, bist and tap at SS), hold 3.8 ps (every mode at FF)
+     - 64 s
+   * - flat timing, top
+     - top placement with estimated SPEF, partition's final netlist and SPEF
+     - path exercised only (see below)
+     - 8.7 min
+   * - targets, partition
+     - ``build/views/slice-3b2d87a/6_final.odb``
+     - every check passes but utilization, 54.38% against 52 +/- 0.5% (see below)
+     - 1 min
+   * - targets, top
+     - top placement, slice-12 chain file
+     - PASS, 68 chains of 788 to 795 flops, 0.84% from the mean, all 64 segments stitched for the partition's 696 and 697
+     - 1 min
 
-The trial placement of the top was stitched for partition chains of 550
-flops, from a stand-in view of the partition, while the partition's
-placement that it ran with had chains of 786 and 787 flops. Each of the 64
-chains through a partition delivered after exactly the partition's real
-chain plus its top segment (885 to 887 cycles), so the shift path works
-through the partition, its lockup latch and the top segment, and the top
-must be stitched again against the partition's own chain file. The top's
-run takes about four minutes to compile the 345,000 instances and five to
-simulate 1,132 cycles.
+The partition's flat timing finds the same worst paths as its signoff run
+(``u_sequencer.write_bank[1]`` to ``u_sequencer.write_tile[7]`` for setup
+at SS, ``scan_out[0]`` for setup at FF, and
+``u_operand_buffer.g_entry[1].value[66]`` to
+``u_sequencer.bank_address[17]`` for hold), with the same slack except on
+``scan_out[0]``.
 
-The hold misses at the fast corner are the fakeram address and data inputs,
-which need 50 ps of hold while the placed netlist has ideal clocks and no
-hold buffers yet (for example ``u_slice0/g_bank[3].u_mem.u_ram/addr_in[1]``,
-42.2 ps against 58.0 ps). Hold is repaired after the clock tree. Each
-session of the flat top links 344,794 instances and takes 22 to 27 s
-without parasitics.
+.. list-table::
+   :header-rows: 1
 
-The path with parasitics was exercised on the same trial placement with
-SPEF that OpenROAD estimated from the placement of each level: all eight
-copies were annotated, no driver with a load was left without parasitics,
-and 1,305 drivers on nets across a partition's edge were annotated in part.
-Reading the SPEF of eight copies took about 2.5 minutes. Its slack means
-nothing, since the clocks were propagated through nets that have no tree
-yet. The final netlists, routed SPEF and the final top have not been timed.
+   * - mode and corner
+     - signoff slice-12
+     - flat timing
+   * - func, bist, tap at SS
+     - setup 60.2, hold 18.1 ps
+     - setup 60.2, hold 18.1 ps
+   * - func, bist, tap at FF
+     - setup 132.5, hold 3.8 ps
+     - setup 132.4, hold 3.8 ps
+   * - shift at SS
+     - setup 2329.9, hold 18.1 ps
+     - setup 2331.4, hold 18.1 ps
+   * - shift at FF
+     - setup 2396.6, hold 3.8 ps
+     - setup 2396.5, hold 3.8 ps
+
+The differences (+1.5 ps at SS and -0.1 ps at FF) lie on the budget of
+``scan_out[0]``, which counts from the register nearest the mean clock
+arrival. In OpenROAD, signoff leaves the memories' clock pins out of that
+mean. In OpenSTA there is no database to tell a macro, so the nine memory
+clock pins count among the 5,591 registers, and another register is taken
+as the reference. At SS in shift mode that is
+``u_operand_buffer.g_entry[9].value[42]`` at 243.2 ps instead of
+``u_mac0.u_mulred.product_rows[197]`` at 241.7 ps. A run without the
+second SPEF read and without the ICG copy gave the same figures. The partition sets no load after the arrival, and
+the clock gates' arc condition changed no worst path here.
+
+The top's flat run used an SPEF that OpenROAD estimated from the top's
+placement, and the routed SPEF of the partition for all eight copies. It
+linked 259,163 instances, every loaded driver was annotated and 1,284
+drivers on nets across a partition's edge were annotated in part. No SDC
+name went unmatched and no cell was a black box. Its slack (setup down to
+-13.1 ns) means nothing, because the top has no clock tree yet and the
+clock is propagated through its unbuffered net. A session took about three
+minutes, most of it reading the eight SPEF copies twice.
+
+The partition's utilization of 54.38% is that of the routed database,
+which holds the buffers of timing repair and hold fixing. The target is
+set on the first placement, and CI checks it there.
+
+Not run yet
+~~~~~~~~~~~
+
+The top is not routed, so neither ``flat-timing-top``, ``scan-shift-top``
+nor ``xprop-netlist`` has run on its final netlist, and no result above is
+the top's sign-off result. Flat timing covers SS and FF only, the corners
+that the requirements name for setup and hold. The new partition build
+under ``build/flow/peu_slice`` had not finished when these runs were made.
