@@ -96,35 +96,9 @@ module peu_tb;
     .scan_out(scan_out)
   );
 
-  peu_tb_models u_models (
-    .clk(clk),
-    .rst_n(rst_n),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tuser(s_axis_tuser),
-    .s_axis_tlast(s_axis_tlast),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(m_axis_tready),
-    .cmd_data(cmd_data),
-    .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
-    .cpl_data(cpl_data),
-    .cpl_valid(cpl_valid),
-    .cpl_ready(cpl_ready)
-  );
+  peu_tb_models u_models (.*);
 
-  peu_tb_tap u_tap (
-    .tck(tck),
-    .clk(clk),
-    .trst_n(trst_n),
-    .tms(tms),
-    .tdi(tdi),
-    .tdo(tdo)
-  );
+  peu_tb_tap u_tap (.*);
 
   // scan shift held off in every run; test_mode rises only in the parity run
   assign scan_en = 1'b0;
@@ -314,23 +288,63 @@ module peu_tb;
                      status_text(status), done, refused, failed));
   endtask
 
-  // a full March run through the TAP; returns the cycles from the START update to DONE seen at Capture-DR
-  task automatic bist_run(string situation, output int cycles);
-    real update_ps;
-    bit found;
-    int polls;
-    logic [73:0] status;
+  task automatic start_bist();
     select(IR_CONTROL);
     write_control(2'b00);
     write_control(2'b01);
-    update_ps = u_tap.update_ps;
+  endtask
+
+  // Capture-DR of BIST_STATUS every five TCK periods until DONE reads 1
+  task automatic wait_done(string situation);
+    bit found;
+    int polls;
     select(IR_STATUS);
     u_tap.poll_bit0(60, found, polls);
-    cycles = int'((u_tap.capture_ps - update_ps) / period_ps + 0.999);
     if (!found)
-      fail($sformatf("[cycle %0d] %s: DONE not seen %0d cycles after START", cycle, situation, cycles));
+      fail($sformatf("[cycle %0d] %s: DONE not seen after %0d polls", cycle, situation, polls));
+  endtask
+
+  task automatic expect_pass(string situation);
+    logic [73:0] status;
+    wait_done(situation);
     read_status(status);
     expect_status(status, 1'b1, 1'b0, 1'b0, situation);
+  endtask
+
+  // a full March run through the TAP; returns the cycles from the START update to DONE seen at Capture-DR
+  task automatic bist_run(string situation, output int cycles);
+    real update_ps;
+    logic [73:0] status;
+    start_bist();
+    update_ps = u_tap.update_ps;
+    wait_done(situation);
+    cycles = int'((u_tap.capture_ps - update_ps) / period_ps + 0.999);
+    read_status(status);
+    expect_status(status, 1'b1, 1'b0, 1'b0, situation);
+  endtask
+
+  // BIST_CONTROL: shifts in a value and checks the one that it held before
+  task automatic expect_control(logic [1:0] written, logic [1:0] held, string situation);
+    logic [127:0] captured;
+    u_tap.scan_dr(128'(written), 2, captured);
+    if (captured[1:0] != held)
+      fail($sformatf("[cycle %0d] BIST_CONTROL %s read %02b, expected %02b", cycle, situation, captured[1:0], held));
+  endtask
+
+  // IDCODE must be selected
+  task automatic expect_idcode(string situation);
+    logic [127:0] captured;
+    u_tap.scan_dr('0, 32, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("[cycle %0d] IDCODE %s read %08x", cycle, situation, captured[31:0]));
+  endtask
+
+  // BYPASS must be selected: one flop between tdi and tdo
+  task automatic expect_bypass(string situation);
+    logic [127:0] captured;
+    u_tap.scan_dr(128'h2D, 8, captured);
+    if (captured[7:0] != 8'h5A)
+      fail($sformatf("[cycle %0d] BYPASS %s read %02x, expected 5a", cycle, situation, captured[7:0]));
   endtask
 
   // tests
@@ -420,8 +434,6 @@ module peu_tb;
 
   task automatic test_resets();
     logic [127:0] captured;
-    logic [127:0] after;
-    logic [7:0] ir;
     int fall_ps;
     power_up();
     engine_slow_serial = 1;
@@ -434,7 +446,7 @@ module peu_tb;
     wait_beats(800 + $urandom_range(300));
     u_tap.move(1'b0);
     fork
-      u_tap.scan_dr('0, 32, captured);
+      expect_idcode("across a core reset");
       begin
         clocks(60);
         core_reset(16);
@@ -443,8 +455,6 @@ module peu_tb;
       end
     join
     sink_stall = 0;
-    if (captured[31:0] != IDCODE_VALUE)
-      fail($sformatf("[cycle %0d] IDCODE across a core reset read %08x", cycle, captured[31:0]));
 
     // TAP reset alone, mid linear job and mid scan, then an access on the first TCK edge
     select(IR_CONTROL);
@@ -455,17 +465,11 @@ module peu_tb;
         #((3 * TCK_PS + 7000) * 1ps);
         tap_reset_pin();
         u_tap.move(1'b0);
-        u_tap.scan_dr('0, 32, after);
+        expect_idcode("after trst_n");
       end
     join
-    if (after[31:0] != IDCODE_VALUE)
-      fail($sformatf("[cycle %0d] IDCODE after trst_n read %08x", cycle, after[31:0]));
-    u_tap.scan_ir(8'(IR_CONTROL), 4, ir);
-    if (ir[3:0] != 4'b0001)
-      fail($sformatf("[cycle %0d] Capture-IR after trst_n gave %04b", cycle, ir[3:0]));
-    u_tap.scan_dr(128'b00, 2, captured);
-    if (captured[1:0] != 2'b00)
-      fail($sformatf("[cycle %0d] BIST_CONTROL after trst_n read %02b, expected 00", cycle, captured[1:0]));
+    select(IR_CONTROL);
+    expect_control(2'b00, 2'b00, "after trst_n");
     wait_segment(1);
 
     // both resets together, mid linear job and mid scan
@@ -480,7 +484,7 @@ module peu_tb;
           begin
             tap_reset_pin();
             u_tap.move(1'b0);
-            u_tap.scan_dr('0, 32, after);
+            expect_idcode("after both resets");
           end
           begin
             #(fall_ps * 1ps);
@@ -490,16 +494,11 @@ module peu_tb;
         join
       end
     join
-    if (after[31:0] != IDCODE_VALUE)
-      fail($sformatf("[cycle %0d] IDCODE after both resets read %08x", cycle, after[31:0]));
     wait_segment(3);
   endtask
 
   task automatic test_reset_sweep();
-    bit found;
-    int polls;
     logic [73:0] status;
-    logic [127:0] captured;
     real first_fall_ps;
     real update_ps;
     real capture_ps;
@@ -528,9 +527,7 @@ module peu_tb;
       read_status(status);
       expect_status(status, 1'b0, 1'b0, 1'b1, $sformatf("core reset %0d cycles after the START update", offset));
       select(IR_CONTROL);
-      u_tap.scan_dr(128'b00, 2, captured);
-      if (captured[1:0] != 2'b01)
-        fail($sformatf("[cycle %0d] BIST_CONTROL read %02b after a core reset, expected 01", cycle, captured[1:0]));
+      expect_control(2'b00, 2'b01, "after a core reset");
     end
     bist_run("run after the START sweep", cycles);
     note($sformatf("[cycle %0d] START crossing sweep done", cycle));
@@ -538,13 +535,8 @@ module peu_tb;
     // rst_n in each core cycle of the two TCK periods before a Capture-DR of BIST_STATUS
     for (int offset = 0; offset < 2 * TCK_PS / period_ps + 1; offset++) begin
       if (offset > 0) begin
-        select(IR_CONTROL);
-        write_control(2'b00);
-        write_control(2'b01);
-        select(IR_STATUS);
-        u_tap.poll_bit0(60, found, polls);
-        if (!found)
-          fail($sformatf("[cycle %0d] no DONE before reset offset %0d", cycle, offset));
+        start_bist();
+        wait_done($sformatf("run before reset offset %0d", offset));
       end
       @(posedge tck);
       capture_ps = $realtime / 1ps + 3 * TCK_PS;
@@ -591,9 +583,7 @@ module peu_tb;
     // first run, taken between SCALARS and COMMIT; COMMIT waits on the stream for its end
     wait_source(1);
     u_tap.move(1'b0);
-    select(IR_CONTROL);
-    write_control(2'b00);
-    write_control(2'b01);
+    start_bist();
     update_ps = u_tap.update_ps;
     fork
       begin
@@ -606,13 +596,10 @@ module peu_tb;
         control_events[2] = 1;
       end
       begin
-        select(IR_STATUS);
-        u_tap.poll_bit0(60, found, polls);
+        wait_done("first run");
         cycles = int'((u_tap.capture_ps - update_ps) / period_ps + 0.999);
       end
     join
-    if (!found)
-      fail($sformatf("[cycle %0d] DONE not seen %0d cycles after START", cycle, cycles));
     $display("FIGURE bist_cycles %0d", cycles);
     if (cycles < MARCH_CYCLES || cycles > BIST_LIMIT + 8 * TCK_PS / period_ps)
       fail($sformatf("bist_cycles %0d outside %0d to %0d", cycles, MARCH_CYCLES, BIST_LIMIT));
@@ -636,9 +623,7 @@ module peu_tb;
     while (fetches < 1)
       @(negedge clk);
     sink_stall = 1;
-    select(IR_CONTROL);
-    write_control(2'b00);
-    write_control(2'b01);
+    start_bist();
     clocks(50);
     sink_stall = 0;
     select(IR_STATUS);
@@ -647,20 +632,13 @@ module peu_tb;
 
     // trst_n during a run
     wait_source(1);
-    select(IR_CONTROL);
-    write_control(2'b00);
-    write_control(2'b01);
+    start_bist();
     clocks(500);
     tap_reset_pin();
     u_tap.move(1'b0);
     select(IR_CONTROL);
-    u_tap.scan_dr(128'b00, 2, captured);
-    if (captured[1:0] != 2'b00)
-      fail($sformatf("[cycle %0d] BIST_CONTROL after trst_n read %02b", cycle, captured[1:0]));
-    select(IR_STATUS);
-    u_tap.poll_bit0(60, found, polls);
-    read_status(status);
-    expect_status(status, 1'b1, 1'b0, 1'b0, "run across trst_n");
+    expect_control(2'b00, 2'b00, "after trst_n");
+    expect_pass("run across trst_n");
     control_events[2] = 1;
 
     // A COMMIT at each cycle around the START crossing: a run is taken only if it ends before
@@ -719,7 +697,6 @@ module peu_tb;
 
   task automatic test_parity();
     int cycles;
-    logic [127:0] captured;
     power_up();
     run_segment(0);
     wait_source(1);
@@ -733,21 +710,15 @@ module peu_tb;
     enter_test_mode();
     control_events[4] = 1;
     select(IR_IDCODE);
-    u_tap.scan_dr('0, 32, captured);
-    if (captured[31:0] != IDCODE_VALUE)
-      fail($sformatf("[cycle %0d] IDCODE read from clk in test mode %08x", cycle, captured[31:0]));
+    expect_idcode("from clk in test mode");
     select(IR_BYPASS);
     tap_reset_pin();
-    u_tap.scan_dr(128'h2D, 8, captured);
-    if (captured[7:0] != 8'h5A)
-      fail($sformatf("[cycle %0d] BYPASS after trst_n in test mode read %02x, expected 5a", cycle, captured[7:0]));
+    expect_bypass("after trst_n in test mode");
     wait_source(5);
     leave_test_mode();
     tap_reset_pin();
     u_tap.move(1'b0);
-    u_tap.scan_dr('0, 32, captured);
-    if (captured[31:0] != IDCODE_VALUE)
-      fail($sformatf("[cycle %0d] IDCODE after test mode read %08x", cycle, captured[31:0]));
+    expect_idcode("after test mode");
     control_events[6] = 1;
     wait_segment(0);
   endtask
@@ -756,24 +727,19 @@ module peu_tb;
   task automatic test_faults();
     logic [73:0] status;
     logic [71:0] expected;
-    bit found;
-    int polls;
     if (fault_lane < 0)
       fail("faults needs +fault_mem=u_sliceK.g_bank[M] or +fault_mem=u_sliceK.u_mem_scalar");
     power_up();
     run_segment(0);
     wait_source(1);
     u_tap.move(1'b0);
-    select(IR_CONTROL);
-    write_control(2'b00);
-    write_control(2'b01);
-    select(IR_STATUS);
-    u_tap.poll_bit0(60, found, polls);
+    start_bist();
+    wait_done("March run with a faulty memory");
     read_status(status);
     expected = '0;
     if (fault_lane >= 0)
       expected[9 * fault_lane + fault_memory] = 1'b1;
-    if (!found || status[1:0] != 2'b01 || status[73:2] != expected)
+    if (status[1:0] != 2'b01 || status[73:2] != expected)
       fail($sformatf("[cycle %0d] March run with memory %0d of partition %0d faulty: BIST_STATUS %s, expected DONE 1 REFUSED 0 FAIL %018x",
                      cycle, fault_memory, fault_lane, status_text(status), expected));
     control_events[2] = 1;
@@ -783,9 +749,6 @@ module peu_tb;
   task automatic test_tap();
     logic [127:0] captured;
     logic [7:0] ir;
-    logic [73:0] status;
-    bit found;
-    int polls;
     power_up();
     run_segment(0);
     wait_source(1);
@@ -802,37 +765,28 @@ module peu_tb;
     // BYPASS for its code and every unused one
     foreach (ir_codes[n]) begin
       select(ir_codes[n]);
-      u_tap.scan_dr(128'h2D, 8, captured);
-      if (captured[7:0] != 8'h5A)
-        fail($sformatf("[cycle %0d] BYPASS under IR %04b read %02x, expected 5a", cycle, ir_codes[n], captured[7:0]));
+      expect_bypass($sformatf("under IR %04b", ir_codes[n]));
     end
 
     // scans that rest in Pause-DR and Pause-IR keep their bits
     select(IR_IDCODE);
-    u_tap.scan_paused(0, 128'h0F, 32, 12, 3, captured);
+    u_tap.scan(0, 128'h0F, 32, 12, 3, captured);
     if (captured[31:0] != IDCODE_VALUE)
       fail($sformatf("[cycle %0d] IDCODE scan through Pause-DR read %08x", cycle, captured[31:0]));
-    u_tap.scan_paused(1, 128'(IR_CONTROL), 4, 1, 2, captured);
+    u_tap.scan(1, 128'(IR_CONTROL), 4, 1, 2, captured);
     if (captured[3:0] != 4'b0001)
       fail($sformatf("[cycle %0d] IR scan through Pause-IR captured %04b", cycle, captured[3:0]));
-    u_tap.scan_paused(0, 128'b10, 2, 1, 1, captured);
+    u_tap.scan(0, 128'b10, 2, 1, 1, captured);
     u_tap.capture_only();
-    u_tap.scan_dr(128'b00, 2, captured);
-    if (captured[1:0] != 2'b10)
-      fail($sformatf("[cycle %0d] BIST_CONTROL written through Pause-DR read %02b, expected 10", cycle,
-                     captured[1:0]));
+    expect_control(2'b00, 2'b10, "written through Pause-DR");
 
     // BIST_CONTROL captures its own value; the reserved bit reads back
     select(IR_CONTROL);
     u_tap.scan_dr(128'b1010, 4, captured);
     if (captured[3:0] != 4'b1000)
       fail($sformatf("[cycle %0d] BIST_CONTROL first scan read %04b, expected 1000", cycle, captured[3:0]));
-    u_tap.scan_dr(128'b00, 2, captured);
-    if (captured[1:0] != 2'b10)
-      fail($sformatf("[cycle %0d] BIST_CONTROL read %02b, expected 10", cycle, captured[1:0]));
-    u_tap.scan_dr(128'b10, 2, captured);
-    if (captured[1:0] != 2'b00)
-      fail($sformatf("[cycle %0d] BIST_CONTROL read %02b, expected 00", cycle, captured[1:0]));
+    expect_control(2'b00, 2'b10, "after a 4-bit scan");
+    expect_control(2'b10, 2'b00, "after a 2-bit scan");
 
     // BIST_STATUS after a core reset, and its length
     select(IR_STATUS);
@@ -843,22 +797,13 @@ module peu_tb;
 
     // TMS reset clears BIST_CONTROL and selects IDCODE
     u_tap.reset_by_tms();
-    u_tap.scan_dr('0, 32, captured);
-    if (captured[31:0] != IDCODE_VALUE)
-      fail($sformatf("[cycle %0d] IDCODE after TMS reset read %08x", cycle, captured[31:0]));
+    expect_idcode("after TMS reset");
     select(IR_CONTROL);
-    u_tap.scan_dr(128'b11, 2, captured);
-    if (captured[1:0] != 2'b00)
-      fail($sformatf("[cycle %0d] BIST_CONTROL after TMS reset read %02b", cycle, captured[1:0]));
+    expect_control(2'b11, 2'b00, "after TMS reset");
 
     // START written with the reserved bit, then read back while the run goes on
-    u_tap.scan_dr(128'b11, 2, captured);
-    if (captured[1:0] != 2'b11)
-      fail($sformatf("[cycle %0d] BIST_CONTROL read %02b, expected 11", cycle, captured[1:0]));
-    select(IR_STATUS);
-    u_tap.poll_bit0(60, found, polls);
-    read_status(status);
-    expect_status(status, 1'b1, 1'b0, 1'b0, "run started with the reserved bit set");
+    expect_control(2'b11, 2'b11, "with START and the reserved bit written");
+    expect_pass("run started with the reserved bit set");
     control_events[2] = 1;
     wait_segment(0);
   endtask

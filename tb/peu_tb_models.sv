@@ -264,6 +264,19 @@ module peu_tb_models
 
   // link monitors, called at each rising edge with the values sampled before it
 
+  // a command reads only slots with no pending write
+  function automatic void check_source(logic [63:0] command, int slot);
+    if (slot < 32 && pending[slot] != 0)
+      fail($sformatf("%s command %016x reads slot %0d while it has a pending write", where(), command, slot));
+  endfunction
+
+  // a command writes only slots with no reader and no pending write
+  function automatic void check_destination(logic [63:0] command, int slot);
+    if (slot < 32 && (readers[slot] != 0 || pending[slot] != 0))
+      fail($sformatf("%s command %016x writes slot %0d with readers %0d, pending %0d", where(), command, slot,
+                     readers[slot], pending[slot]));
+  endfunction
+
   function automatic void check_hazards(logic [63:0] command);
     int dst;
     int a;
@@ -273,37 +286,25 @@ module peu_tb_models
     b = int'(command[45:41]);
     case (command[63:60])
       CMD_MUL: begin
-        if (pending[a] != 0 || pending[b] != 0)
-          fail($sformatf("%s MUL %016x issued while a source slot is not ready", where(), command));
-        if (readers[dst] != 0 || pending[dst] != 0)
-          fail($sformatf("%s MUL %016x writes slot %0d with readers %0d, pending %0d", where(), command, dst,
-                         readers[dst], pending[dst]));
+        check_source(command, a);
+        check_source(command, b);
+        check_destination(command, dst);
       end
       CMD_RESCALE: begin
-        if (pending[a] != 0)
-          fail($sformatf("%s RESCALE %016x issued while slot %0d is not ready", where(), command, a));
-        if (readers[dst] != 0 || pending[dst] != 0)
-          fail($sformatf("%s RESCALE %016x writes slot %0d with readers %0d, pending %0d", where(), command, dst,
-                         readers[dst], pending[dst]));
+        check_source(command, a);
+        check_destination(command, dst);
       end
-      CMD_DROP: begin
-        if (readers[dst] != 0 || pending[dst] != 0)
-          fail($sformatf("%s DROP %016x of slot %0d with readers %0d, pending %0d", where(), command, dst,
-                         readers[dst], pending[dst]));
-      end
+      CMD_DROP: check_destination(command, dst);
       CMD_FETCH: begin
         if (command[40:39] == 2'b10) begin
           for (int j = 0; j < 8; j++) begin
-            if (a + j < 32 && pending[a + j] != 0)
-              fail($sformatf("%s FETCH %016x while basis slot %0d is not ready", where(), command, a + j));
-            if (dst + j < 32 && (readers[dst + j] != 0 || pending[dst + j] != 0))
-              fail($sformatf("%s FETCH %016x while sum slot %0d is busy", where(), command, dst + j));
+            check_source(command, a + j);
+            check_destination(command, dst + j);
           end
         end else begin
-          if (pending[a] != 0 || pending[b] != 0)
-            fail($sformatf("%s FETCH %016x while a source slot is not ready", where(), command));
-          if (readers[dst] != 0 || pending[dst] != 0)
-            fail($sformatf("%s FETCH %016x while slot %0d is busy", where(), command, dst));
+          check_source(command, a);
+          check_source(command, b);
+          check_destination(command, dst);
         end
         if (commits <= fetches)
           fail($sformatf("%s FETCH %016x with no COMMIT pending (%0d commits, %0d fetches)", where(), command,
@@ -395,21 +396,31 @@ module peu_tb_models
         job_index = fetches;
         job_fetch = command;
         fetches++;
-        if (command[40:39] == 2'b10) begin
-          for (int j = 0; j < 8; j++) begin
-            readers[a + j]++;
-            pending[dst + j]++;
-            writer[dst + j] = -1;
-          end
-        end else begin
-          readers[a]++;
-          readers[b]++;
-          pending[dst]++;
-          writer[dst] = -1;
-        end
+        job_references(command, 1);
       end
       default: fail($sformatf("%s command %016x has an unknown opcode", where(), command));
     endcase
+  endfunction
+
+  // A job reads eight basis slots and writes eight sums (baby step), or reads two slots and
+  // writes one (linear), from its FETCH to its last result. The written slots have no engine
+  // writer meanwhile (-1).
+  function automatic void job_references(logic [63:0] fetch, int change);
+    int dst;
+    int a;
+    int b;
+    int count;
+    dst = int'(fetch[55:51]);
+    a = int'(fetch[50:46]);
+    b = int'(fetch[45:41]);
+    count = (fetch[40:39] == 2'b10) ? 8 : 1;
+    for (int j = 0; j < count; j++) begin
+      readers[a + j] += change;
+      pending[dst + j] += change;
+      writer[dst + j] = (change > 0) ? -1 : 0;
+    end
+    if (count == 1)
+      readers[b] += change;
   endfunction
 
   function automatic void completion_accepted(logic [15:0] data);
@@ -435,25 +446,8 @@ module peu_tb_models
   endfunction
 
   function automatic void job_end();
-    int dst;
-    int a;
-    int b;
     logic [63:0] expected_digest;
-    dst = int'(job_fetch[55:51]);
-    a = int'(job_fetch[50:46]);
-    b = int'(job_fetch[45:41]);
-    if (job_fetch[40:39] == 2'b10) begin
-      for (int j = 0; j < 8; j++) begin
-        readers[a + j]--;
-        pending[dst + j]--;
-        writer[dst + j] = 0;
-      end
-    end else begin
-      readers[a]--;
-      readers[b]--;
-      pending[dst]--;
-      writer[dst] = 0;
-    end
+    job_references(job_fetch, -1);
     expected_digest = case_words[job_base + 3 * (first_job + job_index) + 2];
     if (digest != expected_digest)
       fail($sformatf("%s job %0d results digest %016x, the reference model gives %016x", where(),
@@ -574,6 +568,13 @@ module peu_tb_models
       programs_sent++;
   endfunction
 
+  // no handshake completes while the block is in reset
+  function automatic void expect_closed(string when);
+    if (s_axis_tready || m_axis_tvalid || cmd_valid || cpl_ready)
+      fail($sformatf("%s handshake output high %s: s_axis_tready %b m_axis_tvalid %b cmd_valid %b cpl_ready %b",
+                     where(), when, s_axis_tready, m_axis_tvalid, cmd_valid, cpl_ready));
+  endfunction
+
   // per-edge models
 
   always @(posedge clk) begin
@@ -584,9 +585,8 @@ module peu_tb_models
     // At power-up rst_n is low from time 0, so the outputs are judged from the first edge after
     // one in reset; nothing is judged before.
     if (!rst_n) begin
-      if (reset_seen && (s_axis_tready || m_axis_tvalid || cmd_valid || cpl_ready))
-        fail($sformatf("%s handshake output high in reset: s_axis_tready %b m_axis_tvalid %b cmd_valid %b cpl_ready %b",
-                       where(), s_axis_tready, m_axis_tvalid, cmd_valid, cpl_ready));
+      if (reset_seen)
+        expect_closed("in reset");
       reset_seen = 1;
       s_axis_tvalid <= 1'b0;
       cpl_valid <= 1'b0;
@@ -713,9 +713,7 @@ module peu_tb_models
   always @(negedge rst_n) begin
     reset_seen = 1;
     #(1ps);
-    if (s_axis_tready || m_axis_tvalid || cmd_valid || cpl_ready)
-      fail($sformatf("%s handshake output high right after rst_n fell: s_axis_tready %b m_axis_tvalid %b cmd_valid %b cpl_ready %b",
-                     where(), s_axis_tready, m_axis_tvalid, cmd_valid, cpl_ready));
+    expect_closed("right after rst_n fell");
     stale_tags = outstanding;
     abort = 1;
     s_axis_tvalid <= 1'b0;
@@ -726,9 +724,8 @@ module peu_tb_models
   end
 
   always @(negedge clk) begin
-    if (!rst_n && reset_seen && (s_axis_tready || m_axis_tvalid || cmd_valid || cpl_ready))
-      fail($sformatf("%s handshake output high in reset between clock edges: s_axis_tready %b m_axis_tvalid %b cmd_valid %b cpl_ready %b",
-                     where(), s_axis_tready, m_axis_tvalid, cmd_valid, cpl_ready));
+    if (!rst_n && reset_seen)
+      expect_closed("in reset between clock edges");
   end
 
   // source script
@@ -824,6 +821,7 @@ module peu_tb_models
     int limbs;
     int tiles;
     int per_position;
+    int outputs;
     int beat_number;
     int unit;
     beat_t position_beats [8];
@@ -845,6 +843,7 @@ module peu_tb_models
     limbs = int'(record[31:24]);
     tiles = int'(record[23:16]);
     per_position = (kind == 2) ? 8 : 2;
+    outputs = (kind == 2) ? 8 : 1;
     beat_number = 0;
     job_operand_beats = 0;
     for (int s = 0; s < 32; s++)
@@ -892,30 +891,23 @@ module peu_tb_models
             for (int k = 0; k < 8; k++)
               words[n][k] = position_beats[n].data[56 * k +: 56];
           end
+
+          // eight sums of a baby step, or one linear result, for slots from dst on
           if (kind == 2) begin
             baby_results(words, limb, sums);
-            for (int i = 0; i < 8; i++) begin
-              result = '0;
-              for (int k = 0; k < 8; k++)
-                result.data[56 * k +: 56] = sums[i][k];
-              result.user = {KIND_TILE, 3'(i), 1'b0, 2'(limb)};
-              result.last = (p == 255 && i == 7);
-              result.job_last = (t == tiles - 1 && limb == limbs - 1 && p == 255 && i == 7);
-              result.slot = 5'(dst + i);
-              result.unit = 4'(unit);
-              result.position = 8'(p);
-              result.job = 8'(operand_jobs);
-              result.unchecked = unchecked_lanes;
-              results.push_back(result);
-            end
           end else begin
             linear = linear_result(position_beats[0].data, position_beats[1].data, limb);
+            for (int k = 0; k < 8; k++)
+              sums[0][k] = linear[56 * k +: 56];
+          end
+          for (int i = 0; i < outputs; i++) begin
             result = '0;
-            result.data = linear;
-            result.user = {KIND_LINEAR, 3'b000, 1'b0, 2'(limb)};
-            result.last = (p == 255);
-            result.job_last = (t == tiles - 1 && limb == limbs - 1 && p == 255);
-            result.slot = 5'(dst);
+            for (int k = 0; k < 8; k++)
+              result.data[56 * k +: 56] = sums[i][k];
+            result.user = (kind == 2) ? {KIND_TILE, 3'(i), 1'b0, 2'(limb)} : {KIND_LINEAR, 3'b000, 1'b0, 2'(limb)};
+            result.last = (p == 255 && i == outputs - 1);
+            result.job_last = (t == tiles - 1 && limb == limbs - 1 && p == 255 && i == outputs - 1);
+            result.slot = 5'(dst + i);
             result.unit = 4'(unit);
             result.position = 8'(p);
             result.job = 8'(operand_jobs);

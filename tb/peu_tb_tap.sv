@@ -77,63 +77,45 @@ module peu_tb_tap (
     move(1'b0);
   endtask
 
-  // from Run-Test/Idle back to Run-Test/Idle; returns the shifted-out bits
-  task automatic scan_ir(input logic [7:0] value, input int length, output logic [7:0] captured);
+  // From Run-Test/Idle back to Run-Test/Idle; returns the shifted-out bits. With pause_cycles
+  // above 0 the scan rests in Pause before bit pause_at and after the last bit, and leaves
+  // each Pause through Exit2.
+  task automatic scan(input bit instruction_register, input logic [127:0] value, input int length,
+                      input int pause_at, input int pause_cycles, output logic [127:0] captured);
     logic bit_out;
     int start;
-    start = epoch;
-    captured = '0;
-    step(start, 1'b1, 1'b0, 0, 0, bit_out);
-    step(start, 1'b1, 1'b0, 0, 0, bit_out);
-    step(start, 1'b0, 1'b0, 0, 0, bit_out);
-    step(start, 1'b0, 1'b0, 0, 0, bit_out);
-    for (int n = 0; n < length; n++) begin
-      step(start, n == length - 1, value[n], 0, 0, bit_out);
-      captured[n] = bit_out;
-    end
-    step(start, 1'b1, 1'b0, 0, 0, bit_out);
-    step(start, 1'b0, 1'b0, 1, 0, bit_out);
-  endtask
-
-  task automatic scan_dr(input logic [127:0] value, input int length, output logic [127:0] captured);
-    logic bit_out;
-    int start;
-    start = epoch;
-    captured = '0;
-    step(start, 1'b1, 1'b0, 0, 0, bit_out);
-    step(start, 1'b0, 1'b0, 0, 0, bit_out);
-    step(start, 1'b0, 1'b0, 0, 1, bit_out);
-    for (int n = 0; n < length; n++) begin
-      step(start, n == length - 1, value[n], 0, 0, bit_out);
-      captured[n] = bit_out;
-    end
-    step(start, 1'b1, 1'b0, 0, 0, bit_out);
-    step(start, 1'b0, 1'b0, 1, 0, bit_out);
-  endtask
-
-  // a scan that rests in Pause before bit pause_at and again after the last bit, leaving through Exit2
-  task automatic scan_paused(input bit instruction_register, input logic [127:0] value, input int length,
-                             input int pause_at, input int pause_cycles, output logic [127:0] captured);
-    logic bit_out;
-    int start;
+    bit pause;
     start = epoch;
     captured = '0;
     step(start, 1'b1, 1'b0, 0, 0, bit_out);
     if (instruction_register)
       step(start, 1'b1, 1'b0, 0, 0, bit_out);
     step(start, 1'b0, 1'b0, 0, 0, bit_out);
-    step(start, 1'b0, 1'b0, 0, 1, bit_out);
+    step(start, 1'b0, 1'b0, 0, !instruction_register, bit_out);
     for (int n = 0; n < length; n++) begin
-      step(start, n == pause_at - 1 || n == length - 1, value[n], 0, 0, bit_out);
+      pause = pause_cycles > 0 && (n == pause_at - 1 || n == length - 1);
+      step(start, pause || n == length - 1, value[n], 0, 0, bit_out);
       captured[n] = bit_out;
-      if (n == pause_at - 1 || n == length - 1) begin
+      if (pause) begin
         repeat (pause_cycles)
           step(start, 1'b0, 1'b0, 0, 0, bit_out);
         step(start, 1'b1, 1'b0, 0, 0, bit_out);
         step(start, n == length - 1, 1'b0, 0, 0, bit_out);
       end
     end
+    if (pause_cycles == 0)
+      step(start, 1'b1, 1'b0, 0, 0, bit_out);
     step(start, 1'b0, 1'b0, 1, 0, bit_out);
+  endtask
+
+  task automatic scan_ir(input logic [7:0] value, input int length, output logic [7:0] captured);
+    logic [127:0] bits;
+    scan(1, 128'(value), length, 0, 0, bits);
+    captured = bits[7:0];
+  endtask
+
+  task automatic scan_dr(input logic [127:0] value, input int length, output logic [127:0] captured);
+    scan(0, value, length, 0, 0, captured);
   endtask
 
   // Capture-DR straight to Exit1-DR and Update-DR, with no shift

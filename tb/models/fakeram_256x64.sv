@@ -1,22 +1,24 @@
-// Behavioural model of the 256x64 basis macro: plain writes, registered reads, output held while disabled
-module fakeram_256x64 (
-  output logic [63:0] rd_out,
+// Behavioural model of the kit's memory macros: plain writes, registered reads, output held while disabled
+module fakeram_model #(
+  parameter int WIDTH = 64
+) (
+  output logic [WIDTH-1:0] rd_out,
   input  logic [7:0] addr_in,
   input  logic we_in,
-  input  logic [63:0] wd_in,
+  input  logic [WIDTH-1:0] wd_in,
   input  logic clk,
   input  logic ce_in
 );
 
-  logic [63:0] mem [256];
+  logic [WIDTH-1:0] mem [256];
 
   // One read bit can be made faulty for the bench: +fault_mem=PATH +fault_bit=N
   // +fault_kind=stuck0|stuck1|flip_on_read. PATH is matched against the instance path with
   // backslashes and spaces removed and / taken as a dot, so one pattern finds the macro in
   // RTL and in netlists with escaped or flattened names.
-  logic [63:0] stuck_zero;
-  logic [63:0] stuck_one;
-  logic [63:0] flip;
+  logic [WIDTH-1:0] stuck_zero;
+  logic [WIDTH-1:0] stuck_one;
+  logic [WIDTH-1:0] flip;
   string fault_pattern;
   string fault_kind;
   string instance_path;
@@ -53,8 +55,8 @@ module fakeram_256x64 (
       fault_kind = "stuck1";
       void'($value$plusargs("fault_bit=%d", fault_position));
       void'($value$plusargs("fault_kind=%s", fault_kind));
-      if (fault_position < 0 || fault_position > 63)
-        $error("fault_bit=%0d is outside the 64-bit word of %s", fault_position, instance_path);
+      if (fault_position < 0 || fault_position >= WIDTH)
+        $error("fault_bit=%0d is outside the %0d-bit word of %s", fault_position, WIDTH, instance_path);
       else if (fault_kind == "stuck0")
         stuck_zero[fault_position] = 1'b1;
       else if (fault_kind == "stuck1")
@@ -75,5 +77,19 @@ module fakeram_256x64 (
       rd_out <= ((mem[addr_in] & ~stuck_zero) | stuck_one) ^ flip;
     end
   end
+
+endmodule
+
+// 256x64 basis macro
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [63:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  fakeram_model #(.WIDTH(64)) u_model (.*);
 
 endmodule
