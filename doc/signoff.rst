@@ -216,7 +216,10 @@ level in OpenROAD's Python and holds it and the flow's settings to the
 targets: utilization, macro legality and supply, SLVT share, routing layers,
 pin sides, the clock pin, the memory row, the slices' orientation and
 channels, the keep-out, and the scan chains. ``make slice-targets`` and
-``make top-targets`` run it. The checks that concern sign-off are these.
+``make top-targets`` run it. An input that can't be read, an OpenROAD that
+fails or takes over 15 minutes, and a crash of the script end in
+``check_targets: FAIL`` with the cause. The checks that concern sign-off
+are these.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +275,7 @@ minute and a half.
      - a clock too fast, an input without hold margin, an SDC that names a port that is not there, a net left out of the block's SPEF, no block netlist (black box), SPEF named slow and fast, a SPEF for a block that is not there, no SPEF without the flag, a missing SDC, no timer, a garbled result line, a timer crash, a time-out
    * - ``tests/test_check_targets.py``
      - none (the routed partition below passes)
-     - a slice with one fault for each of 14 checks (``tests/cases/check_targets/bad_slice.def``), and a top with signal wires on M1 and M8, an SDC that limits clock-path slew, a segment stitched for a partition chain of the wrong length and 68 chains far apart (``bad_top.def``, ``clock_slew.sdc``)
+     - a slice with one fault for each of 14 checks (``tests/cases/check_targets/bad_slice.def``), and a top with signal wires on M1 and M8, an SDC that limits clock-path slew, a segment stitched for a partition chain of the wrong length and 68 chains far apart (``bad_top.def``, ``clock_slew.sdc``), a missing and a garbled chain file, and an OpenROAD that crashes
 
 The flat timing test writes the SPEF of both levels from their netlists,
 one lumped capacitance and a star of resistors for each net, and the target

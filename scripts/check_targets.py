@@ -140,10 +140,16 @@ def read_facts(design, platform):
     with tempfile.TemporaryDirectory() as folder:
         output = os.path.join(folder, "facts.json")
         environment = dict(os.environ, CHECK_TARGETS_COLLECT=json.dumps([design, lefs, output]))
-        result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)],
-                                env=environment, capture_output=True, text=True, timeout=900)
+        try:
+            result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)],
+                                    env=environment, capture_output=True, text=True, timeout=900)
+        except subprocess.TimeoutExpired:
+            stop(f"OpenROAD did not read {design} within 900 s")
+        except FileNotFoundError:
+            stop("openroad is not installed")
         if result.returncode != 0 or not os.path.isfile(output):
-            sys.exit(f"check_targets: OpenROAD could not read {design}:\n{result.stdout}{result.stderr}")
+            stop(f"OpenROAD could not read {design} (exit {result.returncode}):\n"
+                     f"{result.stdout[-3000:]}{result.stderr[-3000:]}")
         with open(output) as handle:
             return json.load(handle)
 
@@ -156,6 +162,13 @@ def read_config(path):
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+def stop(cause):
+    """A target check that can't run fails with its cause."""
+    print(f"FAIL inputs: {cause}")
+    print("check_targets: FAIL, the check could not run")
+    sys.exit(1)
 
 
 class Report:
@@ -363,8 +376,16 @@ def check_clock_slew(report, sdc_files):
 
 
 def load_chains(path):
-    with open(path) as handle:
-        return json.load(handle)
+    try:
+        with open(path) as handle:
+            description = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        stop(f"can't read {path}: {error}")
+    chains = description.get("chains") if isinstance(description, dict) else None
+    if not isinstance(chains, list) or not all(isinstance(chain, dict) and isinstance(chain.get("flops"), list)
+                                               for chain in chains + description.get("segments", [])):
+        stop(f"{path} has no chains with their flops")
+    return description
 
 
 def check_chains(report, facts, chain_files, level):
@@ -508,15 +529,16 @@ def main():
     sdc_files = args.sdc or sorted(glob.glob(os.path.join(ROOT, "constraints", "*.sdc")))
     for path in [args.design, args.config, args.limits] + args.chains + sdc_files:
         if not os.path.isfile(path):
-            print(f"FAIL inputs: {path} is missing")
-            return 1
+            stop(f"{path} is missing")
     if not args.chains:
-        print("FAIL inputs: no scan chain file")
-        return 1
+        stop("no scan chain file")
 
     settings = read_config(args.config)
-    with open(args.limits, "rb") as handle:
-        limits = tomllib.load(handle)
+    try:
+        with open(args.limits, "rb") as handle:
+            limits = tomllib.load(handle)
+    except tomllib.TOMLDecodeError as error:
+        stop(f"can't read {args.limits}: {error}")
     facts = read_facts(args.design, args.platform)
     report = Report()
     print(f"check_targets: {facts['design']} ({args.level}) from {args.design}")
@@ -542,4 +564,9 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL crash: {type(error).__name__}: {error}")
+        print("check_targets: FAIL, the check crashed")
+        sys.exit(1)

@@ -8,7 +8,8 @@ unequal chains without lockup latches or scan flops, too low a utilization,
 a memory off the north edge and unpaired, unmirrored banks. The top has a
 signal wire on M1 and one on M8, an SDC that limits clock-path slew, and
 chain files (written here) whose segments follow a slice chain of the wrong
-length and whose 68 chains are far apart.
+length and whose 68 chains are far apart. A missing or garbled chain file and
+a crashing OpenROAD must stop the check with their cause.
 """
 import json
 import os
@@ -16,6 +17,9 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from selftest import stub  # noqa: E402
+
 CASES = os.path.join(ROOT, "tests", "cases", "check_targets")
 WORK = os.path.join(ROOT, "build", "scripts", "tests", "check_targets")
 SCRIPT = os.path.join(ROOT, "scripts", "check_targets.py")
@@ -70,21 +74,46 @@ def run(level, arguments, expected):
     return True
 
 
+def cannot_run(name, arguments, wanted, path=None):
+    """A run that must stop with its cause, before any target is judged."""
+    environment = dict(os.environ, PATH=path) if path else None
+    result = subprocess.run([sys.executable, SCRIPT, "--level", "slice"] + arguments, capture_output=True, text=True,
+                            env=environment, timeout=900)
+    lines = result.stdout.strip().splitlines()
+    good = (result.returncode == 1 and wanted in result.stdout and lines
+            and lines[-1].startswith("check_targets: FAIL"))
+    print(f"{'ok  ' if good else 'MISS'} {name}: exit {result.returncode}, {lines[-1] if lines else ''}")
+    if not good:
+        print(f"     wanted {wanted!r}\n{result.stdout}{result.stderr}")
+    return good
+
+
 def main():
-    good = run("slice", ["--design", os.path.join(CASES, "bad_slice.def"),
-                         "--config", os.path.join(CASES, "bad_config.mk"),
-                         "--limits", os.path.join(ROOT, "signoff", "peu_slice.limits.toml"),
-                         "--chains", os.path.join(CASES, "bad_chains.json")], SLICE_EXPECTED)
+    slice_inputs = ["--design", os.path.join(CASES, "bad_slice.def"), "--config", os.path.join(CASES, "bad_config.mk"),
+                    "--limits", os.path.join(ROOT, "signoff", "peu_slice.limits.toml")]
+    good = run("slice", slice_inputs + ["--chains", os.path.join(CASES, "bad_chains.json")], SLICE_EXPECTED)
     top, slice_chains = top_chains()
     good &= run("top", ["--design", os.path.join(CASES, "bad_top.def"),
                         "--config", os.path.join(CASES, "top_config.mk"),
                         "--limits", os.path.join(ROOT, "signoff", "peu.limits.toml"),
                         "--sdc", os.path.join(CASES, "clock_slew.sdc"),
                         "--chains", top, "--chains", slice_chains], TOP_EXPECTED)
+
+    # inputs that stop the check
+    garbled = os.path.join(WORK, "garbled_chains.json")
+    with open(garbled, "w") as file:
+        file.write('{"chains": [')
+    crashing = stub(os.path.join(WORK, "stubs", "crashing"), "openroad", "kill -SEGV $$")
+    good &= cannot_run("missing chain file", slice_inputs + ["--chains", os.path.join(WORK, "none.json")],
+                       "none.json is missing")
+    good &= cannot_run("unreadable chain file", slice_inputs + ["--chains", garbled], "can't read")
+    good &= cannot_run("OpenROAD crash", slice_inputs + ["--chains", os.path.join(CASES, "bad_chains.json")],
+                       "OpenROAD could not read", crashing)
     if not good:
         print("test_check_targets: FAIL")
         return 1
-    print(f"test_check_targets: PASS, all {len(SLICE_EXPECTED) + len(TOP_EXPECTED)} planted faults caught")
+    print(f"test_check_targets: PASS, all {len(SLICE_EXPECTED) + len(TOP_EXPECTED)} planted faults caught, "
+          "and a missing, a garbled and a crashed input stop the check")
     return 0
 
 
