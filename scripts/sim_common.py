@@ -1,4 +1,4 @@
-"""Shared steps of the project's own simulation scripts: tools with time-outs, port lists, netlists."""
+"""Shared steps of the project's own sign-off scripts: tools with time-outs, strict output, port lists, netlists."""
 import json
 import os
 import re
