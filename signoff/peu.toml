@@ -143,6 +143,12 @@ scheme = "other"
 from = ["u_bist_sequencer.fail", "u_bist_sequencer.refused"]
 reason = "BIST_STATUS.FAIL and REFUSED are captured as they are and read only when DONE, through its synchroniser, shows 1, two TCK periods after they settled"
 
+# unreachable code
+[[coverage.exclude]]
+module = "peu_scheduler"
+text = ["default: begin"]
+reason = "the state register has three bits for seven states, reset gives IDLE and every assignment names a state, so the eighth code never occurs"
+
 # Power comes in through the bump array on M9 (make top-bumps).
 [power]
 mode = "func"

@@ -777,8 +777,12 @@ module peu_tb;
     if (captured[3:0] != 4'b0001)
       fail($sformatf("[cycle %0d] IR scan through Pause-IR captured %04b", cycle, captured[3:0]));
     u_tap.scan(0, 128'b10, 2, 1, 1, captured);
-    u_tap.capture_only();
+    u_tap.capture_only(0);
     expect_control(2'b00, 2'b10, "written through Pause-DR");
+
+    // Update-IR with no shift after Capture-IR loads the captured 0001, which is IDCODE
+    u_tap.capture_only(1);
+    expect_idcode("after Capture-IR and Update-IR with no shift");
 
     // BIST_CONTROL captures its own value; the reserved bit reads back
     select(IR_CONTROL);

@@ -118,14 +118,16 @@ module peu_tb_tap (
     scan(0, value, length, 0, 0, captured);
   endtask
 
-  // Capture-DR straight to Exit1-DR and Update-DR, with no shift
-  task automatic capture_only();
+  // Capture-xR straight to Exit1-xR and Update-xR, with no shift
+  task automatic capture_only(input bit instruction_register);
     logic bit_out;
     int start;
     start = epoch;
     step(start, 1'b1, 1'b0, 0, 0, bit_out);
+    if (instruction_register)
+      step(start, 1'b1, 1'b0, 0, 0, bit_out);
     step(start, 1'b0, 1'b0, 0, 0, bit_out);
-    step(start, 1'b1, 1'b0, 0, 1, bit_out);
+    step(start, 1'b1, 1'b0, 0, !instruction_register, bit_out);
     step(start, 1'b1, 1'b0, 0, 0, bit_out);
     step(start, 1'b0, 1'b0, 1, 0, bit_out);
   endtask
