@@ -378,6 +378,16 @@ name went unmatched and no cell was a black box. Its slack (setup down to
 clock is propagated through its unbuffered net. A session took about three
 minutes, most of it reading the eight SPEF copies twice.
 
+The partition's new build in ``build/flow/peu_slice`` (final database of
+the tree after the shared BIST collar, copied to
+``build/scripts/runs/slice_new``) differs from slice-12 only in the
+memories' instance names. Its chain file is the same. On it the scan shift
+(8 chains, 21 s), the four-state check and the target check gave the same
+results as above, and flat timing with the flow's ``6_final.spef`` gave
+the same slack in every mode and corner. The flow's SPEF stands in for
+signoff's there, since on slice-12 the two files differ only in the date
+line.
+
 The partition's utilization of 54.38% is that of the routed database,
 which holds the buffers of timing repair and hold fixing. The target is
 set on the first placement, and CI checks it there.
@@ -388,5 +398,5 @@ Not run yet
 The top is not routed, so neither ``flat-timing-top``, ``scan-shift-top``
 nor ``xprop-netlist`` has run on its final netlist, and no result above is
 the top's sign-off result. Flat timing covers SS and FF only, the corners
-that the requirements name for setup and hold. The new partition build
-under ``build/flow/peu_slice`` had not finished when these runs were made.
+that the requirements name for setup and hold. The new partition build has
+no signoff run yet, so its flat timing used the flow's SPEF.
