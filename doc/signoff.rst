@@ -216,7 +216,10 @@ level in OpenROAD's Python and holds it and the flow's settings to the
 targets: utilization, macro legality and supply, SLVT share, routing layers,
 pin sides, the clock pin, the memory row, the slices' orientation and
 channels, the keep-out, and the scan chains. ``make slice-targets`` and
-``make top-targets`` run it. An input that can't be read, an OpenROAD that
+``make top-targets`` run it on the placement. On a routed database, which
+is where the routing layers can be judged, ``--placement`` names the placed
+database on which utilization is judged, since the outline is sized on the
+first placement and routing adds the clock tree and the repair buffers. An input that can't be read, an OpenROAD that
 fails or takes over 15 minutes, and a crash of the script end in
 ``check_targets: FAIL`` with the cause. The checks that concern sign-off
 are these.
@@ -325,7 +328,7 @@ slice-12 chain file.
      - 8.7 min
    * - targets, partition
      - ``build/views/slice-3b2d87a/6_final.odb``
-     - every check passes but utilization, 54.38% against 52 +/- 0.5% (see below)
+     - every check passes but utilization, 54.38% of the routed database against 52 +/- 0.5% (see below)
      - 1 min
    * - targets, top
      - top placement, slice-12 chain file
@@ -389,8 +392,10 @@ signoff's there, since on slice-12 the two files differ only in the date
 line.
 
 The partition's utilization of 54.38% is that of the routed database,
-which holds the buffers of timing repair and hold fixing. The target is
-set on the first placement, and CI checks it there.
+which holds the clock tree and the buffers of timing repair and hold
+fixing. The target is set on the first placement. On the new build, with
+``--placement`` naming its ``3_place.odb``, every target passed, with
+51.85% utilization and all 201,072 signal wire segments on M2 to M6.
 
 Not run yet
 ~~~~~~~~~~~

@@ -185,14 +185,14 @@ def std_cells(facts):
     return [inst for inst in facts["instances"] if not inst["block"]]
 
 
-def check_utilization(report, facts):
+def check_utilization(report, facts, source):
     core = facts["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(inst["area"] for inst in facts["instances"]
                if not re.match(r"^(FILLER|DECAP)", inst["master"]))
     share = 100.0 * used / core_area if core_area > 0 else 0.0
     report.judge("utilization", abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                 f"{share:.2f}% (cells, taps and macros {used:.0f} um2 over core {core_area:.0f} um2; "
+                 f"{share:.2f}% of {source} (cells, taps and macros {used:.0f} um2 over core {core_area:.0f} um2; "
                  f"target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT}%)")
 
 
@@ -515,7 +515,8 @@ def main():
 
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=("slice", "top"), required=True)
-    parser.add_argument("--design", required=True, help="placed .odb, or .def")
+    parser.add_argument("--design", required=True, help="placed or routed .odb, or .def")
+    parser.add_argument("--placement", help="the placed .odb on which utilization is judged, when --design is routed")
     parser.add_argument("--config", required=True, help="the level's flow config.mk")
     parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--chains", action="append", default=[],
@@ -527,7 +528,7 @@ def main():
     args = parser.parse_args()
 
     sdc_files = args.sdc or sorted(glob.glob(os.path.join(ROOT, "constraints", "*.sdc")))
-    for path in [args.design, args.config, args.limits] + args.chains + sdc_files:
+    for path in [args.design, args.config, args.limits] + args.chains + sdc_files + [args.placement or args.design]:
         if not os.path.isfile(path):
             stop(f"{path} is missing")
     if not args.chains:
@@ -551,7 +552,12 @@ def main():
     check_clock_slew(report, sdc_files)
     check_chains(report, facts, args.chains, args.level)
     if args.level == "slice":
-        check_utilization(report, facts)
+        # The outline is sized on the first placement; the routed database
+        # adds the tree and the repair buffers.
+        if args.placement:
+            check_utilization(report, read_facts(args.placement, args.platform), args.placement)
+        else:
+            check_utilization(report, facts, args.design)
         check_pin_sides(report, facts, SLICE_PIN_SIDES)
         check_clock_pin(report, facts, lambda die: (die[0] + die[2]) / 2)
         check_memory_row(report, facts)
