@@ -75,6 +75,14 @@ what = "constant_output"
 names = ["res_user[2]", "res_user[7]"]
 reason = "the result tag's bit 2 is 0 for both result kinds that a partition sends, and bit 7 is set only on the status beat, which the top builds"
 
+# The partition's own bench drives its ports directly, so it also sees what the top
+# hides, such as the BIST fail bits between runs, which the top reads only as a run ends.
+[[extra_bench]]
+top = "slice_tb"
+files = ["tests/unit/slice/slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 [power]
 mode = "func"
 macro_mw = { fakeram_256x64 = 1.5, fakeram7_256x32 = 0.9 }

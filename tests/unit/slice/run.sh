@@ -20,4 +20,5 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
   rtl/peu_slice_config.sv rtl/peu_basis_sequencer.sv rtl/peu_slice.sv \
   tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
   tests/unit/slice/ICGx1_ASAP7_75t_L.sv tests/unit/slice/slice_tb.sv
-"$out/obj/slice_tb"
+"$out/obj/slice_tb" | tee "$out/run.log"
+grep -q "^BENCH PASS" "$out/run.log"

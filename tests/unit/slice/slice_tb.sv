@@ -7,8 +7,13 @@ module slice_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  real period_ns = 0.9434;
 
-  always #0.5 clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever
+      #(period_ns / 2.0) clk = ~clk;
+  end
 
   // ports
   logic [7:0] scan_out;
@@ -354,11 +359,22 @@ module slice_tb;
     if (res_valid && res_last) last_beats.push_back(cycle);
   end
 
+  // the fail bits keep the last run's result until the next start, whatever the memories read
+  task automatic expect_bist_pass(string situation);
+    if (bist_done !== 1'b1 || bist_fail !== 9'h000) begin
+      $error("BIST status %s: done %b fail %b", situation, bist_done, bist_fail);
+      errors++;
+    end
+  endtask
+
   initial begin
     longint unsigned start;
 
+    // the partition's assertions wait for its reset, which follows rst_n a cycle later
+    $assertoff;
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
+    $asserton;
     repeat (5) @(posedge clk);
 
     if (bist_done !== 1'b0 || bist_fail !== 9'h1ff) begin
@@ -405,6 +421,7 @@ module slice_tb;
     stalls = 1;
     linear_job(2, 2);
     stalls = 0;
+    expect_bist_pass("after three jobs");
 
     // BIST again, then a job that reads the cleared memories
     @(posedge clk);
@@ -430,9 +447,10 @@ module slice_tb;
       $error("expected a parity error on every scalar read");
       errors++;
     end
+    expect_bist_pass("after the second run and a job");
 
-    if (errors == 0) $display("SLICE TEST PASS");
-    else $display("SLICE TEST FAIL (%0d errors)", errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
     $finish;
   end
 
