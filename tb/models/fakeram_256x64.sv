@@ -14,8 +14,10 @@ module fakeram_model #(
 
   // One read bit can be made faulty for the bench: +fault_mem=PATH +fault_bit=N
   // +fault_kind=stuck0|stuck1|flip_on_read. PATH is matched against the instance path with
-  // backslashes and spaces removed and / taken as a dot, so one pattern finds the macro in
-  // RTL and in netlists with escaped or flattened names.
+  // backslashes and spaces removed and / taken as a dot. Its names must match consecutive
+  // names of the path, each equal to its path name or to the end of it after an underscore,
+  // because a flattened netlist can prefix an instance's name (u_g_bank[5] for g_bank[5]). So one pattern finds the
+  // macro in RTL and in netlists with escaped, flattened or prefixed names.
   logic [WIDTH-1:0] stuck_zero;
   logic [WIDTH-1:0] stuck_one;
   logic [WIDTH-1:0] flip;
@@ -36,10 +38,52 @@ module fakeram_model #(
     return text;
   endfunction
 
-  function automatic bit path_contains(string path, string pattern);
-    for (int n = 0; n + pattern.len() <= path.len(); n++)
-      if (path.substr(n, n + pattern.len() - 1) == pattern)
+  function automatic int name_count(string path);
+    int count;
+    count = 1;
+    for (int n = 0; n < path.len(); n++)
+      if (path[n] == ".")
+        count++;
+    return count;
+  endfunction
+
+  function automatic string name_at(string path, int index);
+    int first;
+    int number;
+    number = 0;
+    first = 0;
+    for (int n = 0; n <= path.len(); n++)
+      if (n == path.len() || path[n] == ".") begin
+        if (number == index && n > first)
+          return path.substr(first, n - 1);
+        if (number == index)
+          return "";
+        number++;
+        first = n + 1;
+      end
+    return "";
+  endfunction
+
+  function automatic bit same_name(string name, string wanted);
+    string tail;
+    if (name == wanted)
+      return 1;
+    if (wanted.len() == 0 || name.len() <= wanted.len())
+      return 0;
+    tail = name.substr(name.len() - wanted.len() - 1, name.len() - 1);
+    return tail == {"_", wanted};
+  endfunction
+
+  function automatic bit path_matches(string path, string pattern);
+    bit found;
+    for (int start = 0; start + name_count(pattern) <= name_count(path); start++) begin
+      found = 1;
+      for (int n = 0; n < name_count(pattern); n++)
+        if (!same_name(name_at(path, start + n), name_at(pattern, n)))
+          found = 0;
+      if (found)
         return 1;
+    end
     return 0;
   endfunction
 
@@ -50,7 +94,7 @@ module fakeram_model #(
     instance_path = plain_path($sformatf("%m"));
     if (!$value$plusargs("fault_mem=%s", fault_pattern))
       fault_pattern = "";
-    if (fault_pattern.len() > 0 && path_contains(instance_path, plain_path(fault_pattern))) begin
+    if (fault_pattern.len() > 0 && path_matches(instance_path, plain_path(fault_pattern))) begin
       fault_position = 0;
       fault_kind = "stuck1";
       void'($value$plusargs("fault_bit=%d", fault_position));
