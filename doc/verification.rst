@@ -26,7 +26,9 @@ checked twice.
    * - ``tb/peu_tb_pkg.sv``
      - case loading, hashing, modular arithmetic and the control shared by the above
    * - ``tb/models/*.sv``
-     - behavioural models of the two memory macros, with an optional read fault (below)
+     - behavioural models of the two memory macros, with an optional read fault (below); one parameterised model (``fakeram_model``, in ``fakeram_256x64.sv``) stands under both kit names
+   * - ``tests/unit/slice/slice_tb.sv``
+     - the partition's own bench, on its ports: configuration, baby-step and linear jobs, a bad tag, two March runs and the parity check after them
    * - ``tests/gen_cases.py``
      - writes one case file per run into ``tests/cases/`` from the reference model
 
@@ -78,7 +80,7 @@ Checks
    * - ``cpl``
      - ``cpl_ready`` is 1 from at most 40 cycles after release until the next reset
    * - resets
-     - ``s_axis_tready``, ``m_axis_tvalid``, ``cmd_valid`` and ``cpl_ready`` are 0 1 ps after ``rst_n`` falls and on both clock edges until release, so no handshake completes in reset
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``cmd_valid`` and ``cpl_ready`` are 0 1 ps after ``rst_n`` falls and on both clock edges until release, so no handshake completes in reset; at power-up from the second clock edge on
    * - TAP
      - Capture-IR value, IDCODE, BYPASS, register lengths, BIST_CONTROL read-back, BIST_STATUS after each event; ``tdo`` changes only on a falling edge of ``tck`` or when ``trst_n`` falls
 
@@ -121,7 +123,7 @@ Runs
      - ``rst_n`` in each clk cycle from two before to six after the Update-DR that sets START, and in each of the 43 core cycles before a Capture-DR of BIST_STATUS after a passing run; never a false pass, no run after reset
      - R8
    * - bist
-     - March C- through the TAP on all 72 memories with ``FIGURE bist_cycles``; PROGRAM and configuration held during the run; STALE_SCALARS when the permit arrives after the run with only a 127-beat SCALARS packet; a core reset with START held; a start during a job (REFUSED); ``trst_n`` during a run; a COMMIT in each of 12 consecutive cycles around the START crossing, where a run may be taken only if the COMMIT is accepted after it, and REFUSED may be set only if the COMMIT came before the request
+     - March C- through the TAP on all 72 memories with ``FIGURE bist_cycles``; PROGRAM and configuration held during the run, and a COMMIT held by a run taken at most 64 cycles after the run's 2,560 operations; STALE_SCALARS when the permit arrives after the run with only a 127-beat SCALARS packet; a core reset with START held; a start during a job (REFUSED); ``trst_n`` during a run; a COMMIT in each of 12 consecutive cycles around the START crossing, where a run may be taken only if the COMMIT is accepted after it, and REFUSED may be set only if the COMMIT came before the request
      - R9, S4
    * - parity
      - a run that leaves every memory word at zero, then a scalar reload and a baby-step job: no PARITY error and correct results; between reload and job, an interval with ``test_mode`` = 1 and ``tck`` held high, in which the TAP reads IDCODE on ``clk``, ignores ``trst_n``, and a SCALARS packet with other values reaches no memory
@@ -130,8 +132,26 @@ Runs
      - with bit 9 of T6 in partition 3 stuck at 1 (``+fault_mem=u_slice3.g_bank[5] +fault_bit=9 +fault_kind=stuck1``), March C- through the TAP sets FAIL bit 34 and no other, and a baby-step job that reads the macro gives PARITY in its status beat, with every other lane checked
      - S4
    * - tap
-     - IDCODE, Capture-IR, BYPASS under every unused code, register lengths, Pause-DR and Pause-IR, Capture-DR without shift, BIST_CONTROL read-back with the reserved bit, TMS reset, a run started with the reserved bit set
+     - IDCODE, Capture-IR, BYPASS under every unused code, register lengths, Pause-DR and Pause-IR, Capture-DR without shift, Update-IR straight after Capture-IR (IDCODE selected), BIST_CONTROL read-back with the reserved bit, TMS reset, a run started with the reserved bit set
      -
+
+Every run starts from power-up. ``rst_n`` and ``trst_n`` are low from
+time 0, with nothing else changing at time 0, and rise after 16 clock
+periods and one TCK period. The design's assertions are switched off
+(``$assertoff``) until ``rst_n`` rises. We do this because the reset pipeline
+flops have no reset of their own, so the units see their reset a few edges
+after ``rst_n`` and hold random state until then. By the time ``rst_n``
+rises every unit has been in reset for more than ten cycles, and each
+assertion's own ``disable iff`` covers the rest. Clocks, resets and the
+flags that the bench's processes read are given their values where they
+are declared, so the runs are cycle for cycle the same from a zero, an
+all-ones and a random start.
+
+A March C- run is 2,560 operations at one a cycle. In the bist run's
+COMMIT sweep the COMMIT that a run holds is accepted 25 cycles after the
+run's operations (START crossing, pipeline to the partitions and back,
+input register), and the bench allows 64, so a run that repeats an element
+fails.
 
 ``bist_cycles`` is measured at the ports: the core cycles from the falling
 TCK edge of the Update-DR that sets START to the rising TCK edge of the
@@ -183,12 +203,16 @@ it. The parity run therefore checks that a design fresh from a March run
 reports no false PARITY error, and the faults run makes a memory faulty
 instead. The macro models take the plusargs ``+fault_mem=PATH``,
 ``+fault_bit=N`` and ``+fault_kind=stuck0|stuck1|flip_on_read``, and apply
-the fault to every read of the macro whose instance path contains PATH. The path is compared with
-backslashes and spaces removed and ``/`` read as a dot, so
-``u_slice3.g_bank[5]`` finds the macro in RTL (``u_slice3.g_bank[5].u_mem.g_ram.u_ram``)
-and in the netlists, where it is ``\g_bank[5].u_mem.g_ram.u_ram`` inside
-``u_slice3``. The model prints a ``FAULT`` line for the macro that it
-changes. The case file names the same fault, and the run fails if the
+the fault to every read of the macro whose instance path holds PATH. Both
+are read with backslashes and spaces removed and ``/`` as a dot, and the
+names of PATH must match consecutive names of the instance path, each one
+exactly or as the end of the path's name after an underscore. So
+``u_slice3.g_bank[5]`` finds the macro in RTL
+(``u_slice3.g_bank[5].u_mem.g_ram.u_ram``), in the partition's netlists
+(``\g_bank[5].u_mem.g_ram.u_ram`` inside ``u_slice3``) and in the netlists
+that sign-off flattens for gatesim, which prefix the name
+(``u_slice3.u_g_bank[5].u_mem.g_ram.u_ram``). The model prints a ``FAULT`` line with its own path (the
+macro's, followed by ``.u_model``). The case file names the same fault, and the run fails if the
 plusargs disagree with it.
 
 Seen to fail
@@ -213,9 +237,7 @@ write meeting two completions in consecutive cycles, which the runs make
 likely (completions held to the end of a job and released back to back at a
 sweep of offsets) but do not hit.
 
-In the mutant draw of ``signoff run signoff/peu.toml --only bench,mutants``
-the bench catches 30 of 30 mutants over all modules and 19 of 20 in control
-logic. Five survivors of an earlier draw led to the newest stimulus:
+Survivors of earlier sign-off mutant draws led to this stimulus:
 
 .. list-table::
    :header-rows: 1
@@ -232,15 +254,89 @@ logic. Five survivors of an earlier draw led to the newest stimulus:
      - the SCALARS packet sent in scan test mode (parity run)
    * - a queued SET write applied in the cycle of a completion (``!retire`` lost from ``queued_apply``)
      - the SETs that meet a swept completion (completions run)
+   * - the first March element run in two phases (``element == 0`` lost from ``single`` in ``peu_march``), 256 more operations
+     - the bound on the COMMIT that a run holds (bist run)
+   * - a collar that compares its read data in every cycle with ``we`` low, not only in a run (``peu_mem_collar``)
+     - the partition bench, which reads ``bist_fail`` after jobs that follow a run; the top cannot see it, because it reads the fail bits only as a run ends
 
-The survivor is the lost reset of the partition's read-tag valid
-(``tag0_valid`` in ``peu_slice``). It differs only in the first cycle of the
-partition's reset, while the next stage is itself held in reset, so it would
-show only after a partition reset of a single cycle. The minimum reset
-length of 16 cycles never gives one.
+Sign-off figures
+----------------
+
+Both levels run the same testbench. The top's ``design.json`` lists all
+twelve runs. The partition's ``designs/peu_slice.json`` lists the nine that
+reach the partition: workload, stalls, two_jobs, misorder, completions,
+resets, bist, parity and faults. The partition's sign-off also runs
+``tests/unit/slice/slice_tb.sv`` as an extra bench, which counts for its
+coverage and mutants but not at a release. The top's figures come from
+commit 7f35c07, the partition's coverage and mutants from 24c7416 and its
+gatesim from 0748dc5, in the run folders named under ``build/signoff/``. The workload
+run alone also passed gatesim on the older partition build slice-3b2d87a
+(``v-gatesim-slice``), once the resets were held from time 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top (``signoff/peu.toml``)
+     - partition (``signoff/peu_slice.toml``)
+   * - bench, time of all runs
+     - 12 runs, 28 s (``v-bench-peu``)
+     - 9 runs, 18 s, and the partition bench 0.3 s (``v-bench-slice``)
+   * - coverage, lines
+     - 100.0% (``v-cov-peu``)
+     - 100.0%, also by the design's own bench alone (``v-cov-slice``)
+   * - coverage, branches
+     - 99.6%, one unreachable point left out
+     - 100.0%, also by the design's own bench alone
+   * - mutants, all modules
+     - 29 of 30 (``v-mut-peu``)
+     - 28 of 30, 27 of 30 by the design's own bench alone (``v-mut-slice``)
+   * - mutants, control logic
+     - 19 of 20
+     - 20 of 20
+   * - gatesim
+     - not run, the top has no final netlist
+     - every run passes on the synthesised and the final netlist of the current partition build, from three random starts and from all ones (``v-gatesim-slice-new``, 18 items)
+
+The bench times are the sum of the runs' own wall times with Verilator at
+``-O1`` on a shared machine. Sign-off measured 32 s for the top's runs
+under load, inside the 40 s that gatesim and mutants allow for.
+
+The top's coverage leaves out the scheduler's ``default`` state branch. The
+state register has three bits for seven states, reset gives ``IDLE`` and
+every assignment names a state, so the eighth code never occurs. Two
+points are not reached:
+
+* The saturation of the decoder's packet index (``peu_decoder``, the
+  ``else`` of ``if (!beat_index[7])``) needs a configuration packet of more
+  than 128 beats. The case files have none.
+* The scan input of ``peu_scan_async_flop`` (``scan_en`` = 1). The bench
+  holds ``scan_en`` at 0, and scan shift is simulated on the netlists by
+  the scan shift script.
+
+The surviving mutants change nothing that a test can reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no run fails
+   * - top
+     - reset value of ``status_sent`` (``peu_stream_output``) stuck at 1
+     - only the scheduler reads it, and only in its STATUS state. Both units leave reset on the same edge, when the scheduler is in IDLE, and the flag is recomputed on that edge.
+   * - top
+     - lost reset of ``tag0_valid`` (``peu_slice``)
+     - it differs only in the first cycle of a partition reset, while the next stage is itself held in reset, so it would show after a partition reset of one cycle. The minimum reset of 16 cycles never gives one.
+   * - partition
+     - BIST enable of T8's collar stuck at 1 while the controller is active
+     - the macro is then also read during the controller's three drain cycles, at address 255, which the last March read has just read, so the read data does not change
+   * - partition
+     - BIST write enable of T5's collar stuck at 1 while the controller is active
+     - every March read also writes the pattern it expects, which is the word already stored, and the macro model returns the old word on a write, so a healthy memory and a memory with a read fault give the same data
 
 Running
-~~~~~~~
+-------
 
 ``signoff run signoff/peu.toml --only bench`` builds and runs the bench as
 ``design.json`` lists it. By hand, from the root::
