@@ -32,6 +32,40 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/peu.toml --only mutants -j 4 --out build/signoff/mutants-peu
 
+# Sign-off of both levels from a clean checkout: the slice to GDS and its
+# views, its sign-off, the top to GDS on those views and its sign-off, then
+# the project's own scripts. Every step runs even when one before it fails,
+# and the target fails if any did.
+SIGNOFF_STEPS = signoff-slice signoff-top scan-shift xprop flat-timing slice-targets-final top-targets-final
+
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; exit $$status
+
+signoff-slice: slice-views-top slice-views
+	$(SIGNOFF) run signoff/peu_slice.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/peu.toml -j $(SIGNOFF_CORES)
+
+# Hand-off views of both levels, gathered under build/handoff
+HANDOFF = build/handoff
+
+views: slice-views-top top-views
+	@mkdir -p $(HANDOFF)/peu_slice $(HANDOFF)/peu
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/peu_slice/peu_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/peu_slice/peu_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/peu_slice/peu_slice.spef
+	cp $(SLICE_TOP_VIEWS) $(HANDOFF)/peu_slice/
+	cp constraints/peu_slice.sdc $(HANDOFF)/peu_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/peu/peu.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/peu/peu.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/peu/peu.spef
+	cp $(TOP_VIEWS) $(HANDOFF)/peu/
+	cp constraints/peu.sdc constraints/peu_scan.sdc $(HANDOFF)/peu/
+	@ls -l $(HANDOFF)/peu_slice $(HANDOFF)/peu
+
 # CI: three groups side by side, then a closing count
 ci:
 	@mkdir -p $(CI_OUT)

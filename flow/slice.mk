@@ -41,7 +41,7 @@ SLICE_ROUTE_INPUTS = $(SLICE_BACKEND)
 SLICE_FINAL_INPUTS = $(SLICE_BACKEND)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views-top \
-  slice-timing slice-congestion slice-picture slice-outline slice-views slice-early slice-targets slice-clean
+  slice-timing slice-congestion slice-picture slice-outline slice-views slice-early slice-targets slice-targets-final slice-clean
 
 slice-synth:
 	@mkdir -p $(SLICE_WORK)
@@ -124,6 +124,12 @@ slice-targets: slice-place
 	python3 scripts/check_targets.py --level slice --design $(SLICE_RESULTS)/3_place.odb \
 	  --config flow/slice/config.mk --limits signoff/peu_slice.limits.toml \
 	  --chains $(SLICE_RESULTS)/scan_chains.json
+
+# the same on the routed slice, with its signal routing layers
+slice-targets-final: slice-final
+	python3 scripts/check_targets.py --level slice --design $(SLICE_RESULTS)/6_final.odb \
+	  --placement $(SLICE_RESULTS)/3_place.odb --config flow/slice/config.mk \
+	  --limits signoff/peu_slice.limits.toml --chains $(SLICE_RESULTS)/scan_chains.json
 
 # the target check must catch a deliberately bad slice
 .PHONY: test-check-targets slice-ci

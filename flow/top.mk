@@ -46,7 +46,7 @@ TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/clock_trunk.tcl flow/top/clock_balance.
 TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/fastroute.tcl flow/top/route_layers.tcl
 TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/final_rc.tcl $(TOP_SLICE_VIEWS)/6_final.gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-grt top-timing top-early top-picture top-targets \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-grt top-timing top-early top-picture top-targets top-targets-final \
   top-bumps top-clean
 
 top-synth:
@@ -82,6 +82,23 @@ top-final: top-route
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds -- \
 	  bash -c "$(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
+# Hand-off timing views and abstract of the top, one corner a session, from
+# the view mode of its constraints (no driving cells)
+TOP_VIEWS = $(TOP_RESULTS)/peu.lef $(TOP_RESULTS)/peu_slow.lib $(TOP_RESULTS)/peu_fast.lib \
+  $(TOP_RESULTS)/peu_typical.lib
+TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+  VIEW_SDC=$(abspath constraints/peu.sdc)
+
+top-views: top-final
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/final \
+	  --inputs $(TOP_BACKEND) flow/common/write_views.tcl constraints/peu.sdc constraints/peu_scan.sdc \
+	  --outputs $(TOP_VIEWS) -- \
+	  bash -c "rm -f $(TOP_VIEWS) \
+	    && $(TOP_VIEW_RUN) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=7_views_slow \
+	    && $(TOP_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
+	    && $(TOP_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
+	      TYPICAL_LIB_FILES='\$$(TC_NLDM_LIB_FILES) \$$(TOP_SLICE_VIEWS)/peu_slice_typical.lib \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib'"
+
 # global route of the placed top, for the congestion of the spine and the channels
 top-grt: top-place
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/grt --after $(TOP_STAMPS)/place \
@@ -109,6 +126,11 @@ top-early: top-place
 top-targets: top-place
 	python3 scripts/check_targets.py --level top --design $(TOP_RESULTS)/3_place.odb \
 	  --config flow/top/config.mk --limits signoff/peu.limits.toml \
+	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
+
+top-targets-final: top-final
+	python3 scripts/check_targets.py --level top --design $(TOP_RESULTS)/6_final.odb \
+	  --placement $(TOP_RESULTS)/3_place.odb --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
 # sign-off's feed points under the bump array, from the floorplan's M9 straps

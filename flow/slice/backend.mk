@@ -12,10 +12,12 @@ export CTS_MEMORY_CLOCK_ADVANCE = 35
 export CTS_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Repair at global route works from estimated wires. Routed, the extracted
-# hold slack at FF came out 6 ps below the estimate and one pin 4% over its
-# capacitance limit (slice-12), and a top reads hold inside the block 4 to
-# 6 ps worse than the block alone, so repair aims well clear of both.
-export HOLD_SLACK_MARGIN = 20
+# The flow leaves scan_en free, so some 3,000 scan hops get hold repair too,
+# and a 20 ps margin ran out of buffers (RSZ-0060 at 5,252). The margin stays
+# at 10 here, and the routed block's ECO raises hold where extraction shows
+# it short. Repair at global route works from estimated wires, and routed,
+# one pin came out 4% over its capacitance limit (slice-12), so capacitance
+# and slew are repaired with a margin.
+export HOLD_SLACK_MARGIN = 10
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 10

@@ -1,13 +1,17 @@
-# Balance of the top's register trees against the slices, then timing repair
+# Balance of the top's clock groups against the slices, then timing repair
 #
 # The slices' registers see the clock their own insertion delay after the
-# slices' clock pins. Each register tree of the top hangs on its column's
-# tap, so delay buffers go on its register net, one at a time, until the
-# mean latency of its registers at the slow corner comes within
-# TOP_CLOCK_BALANCE_PS of the column's slice pin latency plus that insertion
-# delay, the mean of the early and late clock tree path of the slice's slow
-# view. The
-# constraints are then read again with the tree built, for the port budgets.
+# slices' clock pins (the mean of the early and late clock tree path of the
+# slice's slow view). The top's flip-flops fall into groups by the last
+# cell above them that is not a buffer: the ungated registers of each
+# column, and the registers of each clock gate.
+# Every group talks to every other (operands fan out from the west strip,
+# results gather at the east column, scan chains run through all of them),
+# so all meet one target, the latest of them at the slow corner. Delay
+# buffers go in ahead of a slice pair, a column's register tree or a gate's
+# clock pin until the group's mean latency comes within
+# TOP_CLOCK_BALANCE_PS of that target. The constraints are read again with
+# the tree built, for the port budgets.
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -31,6 +35,8 @@ proc insertion_ps {liberty} {
 
 # latest rising arrival of the clock at a pin, in ps
 proc arrival {pin} {
+  # the path iterator reads stored arrivals, so bring them up to date first
+  sta::find_timing_cmd 0
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set paths [$vertex path_iterator rise max]
   set latest ""
@@ -39,44 +45,10 @@ proc arrival {pin} {
     if {$latest eq "" || $time > $latest} { set latest $time }
   }
   $paths finish
+  if {$latest eq ""} {
+    error "clock_balance.tcl: no clock arrival at $pin"
+  }
   return $latest
-}
-
-# the column whose register net feeds an instance's clock, or -1
-proc column_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
-    if {[regexp {^clock_registers_(\d)_out$} [$net getName] -> column]} {
-      return $column
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} break
-    set next "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK A1 B1}} {
-        set candidate [$iterm getNet]
-        if {$candidate ne "NULL" && [$candidate getSigType] eq "CLOCK"} { set next $candidate }
-      }
-    }
-    set net $next
-  }
-  return -1
-}
-
-set block [ord::get_db_block]
-set insertion [insertion_ps $::env(TOP_SLICE_LIB_SLOW)]
-set registers {0 {} 1 {} 2 {} 3 {}}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-  if {[$inst findITerm CLK] eq "NULL"} continue
-  set column [column_of $inst]
-  if {$column >= 0} {
-    dict lappend registers $column "[$inst getName]/CLK"
-  }
 }
 
 proc mean_latency {pins} {
@@ -85,30 +57,164 @@ proc mean_latency {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-for {set column 0} {$column < 4} {incr column} {
-  set pins [dict get $registers $column]
-  set target [expr {([arrival u_slice${column}/clk] + [arrival u_slice[expr {$column + 4}]/clk]) / 2 + $insertion}]
-  set mean [mean_latency $pins]
-  set before $mean
-  set step 0
-  set location [[$block findInst clock_registers_$column] getLocation]
-  while {$mean < $target - $::env(TOP_CLOCK_BALANCE_PS) && $step < 40} {
-    set buffer_name "clock_delay_${column}_$step"
-    insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -net clock_registers_${column}_out \
-      -location [lmap value $location {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
-      -buffer_name $buffer_name -net_name "${buffer_name}_out"
-    estimate_parasitics -placement
-    set mean [mean_latency $pins]
-    incr step
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  puts [format "clock_balance.tcl: column %d, %d registers, mean latency %.1f -> %.1f ps with %d delay buffers, target %.1f ps" \
-    $column [llength $pins] $before $mean $step $target]
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# the group above a clock pin: "column N" for a column's register tree,
+# "gate NAME" for a clock gate or mux, "" if neither is found
+proc group_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[regexp {^clock_(registers|gates)_(\d)_out$} [$net getName] -> kind column]} {
+      return [expr {$kind eq "registers" ? [list column $column] : ""}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    if {![is_buffer $driver]} {
+      # Only clock gates are balanced. The test clock mux passes tck in
+      # function and clk only in scan test, where its few hold paths are
+      # left to repair.
+      if {![string match ICG* [[$driver getMaster] getName]]} { return "" }
+      set ::gate_of([$driver getName]) $driver
+      return [list gate [$driver getName]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# the input of a gate that the clock tree drives
+proc clock_input {gate} {
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      if {[regexp {^clock_gates_\d_out$} [$net getName]]} { return $iterm }
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_buffer $driver]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# loads of a net as timing pins, the trunk's buffers being dont_touch so
+# nothing goes in after them
+proc net_loads {name} {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [get_pins [pin_name $iterm]] }
+  }
+  return $loads
+}
+
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+}
+
+proc slice_latency {column insertion} {
+  return [expr {([arrival u_slice${column}/clk] + [arrival u_slice[expr {$column + 4}]/clk]) / 2 + $insertion}]
+}
+
+set block [ord::get_db_block]
+set insertion [insertion_ps $::env(TOP_SLICE_LIB_SLOW)]
+
+# the top's clock groups
+set groups {}
+set loose 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set group [group_of $clock]
+  if {$group eq ""} {
+    incr loose
+    continue
+  }
+  dict lappend groups $group [pin_name $clock]
+}
+puts "clock_balance.tcl: [dict size $groups] groups, $loose flip-flops in none (behind the test clock mux)"
+
+# What is delayed, and how its latency is measured: each slice pair, each
+# column's register tree and each clock gate.
+set items {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend items [dict create name "slices of column $column" pins [net_loads clock_slices_${column}_out] \
+    location [location_of [$block findInst clock_slices_$column]] prefix clock_slice_delay_$column \
+    measure [list slice_latency $column $insertion]]
+}
+set index 0
+dict for {group pins} $groups {
+  lassign $group kind name
+  if {$kind eq "column"} {
+    lappend items [dict create name "registers of column $name" pins [net_loads clock_registers_${name}_out] \
+      location [location_of [$block findInst clock_registers_$name]] prefix clock_delay_$name \
+      measure [list mean_latency $pins]]
+    continue
+  }
+  set gate $::gate_of($name)
+  set input [clock_input $gate]
+  if {$input eq ""} {
+    error "clock_balance.tcl: no clock input found on $name"
+  }
+  lappend items [dict create name $name pins [list [get_pins [pin_name $input]]] location [location_of $gate] \
+    prefix clock_gate_delay_$index measure [list mean_latency $pins]]
+  incr index
+}
+
+# A few passes: measure everything, then give each item that is early the
+# delay buffers that make up the difference, and measure again. Measuring
+# after every buffer takes hours at this size.
+set step_ps $::env(TOP_CLOCK_DELAY_PS)
+set target ""
+for {set pass 0} {$pass < 4} {incr pass} {
+  set latencies [lmap item $items {{*}[dict get $item measure]}]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}$latencies]
+  }
+  set added 0
+  foreach item $items latency $latencies {
+    set count [expr {int(round(($target - $latency) / $step_ps))}]
+    if {$latency >= $target - $::env(TOP_CLOCK_BALANCE_PS) || $count < 1} continue
+    set prefix [dict get $item prefix]_$pass
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins [dict get $item pins] \
+        -location [dict get $item location] -buffer_name ${prefix}_$i -net_name ${prefix}_${i}_out
+    }
+    incr added $count
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
+  puts [format "clock_balance.tcl: pass %d, target %.1f ps, spread %.1f ps over %d items, %d delay buffers added" \
+    $pass $target $spread [llength $items] $added]
+  if {$added == 0} break
+  estimate_parasitics -placement
+}
+foreach item $items latency $latencies {
+  if {[string match "*column*" [dict get $item name]]} {
+    puts [format "clock_balance.tcl: %s at %.1f ps" [dict get $item name] $latency]
+  }
 }
 
 # repair with the tree built, then legalise the new cells
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper
+# Some 5,000 scan hops and stream inputs are a few ps short of hold after
+# the balance, more than the default fifth of the design in buffers.
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 source $::env(COMMON_FLOW)/connect_supply.tcl

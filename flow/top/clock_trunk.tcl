@@ -5,11 +5,12 @@
 # line: two branches of equal length east and west to the middles of the two
 # halves, and from each middle two of equal length to the taps, one above
 # the middle of each slice column. Each tap drives the clock pins of its
-# column's two slices through a buffer of its own, and a register net that
-# feeds the top's clock sinks nearest to that column. The tree builder then
-# builds only the register nets and the gated nets behind them (CTS_ARGS is
-# set here), and clock_balance.tcl delays each register tree until its
-# registers see the clock when the slices' own registers do.
+# column's two slices through a buffer of its own, a register net that
+# feeds the top's flip-flops nearest to that column, and a gate net for the
+# clock gates and the test clock mux there, so that clock_balance.tcl can
+# delay the ungated registers and each gate's registers apart. The tree
+# builder then builds only these nets and the gated nets behind them
+# (CTS_ARGS is set here).
 
 # The flow sources this file inside a procedure, so shared values are global.
 set ::block [ord::get_db_block]
@@ -75,6 +76,68 @@ lassign [box_um [dict get $slices 5]] - - channel_lx
 lassign [box_um [dict get $slices 6]] channel_ux
 set channel_x [expr {($channel_lx + $channel_ux) / 2}]
 
+# Clock gates whose registers lie in more than one column get a copy in
+# each further column, beside its registers. One gate's tree across the die
+# (the operand distribution stages reach every slice) came out 430 ps later
+# than its neighbours at FF, which no delay on a column's net can balance.
+proc column_at {x} {
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $::taps $column]) < abs($x - [lindex $::taps $nearest])} {
+      set nearest $column
+    }
+  }
+  return $nearest
+}
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
+}
+set ::taps $taps
+set gate_copies 0
+foreach gate [$::block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set groups {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend groups [column_at [lindex [centre_um [$iterm getInst]] 0]] $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  set keep [lindex [lsort -integer -decreasing -index 1 [lmap {column iterms} $groups {list $column [llength $iterms]}]] 0 0]
+  dict for {column iterms} $groups {
+    set xs [lmap iterm $iterms {lindex [centre_um [$iterm getInst]] 0}]
+    set ys [lmap iterm $iterms {lindex [centre_um [$iterm getInst]] 1}]
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    if {$column == $keep} {
+      $gate setLocation [um $x] [um $y]
+      continue
+    }
+    set copy [odb::dbInst_create $::block $master "[$gate getName]_column_$column"]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $::block "[$gated getName]_column_$column"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [um $x] [um $y]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "clock_trunk.tcl: $gate_copies clock gate copies, one in each further column of their registers"
+
 # the clock port's net and its sinks
 set port [$::block findBTerm clk]
 set root [$port getNet]
@@ -99,12 +162,14 @@ set halves [list \
   [run clock_east $centre $channel_x $spine_y $east_x $spine_y] $east_x]
 set slice_nets {}
 set register_nets {}
+set gate_nets {}
 for {set column 0} {$column < 4} {incr column} {
   lassign [lrange $halves [expr {2 * ($column / 2)}] [expr {2 * ($column / 2) + 1}]] half half_x
   set x [lindex $taps $column]
   set tap [run clock_tap_$column $half $half_x $spine_y $x $spine_y]
   lappend slice_nets [trunk_buffer clock_slices_$column $x $spine_y $tap]
   lappend register_nets [trunk_buffer clock_registers_$column $x $spine_y $tap]
+  lappend gate_nets [trunk_buffer clock_gates_$column $x $spine_y $tap]
 }
 
 # each sink to its column: slice clock pins to the slice buffer, others to the register net
@@ -115,21 +180,18 @@ foreach iterm $sinks {
     $iterm connect [lindex $slice_nets [expr {$index % 4}]]
     continue
   }
-  set box [$inst getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}]
-  set nearest 0
-  for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - [lindex $taps $column]) < abs($x - [lindex $taps $nearest])} {
-      set nearest $column
-    }
+  set column [column_at [lindex [centre_um $inst] 0]]
+  if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect [lindex $register_nets $column]
+  } else {
+    $iterm connect [lindex $gate_nets $column]
   }
-  $iterm connect [lindex $register_nets $nearest]
 }
 
 # the nets that the tree builder builds: register nets and every clock net
 # behind a gate or the test clock mux below them
 set built {}
-set pending [lmap net $register_nets {$net getName}]
+set pending [lmap net [concat $register_nets $gate_nets] {$net getName}]
 while {[llength $pending]} {
   set name [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -138,6 +200,10 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+    # The flow clones a clock inverter beside its registers before the tree
+    # builder runs and renames its output net (the TDO flop's falling-edge
+    # clock), so nets behind an inverter are left to that step.
+    if {[string match INV* [$master getName]]} continue
     foreach output [$iterm getInst] {
       foreach out [$output getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getName] ni $built} {
@@ -147,7 +213,9 @@ while {[llength $pending]} {
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $built \
+# The tree builder splits -clk_nets on spaces and takes each word as a net
+# name, so the names go in without Tcl's list braces.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $built " "] \
   -buf_list $::env(CTS_BUF_LIST)]
 puts "clock_trunk.tcl: taps at x [lmap x $taps {format %.1f $x}] um on y [format %.1f $spine_y] um,\
   [llength $sinks] sinks moved, tree builder on [llength $built] nets"
