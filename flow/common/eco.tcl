@@ -1,0 +1,283 @@
+# One ECO round on a routed database: capacitance, slew and hold repaired at
+# extracted parasitics, new cells legalised around the locked old ones, and
+# the signal nets routed again from their guides
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_figures.tcl]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_SOURCE)
+set block [ord::get_db_block]
+
+# sign-off constraints with the tree built
+set ::clock_tree_built 1
+foreach constraints $::env(ECO_SDC) {
+  source $constraints
+}
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Extracted parasitics, read once for each corner: read once for all, the
+# fast corner's hold came out 6 ps off sign-off's. ECO_SPEF may name
+# sign-off's own files instead, as corner and file pairs.
+if {[env_var_exists_and_non_empty ECO_SPEF]} {
+  set spef_files $::env(ECO_SPEF)
+} else {
+  set spef $::env(RESULTS_DIR)/eco_routed.spef
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set spef_files {}
+  foreach corner $::env(CORNERS) {
+    lappend spef_files $corner $spef
+  }
+}
+foreach {corner file} $spef_files {
+  log_cmd read_spef -corner $corner $file
+}
+
+# Nets that repair adds or changes get placement estimates, and every other
+# net keeps its extracted parasitics.
+est::set_parasitics_src placement
+
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report "ECO round on $::env(ECO_SOURCE)"
+puts $report [format "hold margin %s ps, capacitance margin %s%%, slew margin %s%%" \
+  $::env(ECO_HOLD_MARGIN) $::env(ECO_CAP_MARGIN) $::env(ECO_SLEW_MARGIN)]
+puts $report "\nworst slack (ps) and pins over their limits"
+eco_figures $report routed
+
+# layout before the edits
+log_cmd remove_fillers
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connections [$net getName] [net_pins $net]
+}
+
+# repair
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+log_cmd global_route -start_incremental
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+log_cmd repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Hold repair can leave endpoints short of the margin (RSZ-0064): a delay
+# cell goes in front of each one that has the setup slack for it. The delay
+# cell takes about 20 ps at SS, so 50 ps of setup slack keeps the path clear.
+set setup_guard 50.0
+set skipped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} {
+      lappend skipped "[get_full_name $pin] (port)"
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack ne "" && $setup_slack < $setup_guard} {
+      lappend skipped [format "%s (setup %.1f ps)" [get_full_name $pin] $setup_slack]
+      continue
+    }
+    lappend short $pin
+  }
+  if {![llength $short]} break
+  puts "eco: round $round, [llength $short] endpoints under the hold margin"
+  foreach pin [lsort -unique $short] {
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name eco_hold -net_name eco_hold
+  }
+}
+set skipped [lsort -unique $skipped]
+set left {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max $::env(ECO_HOLD_MARGIN)] {
+  lappend left [format "%s %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+
+puts $report "\nafter repair, changed nets estimated"
+eco_figures $report repaired
+
+# Legalise only the new and resized cells: every other cell is locked
+# while the placer runs.
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changes, and the nets whose pins changed or moved
+set inserted {}
+set resized {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend inserted [list $name $master]
+  } elseif {[dict get $masters $name] ne $master} {
+    lappend resized [list $name "[dict get $masters $name] -> $master"]
+  } elseif {[dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed {}
+dict for {name master} $masters {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed [list $name $master]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+
+# Every signal wire goes, and the router works from the guides: the
+# untouched nets keep those of the flow's global route, and the changed ones
+# get theirs from the incremental route. Destroying only the changed nets'
+# wires does not serve with this OpenROAD. Read back in a new session, the
+# kept wires gave the router's first pass 266,000 violations by 30% of the
+# slice, as many with 413 nets to route as with none of the kept nets'
+# guides left, and the run ended in a crash after 20 minutes.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [llength $inserted] cells inserted, [llength $resized] resized, [llength $removed] removed,\
+  [dict size $touched] nets changed, wires of $destroyed nets destroyed"
+log_cmd global_route -end_incremental
+
+# detailed route, as the flow's route stage runs it
+source_step_tcl PRE DETAIL_ROUTE
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+log_cmd detailed_route {*}$route_args
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/eco_failed.odb
+  error "eco.tcl: $violations routing violations left, see $::env(REPORTS_DIR)/eco_route_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "eco.tcl: unrouted nets left"
+}
+
+# fill and supply
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# each new cell with the first pin that it drives
+proc first_load {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [[$other getInst] getName]/[[$other getMTerm] getName]
+      }
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      lappend loads [$bterm getName]
+    }
+    if {[llength $loads] > 1} {
+      return "[lindex [lsort $loads] 0] and [expr {[llength $loads] - 1}] more"
+    }
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+set counts [dict create]
+foreach item $inserted {
+  dict incr counts [lindex $item 1]
+}
+puts $report "\ncells inserted: [llength $inserted] ([join [lsort [lmap {master count} $counts {list $master $count}]] {, }])"
+foreach item [lsort -index 0 -dictionary $inserted] {
+  lassign $item name master
+  puts $report [format "  %-24s %-22s before %s" $name $master [first_load $name]]
+}
+puts $report "cells resized: [llength $resized]"
+foreach item [lsort -index 0 -dictionary $resized] {
+  puts $report "  [join $item {  }]"
+}
+puts $report "cells removed: [llength $removed]"
+foreach item [lsort -index 0 -dictionary $removed] {
+  puts $report "  [join $item {  }]"
+}
+puts $report "hold endpoints under the margin after repair, estimated: [llength $left]"
+foreach item $left {
+  puts $report "  $item"
+}
+puts $report "of them left without a delay cell: [llength $skipped]"
+foreach item $skipped {
+  puts $report "  $item"
+}
+puts $report "nets with changed or moved pins: [dict size $touched], all signal nets routed again"
+puts $report "routing violations: $violations"
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

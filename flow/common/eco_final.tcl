@@ -1,0 +1,32 @@
+# Figures of the ECO's final database at its own extraction, added to the
+# ECO report; any slack under zero or pin over its limit fails the stage
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_figures.tcl]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+
+set ::clock_tree_built 1
+foreach constraints $::env(ECO_SDC) {
+  source $constraints
+}
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set report [open $::env(REPORTS_DIR)/eco.rpt a]
+puts $report "\nfinal database, extracted"
+set misses {}
+foreach line [eco_figures $report final] {
+  regexp {setup +(\S+) +hold +(\S+) +capacitance +(\d+) +slew +(\d+)} $line -> setup hold capacitance slew
+  if {$setup < 0 || $hold < 0 || $capacitance > 0 || $slew > 0} {
+    lappend misses $line
+  }
+}
+close $report
+
+if {[llength $misses]} {
+  error "eco_final.tcl: the ECO left violations:\n[join $misses \n]"
+}

@@ -1,0 +1,59 @@
+# ECO round on a routed level, written as a flow variant of its own
+#
+# make slice-eco (or top-eco) reads the level's routed database from its base
+# variant, repairs capacitance, slew and hold at extracted parasitics, routes
+# the changed nets again and finishes the variant ECO_VARIANT with ORFS's own
+# final report and GDS steps. The synthesis netlist and the scan chains are
+# copied beside it, so that sign-off takes the variant with -D base=FOLDER.
+# What changed, and the slack before and after, is in its reports' eco.rpt.
+
+ECO_VARIANT ?= eco
+ECO_FROM ?= 6_final
+ECO_HOLD_MARGIN ?= 12
+ECO_CAP_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 10
+ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+# corner and file pairs, to repair at sign-off's parasitics in place of the
+# stage's own extraction
+ECO_SPEF ?=
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_figures.tcl flow/common/eco_final.tcl flow/common/stage.py
+
+SLICE_ECO_SDC ?= constraints/peu_slice.sdc
+SLICE_ECO_CORES ?= $(SLICE_CORES)
+SLICE_ECO_AFTER ?= slice-final
+SLICE_ECO_INPUTS = $(SLICE_BACKEND)
+
+TOP_ECO_SDC ?= constraints/peu.sdc
+TOP_ECO_CORES ?= $(TOP_CORES)
+TOP_ECO_AFTER ?= top-final
+TOP_ECO_INPUTS = $(TOP_BACKEND) $(TOP_SLICE_FILES)
+
+# $(1) the level's variable prefix, $(2) its target prefix
+define eco_level
+$(1)_ECO_RESULTS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_RESULTS))
+$(1)_ECO_REPORTS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_REPORTS))
+$(1)_ECO_LOGS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_LOGS))
+$(1)_ECO_ORFS = $$($(1)_ORFS) NUM_CORES=$$($(1)_ECO_CORES) FLOW_VARIANT=$$(ECO_VARIANT) \
+  ECO_SOURCE=$$(abspath $$($(1)_RESULTS)/$$(ECO_FROM).odb) ECO_SDC='$$(abspath $$($(1)_ECO_SDC))' \
+  ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) \
+  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_SPEF='$$(ECO_SPEF)'
+
+.PHONY: $(2)-eco
+$(2)-eco: $$($(1)_ECO_AFTER)
+	@test -n "$$(ECO_VARIANT)" -a "$$(ECO_VARIANT)" != base || { echo "ECO_VARIANT must name a variant other than base"; exit 1; }
+	$$($(1)_STAGE) --stamp $$($(1)_STAMPS)/$$(ECO_VARIANT) \
+	  --inputs $$($(1)_ECO_INPUTS) $$(ECO_SCRIPTS) $$($(1)_ECO_SDC) $$(filter %.spef,$$(ECO_SPEF)) \
+	    $$($(1)_RESULTS)/$$(ECO_FROM).odb $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/scan_chains.json \
+	  --outputs $$(addprefix $$($(1)_ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc \
+	    1_2_yosys.v scan_chains.json) $$($(1)_ECO_REPORTS)/eco.rpt -- \
+	  bash -c "rm -rf $$($(1)_ECO_RESULTS) $$($(1)_ECO_REPORTS) $$($(1)_ECO_LOGS) \
+	    && mkdir -p $$($(1)_ECO_RESULTS) \
+	    && cp $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/scan_chains.json $$($(1)_ECO_RESULTS)/ \
+	    && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	    && cp $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc \
+	    && $$($(1)_ECO_ORFS) do-6_report do-gds \
+	    && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco_final.tcl) RUN_LOG_NAME_STEM=6_eco_final"
+endef
+
+$(eval $(call eco_level,SLICE,slice))
+$(eval $(call eco_level,TOP,top))
