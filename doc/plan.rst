@@ -598,15 +598,37 @@ The ``clk`` pin sits at the mouth of the centre channel. The trunk runs north
 in that channel to the middle of the spine, and from there along the spine's
 centre line: to the middles of the west and east halves, and from each to
 the two column taps above the middles of the slice columns, so that all eight
-slice clock pins are reached over equal lengths. Each tap drives the clock
-pins of its column's two slices through a buffer of its own, and a register
-net for the top's sinks nearest to it, for which the tree builder builds
-the tree (``flow/top/clock_trunk.tcl``). A slice's registers see the clock
-its insertion delay after its clock pin, so the top's register trees are
-then delayed until their mean latency matches the slices' pin latency plus
-that insertion delay, read from the slice's slow Liberty view
-(``flow/top/clock_balance.tcl``). The register-to-register hops across the
-spine then see one clock at both ends.
+slice clock pins are reached over equal lengths. Each tap drives three
+nets: the clock pins of its column's two slices through a buffer of their
+own, the top's ungated flip-flops nearest to it, and the clock gates nearest
+to it (``flow/top/clock_trunk.tcl``). The tree builder builds the last two
+and every gated net below them.
+
+A clock gate is copied into each column of its registers and then into
+parts of at most 48 registers, each copy beside its part. Without that, one
+gate of the operand distribution drove registers beside all eight slices,
+and they saw the clock 430 ps after their neighbours at FF, which no delay
+on a shared net can balance. And the gate above the 900 stream input
+registers saw the clock 300 ps before them, too early for its enable, which
+comes from an input port within its 470 ps budget. The ``scan_out``
+buffers, which drive the wire from the spine down to their pins under the
+south slices, are BUFx12f, since the sign-off modes hold them to the port
+budget at the core clock.
+
+A slice's registers see the clock its insertion delay after its clock pin
+(read from the slice's slow Liberty view). The top's flip-flops fall into
+groups, one for each column's ungated registers and one for each clock
+gate. Every group talks to every other (operands fan out from the west
+strip, results gather at the east column, and the scan chains run through
+all of them), so ``flow/top/clock_balance.tcl`` brings them all, and the
+slices, to one target: the latest of their mean latencies at the slow
+corner. Delay buffers go ahead of a slice pair, a column's register tree
+or a gate's clock pin, in a few passes that each measure every group and
+then add what each lacks. On the placed top the groups then lie within
+25 ps of each other at about 800 ps. What remains is the spread inside a
+group, a few ps on most scan hops, which hold repair covers. The test clock
+mux's 92 TAP flip-flops are left out, because in function they run on
+``tck``.
 
 Scan at the top
 ^^^^^^^^^^^^^^^

@@ -11,6 +11,8 @@ export TOP_SLICE_LIB_SLOW
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_BALANCE_PS = 10
+export TOP_GATE_SINKS = 48
+export TOP_SCAN_OUT_BUFFER = BUFx12f_ASAP7_75t_L
 # one delay buffer at the slow corner, in ps
 export TOP_CLOCK_DELAY_PS = 25
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -169,7 +169,10 @@ dict for {group pins} $groups {
   set gate $::gate_of($name)
   set input [clock_input $gate]
   if {$input eq ""} {
-    error "clock_balance.tcl: no clock input found on $name"
+    # The tree builder copies some gates (clone_*) onto nets of its own
+    # making; their registers are left to the hold repair.
+    puts "clock_balance.tcl: no clock input found on $name, [llength $pins] flip-flops left as built"
+    continue
   }
   lappend items [dict create name $name pins [list [get_pins [pin_name $input]]] location [location_of $gate] \
     prefix clock_gate_delay_$index measure [list mean_latency $pins]]
@@ -217,4 +220,17 @@ estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
+
+# global_connect passes over dont_touch cells, which the trunk's buffers are
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch false
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch true
+}
 source $::env(COMMON_FLOW)/connect_supply.tcl

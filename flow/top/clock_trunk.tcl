@@ -76,10 +76,12 @@ lassign [box_um [dict get $slices 5]] - - channel_lx
 lassign [box_um [dict get $slices 6]] channel_ux
 set channel_x [expr {($channel_lx + $channel_ux) / 2}]
 
-# Clock gates whose registers lie in more than one column get a copy in
-# each further column, beside its registers. One gate's tree across the die
-# (the operand distribution stages reach every slice) came out 430 ps later
-# than its neighbours at FF, which no delay on a column's net can balance.
+# Clock gates are copied into each column of their registers and then into
+# parts of at most TOP_GATE_SINKS registers, each copy beside its part. One
+# gate's tree across the die (the operand distribution stages reach every
+# slice) came out 430 ps later than its neighbours at FF, and a gate above
+# 900 stream registers saw the clock 300 ps before them, too early for its
+# enable, which comes from an input port.
 proc column_at {x} {
   set nearest 0
   for {set column 1} {$column < 4} {incr column} {
@@ -94,6 +96,22 @@ proc centre_um {inst} {
   return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
     [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
 }
+
+# halves along the longer side of the bounding box, until each part is small enough
+proc parts {iterms} {
+  if {[llength $iterms] <= $::env(TOP_GATE_SINKS)} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {list $iterm {*}[centre_um [$iterm getInst]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [parts [lrange $sorted 0 [expr {$half - 1}]]] [parts [lrange $sorted $half end]]]
+}
+
 set ::taps $taps
 set gate_copies 0
 foreach gate [$::block getInsts] {
@@ -101,30 +119,36 @@ foreach gate [$::block getInsts] {
   if {![string match ICG* [$master getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
-  set groups {}
+  set columns {}
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
-    dict lappend groups [column_at [lindex [centre_um [$iterm getInst]] 0]] $iterm
+    dict lappend columns [column_at [lindex [centre_um [$iterm getInst]] 0]] $iterm
   }
-  if {[dict size $groups] < 2} continue
-  set keep [lindex [lsort -integer -decreasing -index 1 [lmap {column iterms} $groups {list $column [llength $iterms]}]] 0 0]
-  dict for {column iterms} $groups {
+  set all_parts {}
+  dict for {column iterms} $columns {
+    lappend all_parts {*}[parts $iterms]
+  }
+  if {[llength $all_parts] < 2} continue
+  set all_parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $all_parts]
+  set index 0
+  foreach iterms $all_parts {
     set xs [lmap iterm $iterms {lindex [centre_um [$iterm getInst]] 0}]
     set ys [lmap iterm $iterms {lindex [centre_um [$iterm getInst]] 1}]
     set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
     set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-    if {$column == $keep} {
+    if {$index == 0} {
       $gate setLocation [um $x] [um $y]
+      incr index
       continue
     }
-    set copy [odb::dbInst_create $::block $master "[$gate getName]_column_$column"]
+    set copy [odb::dbInst_create $::block $master "[$gate getName]_copy_$index"]
     foreach pin {CLK ENA SE} {
       set net [[$gate findITerm $pin] getNet]
       if {$net ne "NULL"} {
         [$copy findITerm $pin] connect $net
       }
     }
-    set net [odb::dbNet_create $::block "[$gated getName]_column_$column"]
+    set net [odb::dbNet_create $::block "[$gated getName]_copy_$index"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     foreach iterm $iterms {
@@ -134,9 +158,19 @@ foreach gate [$::block getInsts] {
     $copy setLocation [um $x] [um $y]
     $copy setPlacementStatus PLACED
     incr gate_copies
+    incr index
   }
 }
-puts "clock_trunk.tcl: $gate_copies clock gate copies, one in each further column of their registers"
+puts "clock_trunk.tcl: $gate_copies clock gate copies, by column and in parts of at most $::env(TOP_GATE_SINKS)"
+
+# The scan_out buffers sit in the spine and drive the wire down to their
+# pins under the south slices; the sign-off modes time them against the
+# port budget at the core clock, which a BUFx2 misses there by up to 90 ps.
+foreach inst [$::block getInsts] {
+  if {[string match scan_chain_*_out_buffer [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(TOP_SCAN_OUT_BUFFER)]
+  }
+}
 
 # the clock port's net and its sinks
 set port [$::block findBTerm clk]

@@ -1,7 +1,15 @@
-# Placed timing of the top in one sign-off mode (SIGNOFF_MODE) at the slow
-# corner, from the committed constraints and placement parasitics
+# Timing of the top in one sign-off mode (SIGNOFF_MODE) at the slow corner,
+# from the committed constraints and placement parasitics, of the placed
+# database or (TOP_TIMING_STAGE=4_cts) with the clock tree built
 
-read_db $::env(TOP_RESULTS)/3_place.odb
+set stage 3_place
+if {[info exists ::env(TOP_TIMING_STAGE)] && $::env(TOP_TIMING_STAGE) ne ""} {
+  set stage $::env(TOP_TIMING_STAGE)
+}
+read_db $::env(TOP_RESULTS)/$stage.odb
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 
 # the slow Liberty of each Vt flavour that the cell libraries in the database name
 set libraries [list $::env(TOP_SLICE_VIEWS)/peu_slice_slow.lib]
@@ -14,6 +22,9 @@ foreach library $libraries {
   read_liberty $library
 }
 read_sdc constraints/peu.sdc
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
