@@ -91,13 +91,28 @@ log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Hold repair can leave endpoints short of the margin (RSZ-0064): a delay
 # cell goes in front of each one that has the setup slack for it. The delay
 # cell takes about 20 ps at SS, so 50 ps of setup slack keeps the path clear.
+# Reading a setup slack invalidates the hold path ends found before it, so
+# their pins are taken first.
+proc short_endpoints {margin} {
+  set pins [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set name [get_full_name $pin]
+    if {![dict exists $pins $name] || $slack < [lindex [dict get $pins $name] 1]} {
+      dict set pins $name [list $pin $slack]
+    }
+  }
+  return [dict values $pins]
+}
+
 set setup_guard 50.0
 set skipped {}
 for {set round 1} {$round <= 3} {incr round} {
   set short {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint -slack_max $::env(ECO_HOLD_MARGIN)] {
-    set pin [get_property $path_end endpoint]
+  foreach item [short_endpoints $::env(ECO_HOLD_MARGIN)] {
+    set pin [lindex $item 0]
     if {[get_property $pin is_port]} {
       lappend skipped "[get_full_name $pin] (port)"
       continue
@@ -111,15 +126,15 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {![llength $short]} break
   puts "eco: round $round, [llength $short] endpoints under the hold margin"
-  foreach pin [lsort -unique $short] {
+  foreach pin $short {
     insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name eco_hold -net_name eco_hold
   }
 }
 set skipped [lsort -unique $skipped]
 set left {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -slack_max $::env(ECO_HOLD_MARGIN)] {
-  lappend left [format "%s %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+foreach item [short_endpoints $::env(ECO_HOLD_MARGIN)] {
+  lassign $item pin slack
+  lappend left [format "%s %.1f ps" [get_full_name $pin] $slack]
 }
 
 puts $report "\nafter repair, changed nets estimated"
