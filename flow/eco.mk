@@ -1,11 +1,4 @@
-# ECO round on a routed level, written as a flow variant of its own
-#
-# make slice-eco (or top-eco) reads the level's routed database from its base
-# variant, repairs capacitance, slew and hold at extracted parasitics, routes
-# the changed nets again and finishes the variant ECO_VARIANT with ORFS's own
-# final report and GDS steps. The synthesis netlist and the scan chains are
-# copied beside it, so that sign-off takes the variant with -D base=FOLDER.
-# What changed, and the slack before and after, is in its reports' eco.rpt.
+# ECO round on a routed level (slice-eco, top-eco), as a flow variant of its own
 
 ECO_VARIANT ?= eco
 ECO_FROM ?= 6_final
@@ -28,6 +21,11 @@ TOP_ECO_CORES ?= $(TOP_CORES)
 TOP_ECO_AFTER ?= top-final
 TOP_ECO_INPUTS = $(TOP_BACKEND) $(TOP_SLICE_FILES)
 
+# The round reads the base variant's routed database and ends with ORFS's
+# own final report and GDS steps. The synthesis netlist and the scan chains
+# are copied beside the result, so that sign-off takes the variant with
+# -D base=FOLDER. What changed, and the slack before and after, is in the
+# variant's reports, eco.rpt.
 # $(1) the level's variable prefix, $(2) its target prefix
 define eco_level
 $(1)_ECO_RESULTS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_RESULTS))

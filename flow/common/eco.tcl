@@ -1,6 +1,4 @@
-# One ECO round on a routed database: capacitance, slew and hold repaired at
-# extracted parasitics, new cells legalised around the locked old ones, and
-# the signal nets routed again from their guides
+# One ECO round on a routed database, written as 6_1_fill of its variant
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_figures.tcl]
@@ -21,9 +19,10 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Extracted parasitics, read once for each corner: read once for all, the
-# fast corner's hold came out 6 ps off sign-off's. ECO_SPEF may name
-# sign-off's own files instead, as corner and file pairs.
+# The extracted parasitics are read once for each corner. Read once for
+# all, as the stock final report does, they left the fast corner's hold
+# 6 ps off sign-off's. ECO_SPEF may name sign-off's own files instead, as
+# corner and file pairs.
 if {[env_var_exists_and_non_empty ECO_SPEF]} {
   set spef_files $::env(ECO_SPEF)
 } else {
@@ -88,9 +87,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 log_cmd repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Hold repair can leave endpoints short of the margin (RSZ-0064): a delay
-# cell goes in front of each one that has the setup slack for it. The delay
-# cell takes about 20 ps at SS, so 50 ps of setup slack keeps the path clear.
+# Hold repair can leave endpoints short of the margin (RSZ-0064). A delay
+# cell then goes in front of each one that has the setup slack for it. It
+# takes about 20 ps at SS, so 50 ps of setup slack keeps the path clear.
 # Reading a setup slack invalidates the hold path ends found before it, so
 # their pins are taken first.
 proc short_endpoints {margin} {
@@ -140,8 +139,8 @@ foreach item [short_endpoints $::env(ECO_HOLD_MARGIN)] {
 puts $report "\nafter repair, changed nets estimated"
 eco_figures $report repaired
 
-# Legalise only the new and resized cells: every other cell is locked
-# while the placer runs.
+# Only the new and resized cells are legalised. Every other cell is
+# locked while the placer runs.
 if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -195,13 +194,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Every signal wire goes, and the router works from the guides: the
+# Every signal wire goes, and the router works from the guides. The
 # untouched nets keep those of the flow's global route, and the changed ones
 # get theirs from the incremental route. Destroying only the changed nets'
 # wires does not serve with this OpenROAD. Read back in a new session, the
 # kept wires gave the router's first pass 266,000 violations by 30% of the
-# slice, as many with 413 nets to route as with none of the kept nets'
-# guides left, and the run ended in a crash after 20 minutes.
+# slice, with or without the kept nets' guides, and the run crashed after
+# 20 minutes.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

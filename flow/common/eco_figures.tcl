@@ -26,8 +26,8 @@ proc eco_violations {kind scene} {
   return [regexp -all {\(VIOLATED\)} $text]
 }
 
-# one line a corner: setup and hold slack in ps, pins over the capacitance
-# and slew limits
+# one line a corner, with setup and hold slack in ps and the pins over the
+# capacitance and slew limits
 proc eco_figures {report label} {
   set lines {}
   foreach scene [sta::scenes] {

@@ -1,5 +1,4 @@
-# Figures of the ECO's final database at its own extraction, added to the
-# ECO report; any slack under zero or pin over its limit fails the stage
+# Closing figures of an ECO round, which fail it on a negative slack or a pin over its limit
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_figures.tcl]
