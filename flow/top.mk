@@ -43,7 +43,7 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/top/regions.tcl flow/top/regions_release
 TOP_BACKEND = $(TOP_SETTINGS) flow/top/backend.mk
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl constraints/peu.sdc \
   constraints/peu_scan.sdc
-TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/fastroute.tcl flow/top/route_layers.tcl
+TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/fastroute.tcl flow/top/route_layers.tcl flow/top/route_adjust.tcl
 TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/final_rc.tcl $(TOP_SLICE_VIEWS)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-grt top-timing top-early top-picture top-targets top-targets-final \
@@ -70,10 +70,16 @@ top-cts: top-place
 	  --inputs $(TOP_CTS_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
 	  bash -c "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts"
 
+# The route stage's own global routing capacity comes in on its command
+# line, so that the stages before it keep their settings. Global routing
+# leaves an overflow of one track in some 200 cells at the scan ports under
+# the south slices (top-12), where M6 has no capacity, and the detailed
+# router is let at them.
 top-route: top-cts
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/cts \
 	  --inputs $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  bash -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-route"
+	  bash -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) \
+	    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'"
 
 # the final database, its parasitics and the GDS with the slices' layout merged in
 top-final: top-route
