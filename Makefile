@@ -9,6 +9,7 @@ CI_OUT := build/ci
 
 include flow/slice.mk
 include flow/top.mk
+include flow/eco.mk
 include scripts/scripts.mk
 include model/model.mk
 

@@ -82,3 +82,46 @@ Not run or not judged
 The DRC deck ran on 44 of the 216 windows of the die. Paths through the
 memories are estimates, since their Liberty is typical only. Power and IR
 drop rest on the specification's memory power and are estimates.
+
+Slice-13
+--------
+
+Slice-13 is the slice rebuilt after the two memory collars became one
+module and the testbench was fixed (RTL of commit 599667c, flow of
+f719d55), with global route's repair given a 10% capacitance and slew
+margin. Its whole sign-off run (``signoff run signoff/peu_slice.toml -j 6``)
+gives SIGNOFF FAIL with 23 checks passed, and every remaining miss is an
+open item or a row that the run shows to be settled::
+
+    setup_slack_ns=0.060231  hold_slack_ns=0.003834  clock_skew_ns=0.04569
+    lines_percent=100.0  branches_percent=100.0  mutants_percent=93.33
+    control_mutants_percent=100.0  ir_drop_pct=0.421  power_mw=25.429
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice-12
+     - slice-13
+   * - gatesim
+     - fails at 0 ps
+     - passes, 9 runs on both netlists from three random starts and all ones
+   * - coverage (lines, branches)
+     - 81.9% of branches
+     - 100%, 100%
+   * - mutants (all, control)
+     - 23 of 30
+     - 28 of 30, 20 of 20
+   * - capacitance
+     - ``_23323_/Y`` 24.0 fF (23.04)
+     - the same pin, 24.0 fF
+   * - timing, IR, DRC, LVS
+     - pass
+     - pass, same figures
+
+The layout is the same as slice-12's apart from the memory instance names,
+so the capacitance miss came back: global route estimates that wire shorter
+than the router draws it, and the 10% margin did not reach it. The ECO stage
+on the routed block (``flow/eco.mk``) is the fix, and it was proven on a
+copy of slice-12 (``runs/peu_slice/eco.rst``); it was not applied to
+slice-13, because the top was already being built on slice-13's views.
