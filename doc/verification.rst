@@ -335,6 +335,16 @@ The surviving mutants change nothing that a test can reach:
      - BIST write enable of T5's collar stuck at 1 while the controller is active
      - every March read also writes the pattern it expects, which is the word already stored, and the macro model returns the old word on a write, so a healthy memory and a memory with a read fault give the same data
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 599667c. The runs after it, the partition's
+whole sign-off (slice-13) and the top through its clock tree (top-10 to
+top-12), called for no RTL change: their misses were physical and were
+fixed in the flow. Any later RTL change names in its commit the report,
+review finding or failing test that calls for it, and the partition and
+the top are then built and signed off again.
+
 Running
 -------
 
