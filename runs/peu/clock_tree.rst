@@ -80,3 +80,25 @@ take on.
 
 What was not checked here: hold at FF with routed parasitics, and the
 clock-pin slew of the delay chains, which sign-off judges.
+
+Global route of top-12
+----------------------
+
+Global routing of the clock-tree database (``make top-route``, 8 threads)
+overflowed on M6, by one or two tracks in 228 cells, all on ``scan_in``
+and ``scan_out`` nets at the south edge::
+
+    M6   1369373 ... 2 / 0 / 224   (0.25 reduction)
+    M6   1072668 ... 2 / 0 / 236   (0.10 reduction at the route stage)
+    violation type: Horizontal congestion  srcs: net:scan_in[12]
+      comment: capacity:0 usage:1 overflow:1  bbox = (195.51, 11.97) - (196.08, 12.54)
+
+Those ports are M7 pins under the south slices, where the slices block M6,
+so a horizontal step next to a pin has no capacity at all, and a smaller
+reduction cannot help. The run was then let through with
+``-allow_congestion``: its repair after global route fixed 198 slew and 1
+capacitance violation (292 buffers, 681 s), and the incremental global
+route after that repair had run for over 30 minutes, still in its
+congestion passes, when this record was written. The fix is at the
+floorplan: the scan ports go in the channel mouths or level with the
+pins they serve, so that no route needs M6 under a slice.
