@@ -98,7 +98,11 @@ so a horizontal step next to a pin has no capacity at all, and a smaller
 reduction cannot help. The run was then let through with
 ``-allow_congestion``: its repair after global route fixed 198 slew and 1
 capacitance violation (292 buffers, 681 s), and the incremental global
-route after that repair had run for over 30 minutes, still in its
-congestion passes, when this record was written. The fix is at the
-floorplan: the scan ports go in the channel mouths or level with the
-pins they serve, so that no route needs M6 under a slice.
+route after that repair stopped after 55 minutes in all::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the top has no routed database from this pass. The likely fix is at the
+floorplan: the scan ports go in the channel mouths, or the pins' access is
+checked against the M7 tracks that are free of supply straps, so that no
+route needs M6 under a slice. Which of the two it is was not settled here.

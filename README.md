@@ -34,9 +34,11 @@ check rows that the run reports as settled were taken out of
 the capacitance pin and raises hold at FF from +3.8 to +9.8 ps on a copy of
 slice-12, but it is not yet applied to the slice that the top uses.
 
-The top has its clock tree (top-12) and was in global routing at this
-commit. It has no GDS and no sign-off run yet, so every check of the top
-stays open in `signoff/pending`. The clock tree work is in
+The top has its clock tree (top-12), and its global route failed: the
+scan ports under the south slices overflow M6, where the slices leave no
+capacity, and the incremental pass after repair stopped on GRT-0232. The
+top has no routed database, GDS or sign-off run yet, so every check of the
+top stays open in `signoff/pending`. The clock tree work is in
 `runs/peu/clock_tree.rst`: clock gates copied per column and in parts of
 48 registers, 310 register groups balanced with the slices to within
 39 ps at 751 ps, hold repaired with 11,400 buffers, and a setup WNS of
