@@ -23,4 +23,4 @@ top-9,peu,58e9b42,place,1.3,0,1.3,,,,runs/peu/partition_views.rst
 slice-13,peu_slice,f719d55,final,60.2,0,3.8,0,0,10296,runs/peu_slice/signoff.rst
 top-10,peu,ec75739,cts,-346.1,-24230,,,,,runs/peu/clock_tree.rst
 top-11,peu,f719d55,cts,-130.6,-18252,8.0,,,,runs/peu/clock_tree.rst
-top-12,peu,14d1fdd,grt (stopped, GRT-0232),-55.1,-15601,8.0,236,,,runs/peu/clock_tree.rst
+top-12,peu,14d1fdd,grt-stopped,-55.1,-15601,8.0,236,,,runs/peu/clock_tree.rst
