@@ -42,7 +42,13 @@ def output_digest(outputs):
     sha = hashlib.sha256()
     for path in outputs:
         sha.update(b"\0output\0" + path.encode() + b"\0")
-        if os.path.isfile(path):
+        if path.endswith(".sdc") and os.path.isfile(path):
+            # OpenSTA's write_sdc lists some statements (the memories'
+            # derates) in a different order from run to run, so the lines
+            # are hashed in sorted order.
+            with open(path, "rb") as handle:
+                sha.update(b"\n".join(sorted(handle.read().splitlines())))
+        elif os.path.isfile(path):
             with open(path, "rb") as handle:
                 for block in iter(lambda: handle.read(1 << 24), b""):
                     sha.update(block)
