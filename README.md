@@ -38,7 +38,13 @@ The top has its clock tree (top-12), and its global route failed: the
 scan ports under the south slices overflow M6, where the slices leave no
 capacity, and the incremental pass after repair stopped on GRT-0232. The
 top has no routed database, GDS or sign-off run yet, so every check of the
-top stays open in `signoff/pending`. The clock tree work is in
+top stays open in `signoff/pending`.
+
+![peu with its clock tree, run top-12](runs/peu/clock_tree.png)
+
+The top after its clock tree (top-12): the eight slices in blue, the top's
+flip-flops in red along the spine, the west strip and the east column, and
+the south-edge ports in orange under the slices. The clock tree work is in
 `runs/peu/clock_tree.rst`: clock gates copied per column and in parts of
 48 registers, 310 register groups balanced with the slices to within
 39 ps at 751 ps, hold repaired with 11,400 buffers, and a setup WNS of
