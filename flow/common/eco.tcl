@@ -76,10 +76,9 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
-# repair
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-}
+# Repair. The global router's layers and adjustments come from the
+# database, as in the flow's route stage. FASTROUTE_TCL is not read again,
+# since the top's route stage lowers the adjustment of M6 after it.
 log_cmd global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
