@@ -19,7 +19,9 @@ SLICE_ECO_INPUTS = $(SLICE_BACKEND)
 TOP_ECO_SDC ?= constraints/peu.sdc
 TOP_ECO_CORES ?= $(TOP_CORES)
 TOP_ECO_AFTER ?= top-final
-TOP_ECO_INPUTS = $(TOP_BACKEND) $(TOP_SLICE_FILES)
+TOP_ECO_INPUTS = $(TOP_BACKEND) $(TOP_SLICE_FILES) flow/top/route_adjust.tcl
+# the route stage's global routing adjustment, which top-route passes itself
+TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl)
 
 # The round reads the base variant's routed database and ends with ORFS's
 # own final report and GDS steps. The synthesis netlist and the scan chains
@@ -34,7 +36,7 @@ $(1)_ECO_LOGS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_LOGS))
 $(1)_ECO_ORFS = $$($(1)_ORFS) NUM_CORES=$$($(1)_ECO_CORES) FLOW_VARIANT=$$(ECO_VARIANT) \
   ECO_SOURCE=$$(abspath $$($(1)_RESULTS)/$$(ECO_FROM).odb) ECO_SDC='$$(abspath $$($(1)_ECO_SDC))' \
   ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) \
-  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_SPEF='$$(ECO_SPEF)'
+  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_SPEF='$$(ECO_SPEF)' $$($(1)_ECO_ARGS)
 
 .PHONY: $(2)-eco
 $(2)-eco: $$($(1)_ECO_AFTER)

@@ -76,9 +76,13 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
-# Repair. The global router's layers and adjustments come from the
-# database, as in the flow's route stage. FASTROUTE_TCL is not read again,
-# since the top's route stage lowers the adjustment of M6 after it.
+# Repair. The global router gets its layers and adjustments in the flow's
+# order. The database holds the detailed router's layers by now, and the top
+# gives its global router one more (M8, with no capacity).
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
