@@ -147,5 +147,8 @@ once every wire is destroyed there is nothing left to destroy for it, so
 the stage would stop on it with the pin named. The delay-cell fallback was
 tried only in a session of its own on slice-12 (it buffered the 413 short
 endpoints in one round to the same 12.0 ps, and with the setup guard raised
-it listed all 413 instead). Repair at sign-off's own parasitics
-(``ECO_SPEF``) and the top's round (``make top-eco``) have not been run.
+it listed all 413 instead). Repair at sign-off's own parasitics (``ECO_SPEF``) and the top's round
+(``make top-eco``) have not been run. Since the two runs, the stage also
+sources the route stage's ``PRE_GLOBAL_ROUTE_TCL`` before its incremental
+global route, as the top needs. The slice sets none, so its round is
+unchanged.
