@@ -139,16 +139,16 @@ stopped on the capacitance pin::
 Not checked
 -----------
 
-Only timing, electrical and drc were run. The RTL has changed since
-slice-12 (the two memory collars are one module now), so checks that
-compare the layout with the RTL would not judge the ECO. The DRC deck ran on
-44 of the 216 windows. The router never stopped with DRT-1231 here, and
-once every wire is destroyed there is nothing left to destroy for it, so
-the stage would stop on it with the pin named. The delay-cell fallback was
-tried only in a session of its own on slice-12 (it buffered the 413 short
-endpoints in one round to the same 12.0 ps, and with the setup guard raised
-it listed all 413 instead). Repair at sign-off's own parasitics (``ECO_SPEF``) and the top's round
-(``make top-eco``) have not been run. Since the two runs, the stage also
-sources the route stage's ``PRE_GLOBAL_ROUTE_TCL`` before its incremental
-global route, as the top needs. The slice sets none, so its round is
-unchanged.
+Only timing, electrical and drc were run. The RTL has changed since slice-12
+(the two memory collars are one module now), so checks that compare the
+layout with the RTL would not judge the ECO. The DRC deck ran on 44 of the
+216 windows. The router never stopped with DRT-1231 here, and once every
+wire is destroyed there is nothing left to destroy for it, so the stage
+would stop on it with the pin named. The delay-cell fallback was tried only
+in a session of its own on slice-12 (it buffered the 413 short endpoints in
+one round to the same 12.0 ps, and with the setup guard raised it listed all
+413 instead). Repair at sign-off's own parasitics (``ECO_SPEF``) and the
+top's round (``make top-eco``) have not been run. Since the two runs, the
+stage also sources the route stage's ``PRE_GLOBAL_ROUTE_TCL`` before its
+incremental global route, as the top needs. The slice sets none, so its
+round is unchanged.
