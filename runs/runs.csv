@@ -24,3 +24,4 @@ slice-13,peu_slice,f719d55,final,60.2,0,3.8,0,0,10296,runs/peu_slice/signoff.rst
 top-10,peu,ec75739,cts,-346.1,-24230,,,,,runs/peu/clock_tree.rst
 top-11,peu,f719d55,cts,-130.6,-18252,8.0,,,,runs/peu/clock_tree.rst
 top-12,peu,14d1fdd,grt-stopped,-55.1,-15601,8.0,236,,,runs/peu/clock_tree.rst
+slice-12-eco,peu_slice,de40ac6,eco,61.0,0,9.8,,0,10327,runs/peu_slice/eco.rst
