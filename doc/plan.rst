@@ -527,26 +527,31 @@ Pins
      - M4
      - spread from the south corner to the keep-out, 0.48 um apart; the control pins at the middle
    * - scan pins of column k
-     - south, under column k
+     - south, the mouth west of column k (column 3: the east column)
      - M7
      - ``scan_in`` and ``scan_out`` of chain k and of the chains of ``u_slice k`` and ``u_slice k+4`` (34 pins)
-   * - ``cmd_*``, ``cpl_*`` (86)
-     - south, column 1
-     - M7
-     - east of the column's scan pins, next to the centre channel and below the scheduler
-   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``test_mode``
-     - south, column 2
-     - M7
-     - west of the column's scan pins
+   * - ``cmd_*`` (66)
+     - south, centre channel
+     - M5 and M7
+     - west of ``clk``, below the scheduler
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``test_mode``, ``cpl_*`` (25)
+     - south, centre channel
+     - M5 and M7
+     - east of ``clk``
    * - ``clk``, ``rst_n``
      - south, centre channel
      - M7
-     - at the mouth of the centre channel (x 363.2 to 373.2 um)
+     - in the middle of the centre channel's mouth (x 363.2 to 373.2 um)
 
-South pins lie under the south slices. Their wires run straight north on M7,
-which the partitions leave free, to the spine, so ``flow/top/pins.tcl``
-places them after the power grid, on M7 tracks clear of the M7 straps. Note
-that the global router closes the top routing layer over a macro whose
+South pins stand only where no slice is above them: in the mouths of the
+west strip, the three channels and the east column. Under a south slice the
+partition blocks M2 to M6, so a pin there can only run north on M7, and
+the buffer that repair puts next to it lands in the nearest channel. In
+top-12 those sideways steps overflowed M6 in 228 global routing cells. The
+pins are placed after the power grid, on tracks clear of the M5 and M7
+straps, by ``flow/top/pins.tcl``.
+
+Note that the global router closes the top routing layer over a macro whose
 obstructions reach the layer below it. It is therefore given M8 with no
 capacity as its top layer (``flow/top/fastroute.tcl``), so that M7 stays open
 over the slices and no signal uses M8.
@@ -611,8 +616,8 @@ and they saw the clock 430 ps after their neighbours at FF, which no delay
 on a shared net can balance. And the gate above the 900 stream input
 registers saw the clock 300 ps before them, too early for its enable, which
 comes from an input port within its 470 ps budget. The ``scan_out``
-buffers, which drive the wire from the spine down to their pins under the
-south slices, are BUFx12f, since the sign-off modes hold them to the port
+buffers, which drive the wire from the spine down to their pins at the
+mouths, are BUFx12f, since the sign-off modes hold them to the port
 budget at the core clock.
 
 A slice's registers see the clock its insertion delay after its clock pin

@@ -215,6 +215,11 @@ foreach item $items latency $latencies {
 # repair with the tree built, then legalise the new cells
 detailed_placement
 estimate_parasitics -placement
+
+# The gate copies hang on their originals' enable and scan enable nets,
+# often in other columns. That left 351 slew misses of up to 1.25 ns on
+# those nets (top-12, SS) for timing repair to work against.
+repair_design_helper
 # Some 5,000 scan hops and stream inputs are a few ps short of hold after
 # the balance, more than the default fifth of the design in buffers.
 repair_timing_helper -max_buffer_percent 60

@@ -1,7 +1,9 @@
 # Top pins: operands on the west edge, results on the east edge below the
 # keep-out, and the command link, completion return, TAP, scan, clock and
-# reset on the south edge. South pins are on M7, which crosses the south
-# slices to the spine, and take the tracks between the M7 supply straps.
+# reset on the south edge. South pins stand only in the mouths of the west
+# strip, the channels and the east column. Under a south slice M2 to M6 are
+# blocked, so a pin there had no way sideways to its buffer (top-12: global
+# route overflowed M6 in 228 cells next to those pins).
 
 # The flow sources this file inside a procedure, so shared values are global.
 set ::block [ord::get_db_block]
@@ -68,23 +70,28 @@ proc free {position ranges} {
   return 1
 }
 
-# spread pins evenly over the free tracks of a span, first pin at the low end
-proc spread {pins layer_name edge low high {blocked {}}} {
+# spread pins evenly over the free tracks of a span on one or more layers,
+# first pin at the low end
+proc spread {pins layers edge low high {blocked {}}} {
   global die_ux die_uy pin_depth
   set axis [expr {$edge in {west east} ? "y" : "x"}]
   set candidates {}
-  foreach position [tracks $layer_name $axis $low $high] {
-    if {[free $position $blocked]} {
-      lappend candidates $position
+  foreach layer_name $layers {
+    set layer_blocked [expr {[dict exists $blocked $layer_name] ? [dict get $blocked $layer_name] : {}}]
+    foreach position [tracks $layer_name $axis $low $high] {
+      if {[free $position $layer_blocked]} {
+        lappend candidates [list $position $layer_name]
+      }
     }
   }
+  set candidates [lsort -real -index 0 $candidates]
   set count [llength $pins]
   if {$count > [llength $candidates]} {
-    error "pins.tcl: [llength $candidates] free $layer_name tracks for $count pins on the $edge edge from $low to $high"
+    error "pins.tcl: [llength $candidates] free tracks on $layers for $count pins on the $edge edge from $low to $high"
   }
-  set grid [tech_width $layer_name]
   for {set i 0} {$i < $count} {incr i} {
-    set position [lindex $candidates [expr {int(($i + 0.5) * [llength $candidates] / $count)}]]
+    lassign [lindex $candidates [expr {int(($i + 0.5) * [llength $candidates] / $count)}]] position layer_name
+    set grid [tech_width $layer_name]
     # the location is the pin's centre, half its depth inside the die
     set inset [expr {$pin_depth / 2.0}]
     switch $edge {
@@ -112,32 +119,47 @@ set result [concat [bits m_axis_tdata 224] [bits m_axis_tuser 8] m_axis_tlast m_
   [bits m_axis_tdata 224 224]]
 spread [lreverse $result] M4 east $edge_margin [expr {$keepout_ly - $edge_margin}]
 
-# south edge, column by column under the slices
-set slice_width [expr {double([[[$::block findInst u_slice0] getMaster] getWidth]) / $::dbu}]
-set west [expr {$core_lx + $::env(TOP_WEST_STRIP)}]
-set channel $::env(TOP_CHANNEL)
-set blocked [supply_ranges M7 [expr {double([$core yMin]) / $::dbu + 1.0}] [expr {[tech_width M7] + 0.032}]]
+# south edge: mouths of the west strip, the three channels and the east column
+set slice_boxes {}
+foreach index {4 5 6 7} {
+  set box [[$::block findInst u_slice$index] getBBox]
+  lappend slice_boxes [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}]]
+}
+set mouths [list [list $core_lx [lindex $slice_boxes 0 0]]]
+for {set column 0} {$column < 3} {incr column} {
+  lappend mouths [list [lindex $slice_boxes $column 1] [lindex $slice_boxes [expr {$column + 1}] 0]]
+}
+lappend mouths [list [lindex $slice_boxes 3 1] [expr {$::die_ux - $edge_margin}]]
+set mouth_margin 1.0
+set supply_height [expr {double([$core yMin]) / $::dbu + 1.0}]
+set blocked {}
+foreach layer_name {M5 M7} {
+  dict set blocked $layer_name [supply_ranges $layer_name $supply_height [expr {[tech_width $layer_name] + 0.032}]]
+}
+
+# A column's scan ports enter at the mouth west of it, column 3's at the
+# east column, so that each mouth but the centre one carries one column.
 for {set column 0} {$column < 4} {incr column} {
   set north_first [expr {4 + 8 * $column}]
   set south_first [expr {36 + 8 * $column}]
   set scan [concat scan_in\[$column\] scan_out\[$column\] \
     [bits scan_in 8 $north_first] [bits scan_out 8 $north_first] \
     [bits scan_in 8 $south_first] [bits scan_out 8 $south_first]]
-  # The command link and completion return enter next to the centre
-  # channel, below the middle of the spine where the scheduler sits.
-  switch $column {
-    1 { set pins [concat $scan cmd_valid cmd_ready [bits cmd_data 64] cpl_valid cpl_ready [bits cpl_data 16]] }
-    2 { set pins [concat tck tms tdi tdo trst_n scan_en test_mode $scan] }
-    default { set pins $scan }
-  }
-  set low [expr {$west + $column * ($slice_width + $channel) + $edge_margin}]
-  set high [expr {$low + $slice_width - 2 * $edge_margin}]
-  spread $pins M7 south $low $high $blocked
+  set mouth [lindex $mouths [expr {$column < 2 ? $column : $column + 1}]]
+  spread $scan M7 south [expr {[lindex $mouth 0] + $mouth_margin}] [expr {[lindex $mouth 1] - $mouth_margin}] $blocked
 }
 
-# clock and reset at the mouth of the centre channel
-set channel_low [expr {$west + 2 * $slice_width + $channel}]
-spread {rst_n clk} M7 south [expr {$channel_low + 2.0}] [expr {$channel_low + $channel - 2.0}] $blocked
+# The centre channel takes clock and reset in its middle, with the command
+# link to the west of them and the TAP and completion return to the east,
+# below the middle of the spine where the scheduler sits. Its 95 pins use
+# M5 and M7 alike.
+lassign [lindex $mouths 2] centre_low centre_high
+set centre [expr {($centre_low + $centre_high) / 2.0}]
+spread {rst_n clk} M7 south [expr {$centre - 0.3}] [expr {$centre + 0.3}] $blocked
+set command [concat cmd_valid cmd_ready [bits cmd_data 64]]
+set tap_completion [concat tck tms tdi tdo trst_n scan_en test_mode cpl_valid cpl_ready [bits cpl_data 16]]
+spread $command {M5 M7} south [expr {$centre_low + $mouth_margin}] [expr {$centre - 0.5}] $blocked
+spread $tap_completion {M5 M7} south [expr {$centre + 0.5}] [expr {$centre_high - $mouth_margin}] $blocked
 
 set unplaced {}
 foreach port [$::block getBTerms] {
