@@ -18,7 +18,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/peu.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943.4
 
 # The slice is a hardened block, read from its abstract and its Liberty views
-TOP_SLICE_VIEWS ?= $(PROJECT_ROOT)/build/flow/peu_slice/results/asap7/peu_slice/base
+TOP_SLICE_VIEWS ?= $(PROJECT_ROOT)/build/flow/peu_slice/results/asap7/peu_slice/eco
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/peu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/peu_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/peu_slice_fast.lib
@@ -85,6 +85,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/regions_release.tcl
 export TOP_INPUT_CELLS = u_stream_input.*
 export TOP_OUTPUT_CELLS = u_stream_output.*
+export TOP_PIPELINE_BOX = 80
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

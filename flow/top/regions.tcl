@@ -1,6 +1,7 @@
-# Regions of the stream registers for global placement: the operand input
-# register in the west strip beside its pins, the result output register in
-# the east column below the keep-out, beside its pins
+# Regions for global placement: the operand input register in the west
+# strip beside its pins, the result output register in the east column below
+# the keep-out, and the stages of the distribution and collection pipelines
+# in the spine beside their columns
 #
 # The detailed placer treats a region as a fence, which port buffers and
 # repair buffers, members of neither, can't enter. The regions therefore
@@ -49,3 +50,30 @@ fence $block operand_input [list {*}$::env(TOP_INPUT_CELLS) u_reset.u_west.*] \
   [$core xMin] [$core yMin] $west_ux [$core yMax]
 fence $block result_output [list {*}$::env(TOP_OUTPUT_CELLS) u_reset.u_east.*] \
   $east_lx [$core yMin] [$core xMax] $keepout_ly
+
+# Stage c of the distribution pipeline, and the result buffer and stage of
+# column c in the collection pipeline, sit in the spine beside column c.
+# Left free, global placement drew both pipelines west (top-13: distribution
+# stage 3 at x 403 um, collection stage 2 at 316 to 592 um), and the result
+# beat took 720 um of wire to the output register (-84 ps at global route).
+# Global placement keeps every other cell out of a region, so each column
+# gets one box of TOP_PIPELINE_BOX um in the middle of its spine, and the
+# rest of the spine stays open to the scheduler and the decoder.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "peu_slice"} {
+    dict set slices [$inst getName] [$inst getBBox]
+  }
+}
+set half [expr {int(round($::env(TOP_PIPELINE_BOX) * $dbu / 2))}]
+for {set column 0} {$column < 4} {incr column} {
+  set north [dict get $slices u_slice$column]
+  set south [dict get $slices u_slice[expr {$column + 4}]]
+  set middle [expr {([$north xMin] + [$north xMax]) / 2}]
+  set pipeline [list [format {u_distribution/g_stage\\\[%d\\\]*} $column] \
+    [format {u_collection/g_buffer\\\[%d\\\]*} $column]]
+  if {$column in {1 2}} {
+    lappend pipeline [format {u_collection/g_stage\\\[%d\\\]*} $column]
+  }
+  fence $block pipeline_$column $pipeline [expr {$middle - $half}] [$south yMax] [expr {$middle + $half}] [$north yMin]
+}

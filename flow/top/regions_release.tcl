@@ -1,10 +1,10 @@
-# The stream registers' regions have steered global placement and go before legalisation
+# The placement regions have steered global placement and go before legalisation
 set block [ord::get_db_block]
-foreach name {operand_input result_output} {
-  set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    error "regions_release.tcl: no region $name"
-  }
+set regions [$block getRegions]
+if {![llength $regions]} {
+  error "regions_release.tcl: no placement regions"
+}
+foreach region $regions {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
