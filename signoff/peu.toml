@@ -4,7 +4,7 @@ design = "design.json"
 # The slice's views come from its own build. Before it is routed, an abstract
 # of an earlier stage can stand in with -D slice=FOLDER.
 [vars]
-slice = "build/flow/peu_slice/results/asap7/peu_slice/base"
+slice = "build/flow/peu_slice/results/asap7/peu_slice/eco"
 top = "build/flow/peu/results/asap7/peu/base"
 top_db = "build/flow/peu/results/asap7/peu/base/6_final.odb"
 
@@ -195,14 +195,6 @@ sources.VDD = [
   ["M9", 69.270, 173.000],
   ["M9", 69.270, 177.000],
   ["M9", 69.270, 181.000],
-  ["M9", 77.270, 269.000],
-  ["M9", 77.270, 273.000],
-  ["M9", 77.270, 277.000],
-  ["M9", 77.270, 281.000],
-  ["M9", 69.270, 269.000],
-  ["M9", 69.270, 273.000],
-  ["M9", 69.270, 277.000],
-  ["M9", 69.270, 281.000],
   ["M9", 125.270, 19.000],
   ["M9", 125.270, 23.000],
   ["M9", 125.270, 27.000],
@@ -243,14 +235,6 @@ sources.VDD = [
   ["M9", 173.270, 173.000],
   ["M9", 173.270, 177.000],
   ["M9", 173.270, 181.000],
-  ["M9", 181.270, 269.000],
-  ["M9", 181.270, 273.000],
-  ["M9", 181.270, 277.000],
-  ["M9", 181.270, 281.000],
-  ["M9", 173.270, 269.000],
-  ["M9", 173.270, 273.000],
-  ["M9", 173.270, 277.000],
-  ["M9", 173.270, 281.000],
   ["M9", 229.270, 19.000],
   ["M9", 229.270, 23.000],
   ["M9", 229.270, 27.000],
@@ -291,14 +275,6 @@ sources.VDD = [
   ["M9", 269.270, 173.000],
   ["M9", 269.270, 177.000],
   ["M9", 269.270, 181.000],
-  ["M9", 277.270, 269.000],
-  ["M9", 277.270, 273.000],
-  ["M9", 277.270, 277.000],
-  ["M9", 277.270, 281.000],
-  ["M9", 269.270, 269.000],
-  ["M9", 269.270, 273.000],
-  ["M9", 269.270, 277.000],
-  ["M9", 269.270, 281.000],
   ["M9", 325.270, 19.000],
   ["M9", 325.270, 23.000],
   ["M9", 325.270, 27.000],
@@ -339,14 +315,6 @@ sources.VDD = [
   ["M9", 373.270, 173.000],
   ["M9", 373.270, 177.000],
   ["M9", 373.270, 181.000],
-  ["M9", 381.270, 269.000],
-  ["M9", 381.270, 273.000],
-  ["M9", 381.270, 277.000],
-  ["M9", 381.270, 281.000],
-  ["M9", 373.270, 269.000],
-  ["M9", 373.270, 273.000],
-  ["M9", 373.270, 277.000],
-  ["M9", 373.270, 281.000],
   ["M9", 429.270, 19.000],
   ["M9", 429.270, 23.000],
   ["M9", 429.270, 27.000],
@@ -387,14 +355,6 @@ sources.VDD = [
   ["M9", 469.270, 173.000],
   ["M9", 469.270, 177.000],
   ["M9", 469.270, 181.000],
-  ["M9", 477.270, 269.000],
-  ["M9", 477.270, 273.000],
-  ["M9", 477.270, 277.000],
-  ["M9", 477.270, 281.000],
-  ["M9", 469.270, 269.000],
-  ["M9", 469.270, 273.000],
-  ["M9", 469.270, 277.000],
-  ["M9", 469.270, 281.000],
   ["M9", 525.270, 19.000],
   ["M9", 525.270, 23.000],
   ["M9", 525.270, 27.000],
@@ -435,14 +395,6 @@ sources.VDD = [
   ["M9", 573.270, 173.000],
   ["M9", 573.270, 177.000],
   ["M9", 573.270, 181.000],
-  ["M9", 581.270, 269.000],
-  ["M9", 581.270, 273.000],
-  ["M9", 581.270, 277.000],
-  ["M9", 581.270, 281.000],
-  ["M9", 573.270, 269.000],
-  ["M9", 573.270, 273.000],
-  ["M9", 573.270, 277.000],
-  ["M9", 573.270, 281.000],
   ["M9", 629.270, 19.000],
   ["M9", 629.270, 23.000],
   ["M9", 629.270, 27.000],
@@ -483,14 +435,6 @@ sources.VDD = [
   ["M9", 669.270, 173.000],
   ["M9", 669.270, 177.000],
   ["M9", 669.270, 181.000],
-  ["M9", 677.270, 269.000],
-  ["M9", 677.270, 273.000],
-  ["M9", 677.270, 277.000],
-  ["M9", 677.270, 281.000],
-  ["M9", 669.270, 269.000],
-  ["M9", 669.270, 273.000],
-  ["M9", 669.270, 277.000],
-  ["M9", 669.270, 281.000],
   ["M9", 725.270, 19.000],
   ["M9", 725.270, 23.000],
   ["M9", 725.270, 27.000],
@@ -515,54 +459,6 @@ sources.VDD = [
   ["M9", 717.270, 223.000],
   ["M9", 717.270, 227.000],
   ["M9", 717.270, 231.000],
-  ["M9", 781.270, 69.000],
-  ["M9", 781.270, 73.000],
-  ["M9", 781.270, 77.000],
-  ["M9", 781.270, 81.000],
-  ["M9", 773.270, 69.000],
-  ["M9", 773.270, 73.000],
-  ["M9", 773.270, 77.000],
-  ["M9", 773.270, 81.000],
-  ["M9", 781.270, 169.000],
-  ["M9", 781.270, 173.000],
-  ["M9", 781.270, 177.000],
-  ["M9", 781.270, 181.000],
-  ["M9", 773.270, 169.000],
-  ["M9", 773.270, 173.000],
-  ["M9", 773.270, 177.000],
-  ["M9", 773.270, 181.000],
-  ["M9", 781.270, 269.000],
-  ["M9", 781.270, 273.000],
-  ["M9", 781.270, 277.000],
-  ["M9", 781.270, 281.000],
-  ["M9", 773.270, 269.000],
-  ["M9", 773.270, 273.000],
-  ["M9", 773.270, 277.000],
-  ["M9", 773.270, 281.000],
-  ["M9", 829.270, 19.000],
-  ["M9", 829.270, 23.000],
-  ["M9", 829.270, 27.000],
-  ["M9", 829.270, 31.000],
-  ["M9", 821.270, 19.000],
-  ["M9", 821.270, 23.000],
-  ["M9", 821.270, 27.000],
-  ["M9", 821.270, 31.000],
-  ["M9", 829.270, 119.000],
-  ["M9", 829.270, 123.000],
-  ["M9", 829.270, 127.000],
-  ["M9", 829.270, 131.000],
-  ["M9", 821.270, 119.000],
-  ["M9", 821.270, 123.000],
-  ["M9", 821.270, 127.000],
-  ["M9", 821.270, 131.000],
-  ["M9", 829.270, 219.000],
-  ["M9", 829.270, 223.000],
-  ["M9", 829.270, 227.000],
-  ["M9", 829.270, 231.000],
-  ["M9", 821.270, 219.000],
-  ["M9", 821.270, 223.000],
-  ["M9", 821.270, 227.000],
-  ["M9", 821.270, 231.000],
 ]
 sources.VSS = [
   ["M9", 25.270, 69.000],
@@ -581,14 +477,6 @@ sources.VSS = [
   ["M9", 17.270, 173.000],
   ["M9", 17.270, 177.000],
   ["M9", 17.270, 181.000],
-  ["M9", 25.270, 269.000],
-  ["M9", 25.270, 273.000],
-  ["M9", 25.270, 277.000],
-  ["M9", 25.270, 281.000],
-  ["M9", 17.270, 269.000],
-  ["M9", 17.270, 273.000],
-  ["M9", 17.270, 277.000],
-  ["M9", 17.270, 281.000],
   ["M9", 81.270, 19.000],
   ["M9", 81.270, 23.000],
   ["M9", 81.270, 27.000],
@@ -629,14 +517,6 @@ sources.VSS = [
   ["M9", 121.270, 173.000],
   ["M9", 121.270, 177.000],
   ["M9", 121.270, 181.000],
-  ["M9", 129.270, 269.000],
-  ["M9", 129.270, 273.000],
-  ["M9", 129.270, 277.000],
-  ["M9", 129.270, 281.000],
-  ["M9", 121.270, 269.000],
-  ["M9", 121.270, 273.000],
-  ["M9", 121.270, 277.000],
-  ["M9", 121.270, 281.000],
   ["M9", 177.270, 19.000],
   ["M9", 177.270, 23.000],
   ["M9", 177.270, 27.000],
@@ -677,14 +557,6 @@ sources.VSS = [
   ["M9", 217.270, 173.000],
   ["M9", 217.270, 177.000],
   ["M9", 217.270, 181.000],
-  ["M9", 225.270, 269.000],
-  ["M9", 225.270, 273.000],
-  ["M9", 225.270, 277.000],
-  ["M9", 225.270, 281.000],
-  ["M9", 217.270, 269.000],
-  ["M9", 217.270, 273.000],
-  ["M9", 217.270, 277.000],
-  ["M9", 217.270, 281.000],
   ["M9", 281.270, 19.000],
   ["M9", 281.270, 23.000],
   ["M9", 281.270, 27.000],
@@ -725,14 +597,6 @@ sources.VSS = [
   ["M9", 321.270, 173.000],
   ["M9", 321.270, 177.000],
   ["M9", 321.270, 181.000],
-  ["M9", 329.270, 269.000],
-  ["M9", 329.270, 273.000],
-  ["M9", 329.270, 277.000],
-  ["M9", 329.270, 281.000],
-  ["M9", 321.270, 269.000],
-  ["M9", 321.270, 273.000],
-  ["M9", 321.270, 277.000],
-  ["M9", 321.270, 281.000],
   ["M9", 377.270, 19.000],
   ["M9", 377.270, 23.000],
   ["M9", 377.270, 27.000],
@@ -773,14 +637,6 @@ sources.VSS = [
   ["M9", 417.270, 173.000],
   ["M9", 417.270, 177.000],
   ["M9", 417.270, 181.000],
-  ["M9", 425.270, 269.000],
-  ["M9", 425.270, 273.000],
-  ["M9", 425.270, 277.000],
-  ["M9", 425.270, 281.000],
-  ["M9", 417.270, 269.000],
-  ["M9", 417.270, 273.000],
-  ["M9", 417.270, 277.000],
-  ["M9", 417.270, 281.000],
   ["M9", 481.270, 19.000],
   ["M9", 481.270, 23.000],
   ["M9", 481.270, 27.000],
@@ -821,14 +677,6 @@ sources.VSS = [
   ["M9", 521.270, 173.000],
   ["M9", 521.270, 177.000],
   ["M9", 521.270, 181.000],
-  ["M9", 529.270, 269.000],
-  ["M9", 529.270, 273.000],
-  ["M9", 529.270, 277.000],
-  ["M9", 529.270, 281.000],
-  ["M9", 521.270, 269.000],
-  ["M9", 521.270, 273.000],
-  ["M9", 521.270, 277.000],
-  ["M9", 521.270, 281.000],
   ["M9", 577.270, 19.000],
   ["M9", 577.270, 23.000],
   ["M9", 577.270, 27.000],
@@ -869,14 +717,6 @@ sources.VSS = [
   ["M9", 617.270, 173.000],
   ["M9", 617.270, 177.000],
   ["M9", 617.270, 181.000],
-  ["M9", 625.270, 269.000],
-  ["M9", 625.270, 273.000],
-  ["M9", 625.270, 277.000],
-  ["M9", 625.270, 281.000],
-  ["M9", 617.270, 269.000],
-  ["M9", 617.270, 273.000],
-  ["M9", 617.270, 277.000],
-  ["M9", 617.270, 281.000],
   ["M9", 681.270, 19.000],
   ["M9", 681.270, 23.000],
   ["M9", 681.270, 27.000],
@@ -917,61 +757,5 @@ sources.VSS = [
   ["M9", 721.270, 173.000],
   ["M9", 721.270, 177.000],
   ["M9", 721.270, 181.000],
-  ["M9", 729.270, 269.000],
-  ["M9", 729.270, 273.000],
-  ["M9", 729.270, 277.000],
-  ["M9", 729.270, 281.000],
-  ["M9", 721.270, 269.000],
-  ["M9", 721.270, 273.000],
-  ["M9", 721.270, 277.000],
-  ["M9", 721.270, 281.000],
-  ["M9", 777.270, 19.000],
-  ["M9", 777.270, 23.000],
-  ["M9", 777.270, 27.000],
-  ["M9", 777.270, 31.000],
-  ["M9", 769.270, 19.000],
-  ["M9", 769.270, 23.000],
-  ["M9", 769.270, 27.000],
-  ["M9", 769.270, 31.000],
-  ["M9", 777.270, 119.000],
-  ["M9", 777.270, 123.000],
-  ["M9", 777.270, 127.000],
-  ["M9", 777.270, 131.000],
-  ["M9", 769.270, 119.000],
-  ["M9", 769.270, 123.000],
-  ["M9", 769.270, 127.000],
-  ["M9", 769.270, 131.000],
-  ["M9", 777.270, 219.000],
-  ["M9", 777.270, 223.000],
-  ["M9", 777.270, 227.000],
-  ["M9", 777.270, 231.000],
-  ["M9", 769.270, 219.000],
-  ["M9", 769.270, 223.000],
-  ["M9", 769.270, 227.000],
-  ["M9", 769.270, 231.000],
-  ["M9", 825.270, 69.000],
-  ["M9", 825.270, 73.000],
-  ["M9", 825.270, 77.000],
-  ["M9", 825.270, 81.000],
-  ["M9", 817.270, 69.000],
-  ["M9", 817.270, 73.000],
-  ["M9", 817.270, 77.000],
-  ["M9", 817.270, 81.000],
-  ["M9", 825.270, 169.000],
-  ["M9", 825.270, 173.000],
-  ["M9", 825.270, 177.000],
-  ["M9", 825.270, 181.000],
-  ["M9", 817.270, 169.000],
-  ["M9", 817.270, 173.000],
-  ["M9", 817.270, 177.000],
-  ["M9", 817.270, 181.000],
-  ["M9", 825.270, 269.000],
-  ["M9", 825.270, 273.000],
-  ["M9", 825.270, 277.000],
-  ["M9", 825.270, 281.000],
-  ["M9", 817.270, 269.000],
-  ["M9", 817.270, 273.000],
-  ["M9", 817.270, 277.000],
-  ["M9", 817.270, 281.000],
 ]
 # end of bump array
