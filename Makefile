@@ -55,9 +55,9 @@ HANDOFF = build/handoff
 
 views: slice-views-top top-views
 	@mkdir -p $(HANDOFF)/peu_slice $(HANDOFF)/peu
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/peu_slice/peu_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/peu_slice/peu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/peu_slice/peu_slice.spef
+	cp $(SLICE_HANDOFF)/6_final.gds $(HANDOFF)/peu_slice/peu_slice.gds
+	cp $(SLICE_HANDOFF)/6_final.v $(HANDOFF)/peu_slice/peu_slice.v
+	cp $(SLICE_HANDOFF)/6_final.spef $(HANDOFF)/peu_slice/peu_slice.spef
 	cp $(SLICE_TOP_VIEWS) $(HANDOFF)/peu_slice/
 	cp constraints/peu_slice.sdc $(HANDOFF)/peu_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/peu/peu.gds

@@ -14,12 +14,16 @@ ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_figures.tcl flow/common/eco_fi
 SLICE_ECO_SDC ?= constraints/peu_slice.sdc
 SLICE_ECO_CORES ?= $(SLICE_CORES)
 SLICE_ECO_AFTER ?= slice-final
+# The round on slice-12 aimed at 12 ps and came out at 9.8 ps at FF, and
+# flat timing takes 4 to 6 ps more from hold inside the slice.
+SLICE_ECO_HOLD_MARGIN ?= 15
 SLICE_ECO_INPUTS = $(SLICE_BACKEND)
 
 TOP_ECO_SDC ?= constraints/peu.sdc
 TOP_ECO_CORES ?= $(TOP_CORES)
 TOP_ECO_AFTER ?= top-final
-TOP_ECO_INPUTS = $(TOP_BACKEND) $(TOP_SLICE_FILES) flow/top/route_adjust.tcl
+TOP_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+TOP_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl
 # the route stage's global routing adjustment, which top-route passes itself
 TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl)
 
@@ -35,7 +39,7 @@ $(1)_ECO_REPORTS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_REPORTS))
 $(1)_ECO_LOGS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_LOGS))
 $(1)_ECO_ORFS = $$($(1)_ORFS) NUM_CORES=$$($(1)_ECO_CORES) FLOW_VARIANT=$$(ECO_VARIANT) \
   ECO_SOURCE=$$(abspath $$($(1)_RESULTS)/$$(ECO_FROM).odb) ECO_SDC='$$(abspath $$($(1)_ECO_SDC))' \
-  ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) \
+  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) \
   ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_SPEF='$$(ECO_SPEF)' $$($(1)_ECO_ARGS)
 
 .PHONY: $(2)-eco

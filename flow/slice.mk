@@ -12,6 +12,8 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/peu_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/peu_slice/base
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/peu_slice/base
 SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+# the block that the top and the hand-off take: the routed slice after its ECO round (flow/eco.mk)
+SLICE_HANDOFF := $(SLICE_WORK)/results/asap7/peu_slice/eco
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
 # The platform sets this list, so it goes on the command line. SDF* is left
@@ -76,21 +78,21 @@ slice-final: slice-route
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.gds -- \
 	  bash -c "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds"
 
-# Views for the top: the abstract and one Liberty view a corner, each corner
-# in a session of its own
-SLICE_TOP_VIEWS = $(SLICE_RESULTS)/peu_slice.lef $(SLICE_RESULTS)/peu_slice_slow.lib \
-  $(SLICE_RESULTS)/peu_slice_fast.lib $(SLICE_RESULTS)/peu_slice_typical.lib
+# Views for the top, from the slice after its ECO round: the abstract and
+# one Liberty view a corner, each corner in a session of its own
+SLICE_TOP_VIEWS = $(SLICE_HANDOFF)/peu_slice.lef $(SLICE_HANDOFF)/peu_slice_slow.lib \
+  $(SLICE_HANDOFF)/peu_slice_fast.lib $(SLICE_HANDOFF)/peu_slice_typical.lib
 SLICE_VIEW_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
   VIEW_SDC=$(abspath constraints/peu_slice.sdc)
 
-slice-views-top: slice-final
-	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/views --after $(SLICE_STAMPS)/final \
+slice-views-top: slice-eco
+	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/views --after $(SLICE_STAMPS)/eco \
 	  --inputs $(SLICE_BACKEND) flow/common/write_views.tcl constraints/peu_slice.sdc \
-	  --outputs $(SLICE_TOP_VIEWS) $(SLICE_RESULTS)/scan_chains.json -- \
+	  --outputs $(SLICE_TOP_VIEWS) $(SLICE_HANDOFF)/scan_chains.json -- \
 	  bash -c "rm -f $(SLICE_TOP_VIEWS) \
-	    && $(SLICE_VIEW_RUN) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=7_views_slow \
-	    && $(SLICE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
-	    && $(SLICE_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
+	    && $(SLICE_VIEW_RUN) FLOW_VARIANT=eco CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=7_views_slow \
+	    && $(SLICE_VIEW_RUN) FLOW_VARIANT=eco CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
+	    && $(SLICE_VIEW_RUN) FLOW_VARIANT=eco CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
 	      TYPICAL_LIB_FILES='\$$(TC_NLDM_LIB_FILES) \$$(ADDITIONAL_LIBS)'"
 
 # timing of the placed database at both corners, worst paths in full
@@ -125,9 +127,9 @@ slice-targets: slice-place
 	  --config flow/slice/config.mk --limits signoff/peu_slice.limits.toml \
 	  --chains $(SLICE_RESULTS)/scan_chains.json
 
-# the same on the routed slice, with its signal routing layers
-slice-targets-final: slice-final
-	python3 scripts/check_targets.py --level slice --design $(SLICE_RESULTS)/6_final.odb \
+# the same on the routed slice as handed off, with its signal routing layers
+slice-targets-final: slice-eco
+	python3 scripts/check_targets.py --level slice --design $(SLICE_HANDOFF)/6_final.odb \
 	  --placement $(SLICE_RESULTS)/3_place.odb --config flow/slice/config.mk \
 	  --limits signoff/peu_slice.limits.toml --chains $(SLICE_RESULTS)/scan_chains.json
 

@@ -6,9 +6,9 @@
 
 SIGNOFF ?= signoff
 TOP_WORK ?= build/flow/peu
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_DESIGN ?= design.json
-TOP_SLICE_VIEWS ?= build/flow/peu_slice/results/asap7/peu_slice/base
+TOP_SLICE_VIEWS ?= build/flow/peu_slice/results/asap7/peu_slice/eco
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/peu/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/peu/base
@@ -28,19 +28,21 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_STAGE = python3 flow/common/stage.py
 
 # Stage inputs. The stage's command is hashed too, so this file is left
-# out, and the settings from the clock tree on (backend.mk) reach only the
-# stages that use them.
+# out. Every stage reads the slice's views, and a new timing view can leave
+# the synthesised database unchanged. The settings from the clock tree on
+# (backend.mk) count for every stage too, since the placement's repair also
+# reads CAP_MARGIN and SLEW_MARGIN.
 TOP_RTL = $(TOP_DESIGN) $(shell python3 flow/common/design_files.py $(TOP_DESIGN) 2>/dev/null)
-TOP_SETTINGS = flow/top/config.mk flow/common/stage.py
 TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/peu_slice.lef $(TOP_SLICE_VIEWS)/peu_slice_slow.lib \
   $(TOP_SLICE_VIEWS)/peu_slice_fast.lib
-TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_RTL) $(TOP_SLICE_FILES) constraints/peu.sdc \
+TOP_SETTINGS = flow/top/config.mk flow/top/backend.mk flow/common/stage.py $(TOP_SLICE_FILES)
+TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_RTL) constraints/peu.sdc \
   constraints/peu_scan.sdc flow/common/design_files.py
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/top/slices.tcl flow/top/keepout.tcl flow/top/pdn.tcl \
   flow/top/pins.tcl flow/top/fastroute.tcl flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/top/regions.tcl flow/top/regions_release.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl \
   flow/common/connect_supply.tcl $(TOP_SLICE_VIEWS)/scan_chains.json
-TOP_BACKEND = $(TOP_SETTINGS) flow/top/backend.mk
+TOP_BACKEND = $(TOP_SETTINGS)
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl constraints/peu.sdc \
   constraints/peu_scan.sdc
 TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/fastroute.tcl flow/top/route_layers.tcl flow/top/route_adjust.tcl
@@ -49,7 +51,8 @@ TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/final_rc.tcl $(TOP_SLICE_VIEWS)/6_fin
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-grt top-timing top-early top-picture top-targets top-targets-final \
   top-bumps top-clean
 
-top-synth:
+# The slice's own build makes its views first, unless another folder of views is named.
+top-synth: $(if $(filter $(SLICE_HANDOFF),$(TOP_SLICE_VIEWS)),slice-views-top)
 	@mkdir -p $(TOP_WORK)
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/synth --inputs $(TOP_SYNTH_INPUTS) \
 	  --outputs $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc -- \
@@ -72,14 +75,12 @@ top-cts: top-place
 
 # The route stage's own global routing capacity comes in on its command
 # line, so that the stages before it keep their settings. Global routing
-# leaves an overflow of one track in some 200 cells at the scan ports under
-# the south slices (top-12), where M6 has no capacity, and the detailed
-# router is let at them.
+# must end without overflow before the detailed router starts.
 top-route: top-cts
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/cts \
 	  --inputs $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  bash -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) \
-	    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'"
+	    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose'"
 
 # the final database, its parasitics and the GDS with the slices' layout merged in
 top-final: top-route

@@ -1,10 +1,10 @@
 include = "signoff/peu_slice.limits.toml"
 design = "designs/peu_slice.json"
 
-# The slice's own build. An ECO's variant or a kept copy of a run can stand
-# in with -D base=FOLDER.
+# The slice as handed off, after its ECO round. Another variant or a kept
+# copy of a run can stand in with -D base=FOLDER.
 [vars]
-base = "build/flow/peu_slice/results/asap7/peu_slice/base"
+base = "build/flow/peu_slice/results/asap7/peu_slice/eco"
 
 [files]
 synth = "$base/1_2_yosys.v"
