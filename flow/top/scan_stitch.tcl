@@ -58,14 +58,12 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Beside a south pin, in the mouth where it stands. The scan_out latch then
-# drives only a short wire, since its falling-edge clock comes some 90 ps
-# after the rising edge that the port's budget counts from (top-15: 30
-# scan_out ports short by up to 62 ps with the latch in the spine).
-proc place_beside_pin {inst port} {
+# In the spine above a south pin: the nearest rows to most of them, from
+# which the pin's wire runs straight south on M7.
+proc place_above_pin {inst port} {
   set box [[$::block findBTerm $port] getBBox]
   set core [$::block getCoreArea]
-  place_at $inst [$box xMin] [expr {[$core yMin] + 2 * [$::block getDbUnitsPerMicron]}]
+  place_at $inst [$box xMin] [expr {([$core yMin] + [$core yMax]) / 2}]
 }
 
 # Remove what drives a port's net in the synthesized netlist (a tie cell and
@@ -116,7 +114,7 @@ proc input_net {port name} {
   [$buffer findITerm A] connect [port_net $port]
   set net [new_net "${name}_in"]
   [$buffer findITerm Y] connect $net
-  place_beside_pin $buffer $port
+  place_above_pin $buffer $port
   return $net
 }
 
@@ -295,14 +293,14 @@ proc stitch {name from_net order out_port} {
     error "scan_stitch.tcl: $name has no top flop to end on"
   }
   set previous [lockup "${name}_lockup_end" $previous $previous_inst $previous_inst]
-  place_beside_pin [$::block findInst "${name}_lockup_end"] $out_port
+  place_above_pin [$::block findInst "${name}_lockup_end"] $out_port
 
   set out_net [port_net $out_port]
   release_net $out_net
   set buffer [odb::dbInst_create $::block $::buffer_master "${name}_out_buffer"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  place_beside_pin $buffer $out_port
+  place_above_pin $buffer $out_port
   return [concat "${name}_lockup_end" $lockups]
 }
 
