@@ -152,3 +152,37 @@ top's round (``make top-eco``) have not been run. Since the two runs, the
 stage also sources the route stage's ``PRE_GLOBAL_ROUTE_TCL`` before its
 incremental global route, as the top needs. The slice sets none, so its
 round is unchanged.
+
+The round on the slice that the top uses
+----------------------------------------
+
+From commit 07809fb the slice is handed off from its ECO variant: ``make
+slice-views-top`` runs ``slice-eco`` and writes the top's views from its
+result, and sign-off reads it by default. Slice-14 rebuilt the slice from
+synthesis at 8 threads (its stamps were out of step after stage.py
+changed), and gave the same final slack as slice-13 (setup +60.2 ps). Its
+ECO round (slice-14-eco) ran at 8 threads with a hold margin of 15 ps, set
+from the 2.2 ps that routing took from slice-12's estimate and the 4 to 6
+ps that flat timing takes from hold inside a block. From ``eco.rpt``::
+
+    routed       slow   setup     60.2  hold     18.1  capacitance    1  slew    0
+    routed       fast   setup    134.4  hold      3.8  capacitance    1  slew    0
+    repaired     fast   setup    134.4  hold     15.0  capacitance    0  slew    0
+    cells inserted: 1709 (BUFx2_ASAP7_75t_L 1705, BUFx4f_ASAP7_75t_L 2, BUFx6f_ASAP7_75t_L 2)
+    nets with changed or moved pins: 3407, all signal nets routed again
+    routing violations: 0
+    final        slow   setup     63.6  hold     29.3  capacitance    0  slew    0
+    final        fast   setup    134.1  hold     11.3  capacitance    0  slew    0
+
+Three more picoseconds of margin took four times the buffers of slice-12's
+round, and routing again took 3.7 ps of the estimate. The round took 42
+minutes, and the three views 49 s.
+
+The whole sign-off run on it (``signoff run signoff/peu_slice.toml -j 6``,
+kept in ``build/views/signoff-slice-14-eco``) passed every check but one:
+``electrical`` asked that the capacitance row be removed from
+``signoff/pending``, since nothing failed under it. Setup +63.6 ps at SS,
++110.1 at TT, +132.8 at FF; hold +29.3, +20.1 and +11.3 ps; 0 DRC markers
+judged, 0 router markers; IR drop 0.42% at 25.5 mW (estimate, resting on
+the specification's memory power); coverage 100% of lines and branches;
+mutants 28 of 30.

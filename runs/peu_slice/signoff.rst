@@ -125,3 +125,22 @@ than the router draws it, and the 10% margin did not reach it. The ECO stage
 on the routed block (``flow/eco.mk``) is the fix, and it was proven on a
 copy of slice-12 (``runs/peu_slice/eco.rst``); it was not applied to
 slice-13, because the top was already being built on slice-13's views.
+
+Slice-14-eco: SIGNOFF PASS
+--------------------------
+
+The slice that the top now uses is slice-14 after its ECO round
+(``runs/peu_slice/eco.rst``). Its first whole run failed only because the
+capacitance row in ``signoff/pending`` had nothing left under it. With that
+row and the record row removed, ``signoff run signoff/peu_slice.toml -j 6
+--record`` gave::
+
+    SIGNOFF PASS peu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+and wrote ``runs/signoff.csv``, against which later runs hold the main
+figures within 2%. Setup is +63.6 ps at SS, hold +11.3 ps at FF, IR drop
+0.42% at 25.5 mW (estimate, on the specification's memory power), 0 DRC and
+router markers, 100% of lines and branches, mutants 28 of 30. The excerpt is
+``runs/peu_slice/signoff_excerpt.txt``. The antenna check is not applicable,
+since the kit has no antenna rules, and the survivors of the mutant run are
+listed in ``doc/verification.rst``.
