@@ -4,7 +4,7 @@ Routing the top
 Top-12 had its clock tree but no routed database: global routing overflowed
 M6 beside the scan ports under the south slices (``clock_tree.rst``). Runs
 top-13 to top-15 found the causes at global route, on slice-14's views (the
-same layout as slice-13), and top-18 took the fixes to the end on the views
+same layout as slice-13), and top-19 took the fixes to the end on the views
 of the slice after its ECO round. Each run is ``make top-route`` or ``make
 top-final`` with 6 threads (top-13 to top-15) or 8 (top-16 on). The figures
 come from ``4_1_cts.log`` and ``5_1_grt.log`` and from ``flow/top/timing.tcl``
@@ -145,6 +145,27 @@ but the balance target rose from 715 to 823 ps and the balance needed 1,917
 delay buffers, against 1,030 in top-15: every group is delayed to the
 latest, so the whole top would have carried 108 ps more clock latency and
 its variation. We went back to the latches in the spine (top-18) and list
-the ``scan_out`` budget as open. The fix to try next keeps the latch and
-buffer at the port and feeds the mouth latches from a clock net of their
-own below the tap, outside the tree builder's nets.
+the ``scan_out`` budget as open.
+
+A later trial in a scratch folder took top-18's placement, moved the 64
+latches and their port buffers to the mouths, legalised them and ran the
+trunk script and the tree builder with its repair of long clock nets: it
+built the tree without RSZ-3006. So the stop in top-17 does not follow from
+the latches' place alone (top-17's whole placement differed, with the
+``scan_in`` buffers moved too). The fix to carry into the next run is that
+move after placement, ahead of the tree, with the balance and timing
+repair then judged at global route.
+
+Detailed routing
+----------------
+
+Top-18 reached detailed routing with no global overflow, and the router
+stopped after pin access::
+
+    [ERROR DRT-0155] Guide in net cmd_data[16] uses layer M8 (16) that is outside the allowed routing range [M2 (4), M7 (14)] with via access on [M1 (2)].
+
+Seven nets (``cmd_data[1]``, ``[16]``, ``[20]``, ``[63]``, ``scan_in[13]``,
+``[24]``, ``[48]``) kept all their pins in the cell of their M7 pin, and the
+global router ended each one's via stack on M8, its empty top layer. Those
+pieces carry no wire, so ``flow/top/route_layers.tcl`` now takes them off
+before the detailed router starts (top-19).
