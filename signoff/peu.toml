@@ -109,6 +109,16 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains through the slices after global placement"
 
 [[allow]]
+what = "constant_output"
+names = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[63]"]
+reason = "command bits 28:0 are 0 in every command and bit 63 is 0 in every opcode (1 to 4), as the PEU interface, Command link, gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[4]", "cpl_data[5]", "cpl_data[6]", "cpl_data[7]", "cpl_data[8]", "cpl_data[9]", "cpl_data[10]", "cpl_data[11]", "cpl_data[12]", "cpl_data[13]", "cpl_data[14]", "cpl_data[15]"]
+reason = "a completion carries only its tag in bits 3:0, and bits 15:4 are ignored (PEU interface, Command link)"
+
+[[allow]]
 what = "latch"
 names = ["scan_chain_*_lockup_*"]
 reason = "negative-level lockup latches where a top scan chain changes clock branch and where each chain leaves the block"
@@ -149,10 +159,13 @@ module = "peu_scheduler"
 text = ["default: begin"]
 reason = "the state register has three bits for seven states, reset gives IDLE and every assignment names a state, so the eighth code never occurs"
 
-# Power comes in through the bump array on M9 (make top-bumps).
+# Power comes in through the bump array on M9 (make top-bumps). The
+# memories lie inside the slices, so each slice counts as one macro at its
+# own sign-off power (slice-14-eco, 25.5 mW with its memories at the
+# specification's 1.5 and 0.9 mW).
 [power]
 mode = "func"
-macro_mw = { fakeram_256x64 = 1.5, fakeram7_256x32 = 0.9 }
+macro_mw = { peu_slice = 25.5 }
 # bump array: written by flow/top/bumps.py from the floorplan, do not edit
 sources.VDD = [
   ["M9", 29.270, 19.000],

@@ -132,6 +132,26 @@ proc slice_latency {column insertion} {
 set block [ord::get_db_block]
 set insertion [insertion_ps $::env(TOP_SLICE_LIB_SLOW)]
 
+# A clock gate that the tree builder clones keeps its clock pin unconnected
+# (five gates of one register each in top-19, found by sign-off's structure
+# check), so each clone takes its original's clock net.
+set reconnected 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] ne "NULL"} continue
+  if {![regexp {^clone_\d+_(.*)$} [$inst getName] -> original_name]} {
+    error "clock_balance.tcl: clock gate [$inst getName] has no clock"
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+    error "clock_balance.tcl: no clocked original of [$inst getName]"
+  }
+  $clock connect [[$original findITerm CLK] getNet]
+  incr reconnected
+}
+puts "clock_balance.tcl: $reconnected cloned clock gates given their original's clock"
+
 # the top's clock groups
 set groups {}
 set loose 0

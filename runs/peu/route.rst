@@ -169,3 +169,17 @@ Seven nets (``cmd_data[1]``, ``[16]``, ``[20]``, ``[63]``, ``scan_in[13]``,
 global router ended each one's via stack on M8, its empty top layer. Those
 pieces carry no wire, so ``flow/top/route_layers.tcl`` now takes them off
 before the detailed router starts (top-19).
+
+Top-19 then routed clean. The detailed router took 83 minutes at 8
+threads (peak 14.3 GB), and the markers went from 15,009 after the first
+pass to 1,850, 979 and none over the next three passes. Wire went on M2 to
+M7 only (M8 none), 727 mm in all. The final report and the GDS, with the
+eight slices' layout merged in, took 9 minutes more, and the target check
+on the final database passes (signal wire on M2 to M7, SLVT 0%, 68 chains
+within 0.84% of their mean).
+
+.. image:: layout.png
+
+The routed top (top-19): slices in blue, the top's flip-flops in red, and
+the south pins in orange in the mouths.
+

@@ -1,0 +1,80 @@
+Sign-off of the top, top-19
+===========================
+
+Top-19 is the first top routed to GDS (``runs/peu/route.rst``), on the
+views of slice-14 after its ECO round. Its sign-off ran in three parts at
+once, each with its own output folder: every check but drc (``signoff run
+signoff/peu.toml -j 9 --only ...``, ``build/signoff/peu``), drc alone
+(``-j 5``, ``build/signoff/peu-drc``), and power and IR again
+(``build/signoff/peu-power``) after the first part stopped on the
+configuration. The first part ended::
+
+    SIGNOFF FAIL peu (not signed off): 8 passed; failed: gatesim, equiv, rtl, placement, macros, grid, routing, antenna, lvs, corners, parasitics, constrained, levels; open: structure, crossings, power, ir, slack, clocks, electrical, goals, record; not applicable: frozen, rebuilt, faults; not run: drc
+
+All but one of the failed checks failed only because a row in
+``signoff/pending`` had nothing left under it: gatesim, equiv, rtl,
+placement, macros, grid, routing, antenna, lvs, corners, parasitics and
+levels pass on the routed top, and their rows were removed. The excerpt is
+``runs/peu/signoff_excerpt.txt``.
+
+What the run found
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding (func mode unless named)
+     - cause
+   * - constrained, structure, crossings
+     - five clock gates without a clock on CLK, each with one register;
+       five chain-end lockup latches behind them without a clock
+     - the tree builder clones a few gates (``clone_1_*``) and leaves the
+       clone's clock pin unconnected
+   * - slack, setup
+     - -19.2 ps at SS, 20 endpoints, -224 ps in all
+     - ``m_axis_tready`` (470 ps input budget) to the enables of the output
+       register's clock gate copies, which see the clock ahead of their
+       registers
+   * - slack, output setup
+     - -7.0 ps, 5 ``scan_out`` ports
+     - falling-edge chain-end latches, clocked late (``route.rst``)
+   * - slack, hold
+     - -3.3 ps at SS (1 endpoint), -6.6 ps at FF (10); shift -8.2 ps at FF
+       (13, ``tdi`` to a TAP flop)
+     - repaired at global route with an 8 ps margin on estimated wires
+   * - clocks
+     - port registers' spread 74 ps at SS (limit 47, 21 of 1,543); clock
+       slew 114 ps at TT (limit 60, 42 pins)
+     - the chain-end lockup latches
+   * - electrical
+     - 19 pins over the 320 ps slew limit at SS (worst 381 ps), 14 at FF by
+       at most 1.6 ps
+     - long scan-input and scheduler nets after repair at global route
+   * - structure
+     - 30 constant ``cmd_data`` bits, 12 unread ``cpl_data`` bits
+     - the command format: listed under ``[[allow]]`` with that reason
+   * - power, ir
+     - the run stopped: ``power.macro_mw: fakeram_256x64 must be a macro of
+       the layout``
+     - the memories lie inside the slices; each slice now counts as one
+       macro at its own sign-off power (25.5 mW)
+   * - goals
+     - ``bench_tile_cycles`` 32,768 against 16,384
+     - the locked limit keeps the two-MAC figure (pending)
+
+Bench, coverage, mutants, exceptions and sdc pass on the routed top, and
+so does gate-level simulation, although five registers have no clock: the
+bench's runs do not reach what those registers hold.
+
+Fixes for the next run
+----------------------
+
+``flow/top/clock_balance.tcl`` now connects each cloned gate's clock pin to
+its original's clock net before the groups are formed. It was tried on
+top-19's tree database, where it connected all five, but not in a whole
+run, since the tree must be built again. The hold, slew and setup misses
+are for the ECO round on the routed top (``make top-eco``), which routes
+every signal net again; at the top's 83 minutes of detailed routing it did
+not fit in this pass. The ``m_axis_tready`` path needs more than repair:
+its budget leaves the gate enables about 350 ps after the port.

@@ -12,62 +12,68 @@ limbs of 28-bit residues, nine SRAMs behind BIST collars and one modular
 multiply-add unit. The block has full scan, memory BIST at the core clock
 and an IEEE 1149.1 TAP.
 
-![peu_slice routed, run slice-12](runs/peu_slice/layout.png)
+![peu_slice routed, run slice-14-eco](runs/peu_slice/layout.png)
 
-The partition routed (run slice-12; slice-13 has the same layout): memories
-in blue along the north edge, flip-flops in red, clock cells in green, ports
-on the south edge.
+The partition as handed off (slice-14 after its ECO round): memories in
+blue along the north edge, flip-flops in red, clock cells in green, other
+cells in grey, ports on the south edge.
 
 ## Status
 
-**Not signed off.** No level has a SIGNOFF PASS yet, and RTL freeze is
-declared (see below). Figures come from the runs named beside them
-(`runs/runs.csv`, with a record of each run under `runs/`); the README
-itself is current at the commit that last changed it.
+**Partition signed off; top not signed off.** Figures come from the runs
+named beside them (`runs/runs.csv`, with a record of each run under
+`runs/`); the README itself is current at the commit that last changed it.
 
-The partition is routed to GDS, and its whole sign-off run (slice-13)
-gives SIGNOFF FAIL with one open miss: a single pin at 24.0 fF against
-23.04 fF. Timing, IR, DRC, LVS, gate-level simulation, coverage (100% of
-lines and branches) and mutants (28 of 30, 20 of 20) pass; the last two
-check rows that the run reports as settled were taken out of
-`signoff/pending` after it. A scripted ECO stage on the routed block fixes
-the capacitance pin and raises hold at FF from +3.8 to +9.8 ps on a copy of
-slice-12, but it is not yet applied to the slice that the top uses.
+The partition gives SIGNOFF PASS (slice-14-eco, `runs/peu_slice/signoff.rst`):
+slice-14 routed to GDS and then put through the scripted ECO round on the
+routed database (`flow/eco.mk`), which mended the one pin over its
+capacitance limit and raised hold at FF from +3.8 to +11.3 ps with 1,709
+hold buffers. Setup is +63.6 ps at SS, IR drop 0.42%, DRC and router
+markers 0, coverage 100% of lines and branches, mutants 28 of 30. The
+project's own scripts pass on its final netlist: scan shift through all 8
+chains (696 and 697 flops), the four-state run, flat timing equal to
+sign-off's (+63.6 / +11.3 ps) and the floorplan and scan targets. The
+top is built on this slice's views.
 
-The top has its clock tree (top-12), and its global route failed: the
-scan ports under the south slices overflow M6, where the slices leave no
-capacity, and the incremental pass after repair stopped on GRT-0232. The
-top has no routed database, GDS or sign-off run yet, so every check of the
-top stays open in `signoff/pending`.
+The top (top-19, `runs/peu/route.rst`) is built on that slice's views
+and was in detailed routing when these figures were written; it has no GDS
+and no sign-off run yet, so every check of the top stays open in
+`signoff/pending`. Its global route now ends with no overflow (14.3% of
+resources), after three fixes that the route runs found: south pins only in
+the mouths of the strips and channels (under a slice M2 to M6 are blocked),
+each column's pipeline stages steered into the spine beside that column,
+and the global router's M8 via-stack pieces taken off before detailed
+routing. The clock tree balances 317 groups with the slices to within 38 ps
+at 725 ps (SS). After repair at global route, setup misses by 40.8 ps in
+the flow mode at the enable of the output register's clock gates (40
+endpoints), and the 64 `scan_out` ports miss their budget by up to 44 ps,
+because their chain-end latches open on the falling edge, which reaches
+them some 90 ps after the rising edge that the budget counts from.
 
-![peu with its clock tree, run top-12](runs/peu/clock_tree.png)
+![peu routed, run top-19](runs/peu/layout.png)
 
-The top after its clock tree (top-12): the eight slices in blue, the top's
-flip-flops in red along the spine, the west strip and the east column, and
-the south-edge ports in orange under the slices. The clock tree work is in
-`runs/peu/clock_tree.rst`: clock gates copied per column and in parts of
-48 registers, 310 register groups balanced with the slices to within
-39 ps at 751 ps, hold repaired with 11,400 buffers, and a setup WNS of
--55 ps in the flow's superset mode left for global route's repair.
+The top routed (top-19): the eight slices in blue, the top's flip-flops in
+red in the spine, the west strip and the east column, and the south-edge
+pins in orange in the mouths of the channels.
 
 | target (the specification's) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +60.2 ps routed and extracted, every mode and corner; top: -55.1 ps after the clock tree, placement parasitics, flow mode | slice-13, top-12 | partition met, top open |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +3.8 ps at FF, extracted; top: repaired to +8 ps margin on placement parasitics | slice-13, top-12 | partition met, top open |
+| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: -40.8 ps after repair at global route (flow mode, output register's gate enables), `scan_out` budget missed by up to 44 ps after the tree | slice-14-eco, top-19 | partition met, top open |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: repaired to an 8 ps margin at global route | slice-14-eco, top-19 | partition met, top open |
 | TCK | 50 MHz, asynchronous | constrained in every mode; crossing bounded by set_max_delay | early runs | constrained |
-| modes func, bist, shift, tap at both levels | all four | partition signed in all four; top's early sign-off passes in all four | slice-13, CI | top open |
+| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; top's early sign-off passes in all four | slice-14-eco, CI | top open |
 | operand and result port budgets | 470 ps | in the SDC by sign-off's mean clock arrival | early run | constrained |
 | command link budget | 380 ps | as above | early run | constrained |
 | TAP pin budget | 40% of TCK | as above | early run | constrained |
-| partition utilization | 52% | 51.9% placed, 54.4% routed | slice-13 | met |
+| partition utilization | 52% | 51.9% placed, 54.6% routed after the ECO round | slice-14-eco | met |
 | channels between partitions | at most 12 um | 10.0 um | top-6 | met |
-| SLVT share | at most 25% of cells | 0% (LVT only) | slice-13, top-12 | met |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 | slice-13 | partition met |
-| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power) | partition: 0.42% at 25.4 mW (estimate, resting on the specification's memory power); top: not measured | slice-13 | partition met, top open |
-| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, shifted in simulation on the top's placement | top-12 placement | met at placement |
-| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); partition's final netlist passes the bist run in gatesim | bench, slice-13 | top netlist open |
+| SLVT share | at most 25% of cells | 0% (LVT only) | slice-14-eco, top-19 | met |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top's global route on M2 to M7 (M8 carries no signal) | slice-14-eco, top-19 | partition met, top open |
+| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power) | partition: 0.42% at 25.5 mW (estimate, resting on the specification's memory power); top: not measured | slice-14-eco | partition met, top open |
+| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, shifted in simulation on the top's placement with the partition's final netlist; the partition's 8 chains (696, 697) shifted on its final netlist | top-19 placement, slice-14-eco | met at placement |
+| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); partition's final netlist passes the bist run in gatesim | bench, slice-14-eco | top netlist open |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
-| cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-13, top-9 | near plan |
+| cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
 
 Trial synthesis gave 34,630 cells per partition with two MACs and 24,611
 with one, against a plan of 25,000 (`runs/sizing.rst`). The partition is
