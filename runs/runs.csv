@@ -32,3 +32,5 @@ top-14,peu,d6c65ad,place-stopped,,,,,,,runs/peu/route.rst
 top-15,peu,299b326,grt,-41.7,-804,8.0,0,,,runs/peu/route.rst
 top-16,peu,07809fb,cts-stopped,-43.9,-1777,,,,,runs/peu/route.rst
 top-17,peu,bd641c6,cts-failed,,,,,,,runs/peu/route.rst
+top-18,peu,f5b3d7e,route-failed,-40.8,-968,8.0,0,,,runs/peu/route.rst
+top-19,peu,7b9aeed,final,-19.2,-224,-8.2,0,0,160403,runs/peu/signoff.rst

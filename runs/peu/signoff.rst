@@ -55,13 +55,19 @@ What the run found
      - 30 constant ``cmd_data`` bits, 12 unread ``cpl_data`` bits
      - the command format: listed under ``[[allow]]`` with that reason
    * - power, ir
-     - the run stopped: ``power.macro_mw: fakeram_256x64 must be a macro of
-       the layout``
+     - the first part stopped: ``power.macro_mw: fakeram_256x64 must be a
+       macro of the layout``
      - the memories lie inside the slices; each slice now counts as one
-       macro at its own sign-off power (25.5 mW)
+       macro at its own sign-off power (25.5 mW), and the second run passed
    * - goals
      - ``bench_tile_cycles`` 32,768 against 16,384
      - the locked limit keeps the two-MAC figure (pending)
+
+The second power and IR run passed both but for the pending row: the top
+draws 213.6 mW at the workload's activity, 204 of it in the eight slices at
+their own sign-off power, and the static drop from the 50 um bump array is
+1.89% against the top's limit of 1.9% (an estimate, since the slices are
+uniform macros at the specification's memory power).
 
 Bench, coverage, mutants, exceptions and sdc pass on the routed top, and
 so does gate-level simulation, although five registers have no clock: the
@@ -78,3 +84,47 @@ are for the ECO round on the routed top (``make top-eco``), which routes
 every signal net again; at the top's 83 minutes of detailed routing it did
 not fit in this pass. The ``m_axis_tready`` path needs more than repair:
 its budget leaves the gate enables about 350 ps after the port.
+
+Flat timing
+-----------
+
+``make flat-timing-top`` timed the top's and the slice's final netlists
+together with both levels' sign-off parasitics (``runs/peu/flat_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, TNS (ps)
+     - hold WNS, TNS (ps)
+   * - func, bist, tap at SS
+     - -67.7, -2,236.5
+     - +3.1, 0
+   * - func, bist, tap at FF
+     - +86.8, 0
+     - -12.1, -313.4
+   * - shift at SS
+     - +742.8, 0
+     - +3.6, 0
+   * - shift at FF
+     - +815.6, 0
+     - -12.0, -308.4
+
+The worst setup path is the same as sign-off's, from ``m_axis_tready`` to a
+gate enable of the output register, but 48 ps worse, mostly because the
+constraints set port delays from the mean clock arrival at the registers, which is 691 ps
+with the slices' registers in the netlist and 600 ps in sign-off's view of
+the top alone. Hold misses by 12 ps at FF from the ``scan_in`` pins into
+the first flops of the slices' chains, which sign-off times only to the
+slice's pin, through its Liberty view.
+
+Scan shift and the four-state run
+---------------------------------
+
+``make scan-shift-top`` on the top's and the slice's final netlists found
+5 of 68 chains open, chains 2, 23, 27, 51 and 57: their ``scan_out`` stays
+unknown, since each runs through a register of one of the five unclocked
+gate clones. The other 63 shift after exactly their length (788 to 795
+flops). The four-state run of the top's final netlist with the slice's
+passes: all 7 control outputs are known in every sample after reset.
+

@@ -20,7 +20,7 @@ cells in grey, ports on the south edge.
 
 ## Status
 
-**Partition signed off; top not signed off.** Figures come from the runs
+**Partition signed off; top routed, not signed off.** Figures come from the runs
 named beside them (`runs/runs.csv`, with a record of each run under
 `runs/`); the README itself is current at the commit that last changed it.
 
@@ -35,20 +35,27 @@ chains (696 and 697 flops), the four-state run, flat timing equal to
 sign-off's (+63.6 / +11.3 ps) and the floorplan and scan targets. The
 top is built on this slice's views.
 
-The top (top-19, `runs/peu/route.rst`) is built on that slice's views
-and was in detailed routing when these figures were written; it has no GDS
-and no sign-off run yet, so every check of the top stays open in
-`signoff/pending`. Its global route now ends with no overflow (14.3% of
-resources), after three fixes that the route runs found: south pins only in
-the mouths of the strips and channels (under a slice M2 to M6 are blocked),
-each column's pipeline stages steered into the spine beside that column,
-and the global router's M8 via-stack pieces taken off before detailed
-routing. The clock tree balances 317 groups with the slices to within 38 ps
-at 725 ps (SS). After repair at global route, setup misses by 40.8 ps in
-the flow mode at the enable of the output register's clock gates (40
-endpoints), and the 64 `scan_out` ports miss their budget by up to 44 ps,
-because their chain-end latches open on the falling edge, which reaches
-them some 90 ps after the rising edge that the budget counts from.
+The top (top-19) is built on that slice's views and routed to GDS with no
+router marker (`runs/peu/route.rst`), after three fixes that the route runs
+found: south pins only in the mouths of the strips and channels (under a
+slice M2 to M6 are blocked), each column's pipeline stages steered into the
+spine beside that column, and the global router's M8 via-stack pieces taken
+off before detailed routing. Its first sign-off run (`runs/peu/signoff.rst`)
+gives SIGNOFF FAIL: gatesim, equivalence, bench, coverage, mutants, LVS,
+routing, grid, placement and the SDC checks pass, and the open items are
+recorded with their figures in `signoff/pending`. The real misses are five
+clock gates that the tree builder cloned without connecting their clock
+(fixed in the flow, not yet rebuilt), setup at -19.2 ps from
+`m_axis_tready` to the output register's gate enables, hold at -6.6 ps at
+FF, 19 pins over the slew limit, and the `scan_out` chain-end latches
+(output budget -7.0 ps, port-register spread 74 ps, clock slew 114 ps).
+Power is 213.6 mW and the static drop from the bump array 1.89% against
+the limit of 1.9% (estimate). The project's scripts on the top's final
+netlist: the four-state run passes; scan shift finds the 5 chains through
+the unclocked gate clones open and the other 63 shifting; flat timing
+across both levels reads setup -67.7 ps and hold -12.1 ps
+(`runs/peu/flat_timing.txt`). The DRC deck on the top's GDS had not
+finished when this was written, so drc stays open.
 
 ![peu routed, run top-19](runs/peu/layout.png)
 
@@ -58,18 +65,18 @@ pins in orange in the mouths of the channels.
 
 | target (the specification's) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: -40.8 ps after repair at global route (flow mode, output register's gate enables), `scan_out` budget missed by up to 44 ps after the tree | slice-14-eco, top-19 | partition met, top open |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: repaired to an 8 ps margin at global route | slice-14-eco, top-19 | partition met, top open |
+| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: -19.2 ps routed and extracted (20 endpoints, `m_axis_tready` to gate enables), `scan_out` -7.0 ps | slice-14-eco, top-19 | partition met, top open |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: -3.3 ps at SS, -6.6 ps at FF (func), -8.2 ps at FF (shift) | slice-14-eco, top-19 | partition met, top open |
 | TCK | 50 MHz, asynchronous | constrained in every mode; crossing bounded by set_max_delay | early runs | constrained |
-| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; top's early sign-off passes in all four | slice-14-eco, CI | top open |
+| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; top's sign-off run in all four, open as above | slice-14-eco, top-19 | top open |
 | operand and result port budgets | 470 ps | in the SDC by sign-off's mean clock arrival | early run | constrained |
 | command link budget | 380 ps | as above | early run | constrained |
 | TAP pin budget | 40% of TCK | as above | early run | constrained |
 | partition utilization | 52% | 51.9% placed, 54.6% routed after the ECO round | slice-14-eco | met |
 | channels between partitions | at most 12 um | 10.0 um | top-6 | met |
 | SLVT share | at most 25% of cells | 0% (LVT only) | slice-14-eco, top-19 | met |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top's global route on M2 to M7 (M8 carries no signal) | slice-14-eco, top-19 | partition met, top open |
-| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power) | partition: 0.42% at 25.5 mW (estimate, resting on the specification's memory power); top: not measured | slice-14-eco | partition met, top open |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-19 | met |
+| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 213.6 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-19 | met |
 | scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, shifted in simulation on the top's placement with the partition's final netlist; the partition's 8 chains (696, 697) shifted on its final netlist | top-19 placement, slice-14-eco | met at placement |
 | March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); partition's final netlist passes the bist run in gatesim | bench, slice-14-eco | top netlist open |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
@@ -92,25 +99,25 @@ of 30 and 19 of 20).
 ### RTL freeze
 
 The RTL is frozen at commit 599667c (one memory collar module for both
-widths, one reset synchroniser module). The runs since then (slice-13 and
-the top's clock tree) called for no RTL change; the top's misses were
-physical and were fixed in the flow. From here an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+widths, one reset synchroniser module). The runs since then (slice-13 to
+slice-14-eco and top-12 to top-19) called for no RTL change; the misses
+were physical and were fixed in the flow. From here an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design
 review table with the second review's six cases (`doc/design_review.rst`),
 the Murphi models of the scheduler protocol and the basis refill, the full
 RTL of both levels, the testbench and reference model, constraints of the
-four modes at both levels, the partition from RTL to GDS with its views for
-the top and a whole sign-off run, the top through its clock tree, and the
-project's scan shift, four-state and flat timing scripts on the
-partition's final results.
+four modes at both levels, the partition signed off (SIGNOFF PASS,
+slice-14-eco) with its views for the top, the top routed to GDS with a
+sign-off run, and the project's scan shift, four-state and flat timing
+scripts on the partition's final results.
 
-Open: the top's routing, GDS and sign-off, and with them flat timing,
-scan shift and the four-state run on the top's final netlist, the top's
-IR drop and gate-level simulation; the partition's capacitance pin (ECO
-written, not applied); the slice's hold margin of +3.8 ps at FF, under the
-4 to 6 ps that flat timing is expected to lose; `tile_cycles`.
+Open: the top's sign-off (the items in `signoff/pending`: unclocked gate
+clones, setup at the output register's gate enables, hold, slew, the
+`scan_out` latches, the top's DRC), flat timing and scan shift on the
+top's final netlist, and `tile_cycles`.
 
 ## Using it
 
