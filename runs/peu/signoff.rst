@@ -70,8 +70,9 @@ their own sign-off power, and the static drop from the 50 um bump array is
 uniform macros at the specification's memory power).
 
 Bench, coverage, mutants, exceptions and sdc pass on the routed top, and
-so does gate-level simulation, although five registers have no clock: the
-bench's runs do not reach what those registers hold.
+so does gate-level simulation, although five registers have no clock, so
+the bench's runs do not observe what those registers hold. That weakness
+of the bench is listed in ``doc/verification.rst``.
 
 Fixes for the next run
 ----------------------
