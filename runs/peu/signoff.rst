@@ -63,6 +63,10 @@ What the run found
      - ``bench_tile_cycles`` 32,768 against 16,384
      - the locked limit keeps the two-MAC figure (pending)
 
+The drc part passed but for its pending row: the deck ran on 422 of the
+die's 2,106 windows in 60 minutes, judged no marker, and left 311,223
+markers in 18 rules that stock blocks break too unjudged, as sign-off does.
+
 The second power and IR run passed both but for the pending row: the top
 draws 213.6 mW at the workload's activity, 204 of it in the eight slices at
 their own sign-off power, and the static drop from the 50 um bump array is

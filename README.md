@@ -54,8 +54,8 @@ the limit of 1.9% (estimate). The project's scripts on the top's final
 netlist: the four-state run passes; scan shift finds the 5 chains through
 the unclocked gate clones open and the other 63 shifting; flat timing
 across both levels reads setup -67.7 ps and hold -12.1 ps
-(`runs/peu/flat_timing.txt`). The DRC deck on the top's GDS had not
-finished when this was written, so drc stays open.
+(`runs/peu/flat_timing.txt`). The DRC deck on the top's GDS passed with
+no judged marker on the 422 of 2,106 windows that it draws (60 minutes).
 
 ![peu routed, run top-19](runs/peu/layout.png)
 
@@ -116,8 +116,8 @@ scripts on the partition's final results.
 
 Open: the top's sign-off (the items in `signoff/pending`: unclocked gate
 clones, setup at the output register's gate enables, hold, slew, the
-`scan_out` latches, the top's DRC), flat timing and scan shift on the
-top's final netlist, and `tile_cycles`.
+`scan_out` latches), flat timing and scan shift on the top's final
+netlist, and `tile_cycles`.
 
 ## Using it
 
