@@ -32,16 +32,15 @@ hold buffers. Setup is +63.6 ps at SS, IR drop 0.42%, DRC and router
 markers 0, coverage 100% of lines and branches, mutants 28 of 30. The
 project's own scripts pass on its final netlist: scan shift through all 8
 chains (696 and 697 flops), the four-state run, flat timing equal to
-sign-off's (+63.6 / +11.3 ps) and the floorplan and scan targets. The
-top is built on this slice's views.
+sign-off's (+63.6 / +11.3 ps) and the floorplan and scan targets.
 
 The top (top-19) is built on that slice's views and routed to GDS with no
 router marker (`runs/peu/route.rst`), after three fixes that the route runs
 found: south pins only in the mouths of the strips and channels (under a
 slice M2 to M6 are blocked), each column's pipeline stages steered into the
 spine beside that column, and the global router's M8 via-stack pieces taken
-off before detailed routing. Its first sign-off run (`runs/peu/signoff.rst`)
-gives SIGNOFF FAIL: gatesim, equivalence, bench, coverage, mutants, LVS,
+off before detailed routing. Its first sign-off, run in three parts (all
+but drc, drc, power and IR; `runs/peu/signoff.rst`), gives SIGNOFF FAIL: gatesim, equivalence, bench, coverage, mutants, LVS,
 routing, grid, placement and the SDC checks pass, and the open items are
 recorded with their figures in `signoff/pending`. The real misses are five
 clock gates that the tree builder cloned without connecting their clock
