@@ -43,6 +43,21 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/top/slices.tcl flow/top/keepout.tcl 
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/top/regions.tcl flow/top/regions_release.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl \
   flow/common/connect_supply.tcl $(TOP_SLICE_VIEWS)/scan_chains.json
 TOP_BACKEND = $(TOP_SETTINGS)
+
+# Settings of the clock tree stage and the route stage alone, given on their
+# command lines (which the stamps hash) so that the stages before the tree
+# keep theirs; they override backend.mk. Top-19's routed wires took up to
+# 16 ps of hold from what global route estimated (+8.0 ps there, -8.2 ps
+# after extraction) and lifted 19 slews past the 320 ps limit at SS (381 ps
+# at most), so both repairs aim further clear. Timing repair clones no gate:
+# in top-19 it cloned five clock gates without their clock, and in a first
+# trial of this setting's run a trunk buffer with the end latches moved off
+# their delay chain. The stream output's two gates take their enables from
+# m_axis_tready (see clock_trunk.tcl); ICGx8DC's enable setup of 85 ps at SS
+# (ICGx5: 46 ps) lost that trial what the shorter clock path gained.
+TOP_CLOSURE = HOLD_SLACK_MARGIN=15 SLEW_MARGIN=25 SKIP_GATE_CLONING=1 TOP_CLOCK_DELAY_FALL_PS=30 \
+  TOP_DIRECT_GATES='u_stream_output.u_register/u_main_gate.u_icg u_stream_output.u_register/u_skid_gate.u_icg' \
+  TOP_DIRECT_GATE_CELL=ICGx5_ASAP7_75t_L TOP_DIRECT_GATE_SINKS=16 TOP_DIRECT_GATE_SKEW_PS=20
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl constraints/peu.sdc \
   constraints/peu_scan.sdc
 TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/fastroute.tcl flow/top/route_layers.tcl flow/top/route_adjust.tcl
@@ -71,7 +86,7 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/cts --after $(TOP_STAMPS)/place \
 	  --inputs $(TOP_CTS_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
-	  bash -c "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts"
+	  bash -c "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts $(TOP_CLOSURE)"
 
 # The route stage's own global routing capacity comes in on its command
 # line, so that the stages before it keep their settings. Global routing
@@ -79,7 +94,7 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/cts \
 	  --inputs $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  bash -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) \
+	  bash -c "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-route $(TOP_CLOSURE) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) \
 	    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose'"
 
 # the final database, its parasitics and the GDS with the slices' layout merged in

@@ -44,6 +44,7 @@ MARKERS = {
     "FLAT ANNOTATION": r"FLAT ANNOTATION (\d+) (\d+)",
     "FLAT RESULT": rf"FLAT RESULT (\S+) (\S+) setup {NUMBER} {NUMBER} hold {NUMBER} {NUMBER}",
     "FLAT WORST": rf"FLAT WORST (setup|hold) {NUMBER} (\S+) (\S+)",
+    "FLAT REGISTERS": r"FLAT REGISTERS (\d+) (\d+)",
     "FLAT DONE": r"FLAT DONE",
 }
 NOT_FOUND = re.compile(r"^Warning \d+: (.*?),? line \d+, (\w[\w ]*) '([^']*)' not found\.$", re.M)
@@ -151,6 +152,10 @@ def session(arguments, mode, corner, libraries, netlists, spef, work):
         unannotated = int(found["FLAT ANNOTATION"][0][0])
         if unannotated:
             return mode, corner, None, f"{unannotated} loaded drivers without parasitics ({relative(log)})"
+    if any(instance for instance, _ in spef):
+        # the port budgets' mean is taken over the top's own registers, as at sign-off
+        if any(int(left) == 0 for _, left in found["FLAT REGISTERS"]):
+            return mode, corner, None, f"the blocks' registers were not left out of the port budgets' mean ({relative(log)})"
     boxes = [cell for cell, _ in re.findall(r"module (\S+) not found\. Creating black box for (\S+)", text)
              if not PHYSICAL_ONLY.match(cell)]
     if boxes:

@@ -80,8 +80,45 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
+
+# The top's port budgets count from the mean clock arrival at its registers
+# (at_mean_arrival in its SDC). Sign-off reads each slice as a macro, whose
+# registers stay out of that mean; here they are leaves, and counted in they
+# moved the mean from 600 to 691 ps at SS on top-19, which made every port
+# path of the top 91 ps tighter or looser than sign-off's. While the SDC is
+# read, the register list leaves out the copies of the blocks, so that the
+# budgets mean here what they mean at sign-off.
+set ::flat_blocks [lmap {instance file} $::env(FLAT_BLOCK_SPEF) {set instance}]
+if {[llength $::flat_blocks]} {
+  rename ::sta::all_registers ::flat_all_registers
+  proc ::sta::all_registers {args} {
+    set kept {}
+    set left 0
+    foreach pin [::flat_all_registers {*}$args] {
+      set name [get_full_name $pin]
+      set inside 0
+      foreach block $::flat_blocks {
+        if {[string first "$block/" $name] == 0} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        incr left
+      } else {
+        lappend kept $pin
+      }
+    }
+    puts "FLAT REGISTERS [llength $kept] $left"
+    return $kept
+  }
+}
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
+}
+if {[llength $::flat_blocks]} {
+  rename ::sta::all_registers {}
+  rename ::flat_all_registers ::sta::all_registers
 }
 
 # The memories' Liberty is one nominal view for every corner, which the

@@ -4,7 +4,8 @@
 # slices' clock pins (the mean of the early and late clock tree path of the
 # slice's slow view). The top's flip-flops fall into groups by the last
 # cell above them that is not a buffer: the ungated registers of each
-# column, and the registers of each clock gate.
+# column, the lockup latches that end its scan chains (by their falling
+# edge), and the registers of each clock gate.
 # Every group talks to every other (operands fan out from the west strip,
 # results gather at the east column, scan chains run through all of them),
 # so all meet one target, the latest of them at the slow corner. Delay
@@ -33,15 +34,17 @@ proc insertion_ps {liberty} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# latest rising arrival of the clock at a pin, in ps
-proc arrival {pin} {
+# latest arrival of the clock's rising or falling edge at a pin, in ps
+# after that edge at the clock's source
+proc arrival {pin {edge rise}} {
   # the path iterator reads stored arrivals, so bring them up to date first
   sta::find_timing_cmd 0
   set vertex [lindex [[get_pins $pin] vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator $edge max]
+  set offset [[sta::find_clock clk] time $edge]
   set latest ""
   while {[$paths has_next]} {
-    set time [sta::time_sta_ui [[$paths next] arrival]]
+    set time [sta::time_sta_ui [expr {[[$paths next] arrival] - $offset}]]
     if {$latest eq "" || $time > $latest} { set latest $time }
   }
   $paths finish
@@ -51,9 +54,9 @@ proc arrival {pin} {
   return $latest
 }
 
-proc mean_latency {pins} {
+proc mean_latency {pins {edge rise}} {
   set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
+  foreach pin $pins { set sum [expr {$sum + [arrival $pin $edge]}] }
   return [expr {$sum / [llength $pins]}]
 }
 
@@ -69,12 +72,17 @@ proc is_buffer {inst} {
 }
 
 # the group above a clock pin: "column N" for a column's register tree,
-# "gate NAME" for a clock gate or mux, "" if neither is found
+# "latches N" for its chain-end latches, "gate NAME" for a clock gate or
+# mux, "" if none is found
 proc group_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    if {[regexp {^clock_(registers|gates)_(\d)_out$} [$net getName] -> kind column]} {
-      return [expr {$kind eq "registers" ? [list column $column] : ""}]
+    if {[regexp {^clock_(registers|gates|latches)_(\d)_out$} [$net getName] -> kind column]} {
+      switch $kind {
+        registers { return [list column $column] }
+        latches { return [list latches $column] }
+        default { return "" }
+      }
     }
     set driver [driver_of $net]
     if {$driver eq ""} { return "" }
@@ -186,6 +194,14 @@ dict for {group pins} $groups {
       measure [list mean_latency $pins]]
     continue
   }
+  # The chain-end latches open on the falling edge, which the delay buffers
+  # pass more slowly than the rising one, so that edge is measured.
+  if {$kind eq "latches"} {
+    lappend items [dict create name "end latches of column $name" pins [net_loads clock_latches_${name}_out] \
+      location [location_of [$block findInst clock_latches_$name]] prefix clock_latch_delay_$name \
+      measure [list mean_latency $pins fall]]
+    continue
+  }
   set gate $::gate_of($name)
   set input [clock_input $gate]
   if {$input eq ""} {
@@ -194,25 +210,53 @@ dict for {group pins} $groups {
     puts "clock_balance.tcl: no clock input found on $name, [llength $pins] flip-flops left as built"
     continue
   }
+  # Gates named in TOP_DIRECT_GATES (and their copies) are balanced
+  # TOP_DIRECT_GATE_SKEW_PS later than the rest: see clock_trunk.tcl.
+  set offset 0.0
+  regsub {_copy_\d+$} $name {} original
+  foreach pattern $::env(TOP_DIRECT_GATES) {
+    if {[string match $pattern $original]} { set offset $::env(TOP_DIRECT_GATE_SKEW_PS) }
+  }
   lappend items [dict create name $name pins [list [get_pins [pin_name $input]]] location [location_of $gate] \
-    prefix clock_gate_delay_$index measure [list mean_latency $pins]]
+    prefix clock_gate_delay_$index measure [list mean_latency $pins] offset $offset]
   incr index
 }
 
 # A few passes: measure everything, then give each item that is early the
 # delay buffers that make up the difference, and measure again. Measuring
-# after every buffer takes hours at this size.
-set step_ps $::env(TOP_CLOCK_DELAY_PS)
+# after every buffer takes hours at this size. Each item's step starts at
+# one buffer's rising (TOP_CLOCK_DELAY_PS) or falling delay
+# (TOP_CLOCK_DELAY_FALL_PS) and is then taken from what its buffers gave,
+# since a buffer can't be taken out again: in a first trial the end latches
+# ended 42 to 69 ps past the target on 25 ps a buffer.
 set target ""
+set steps [lmap item $items {expr {[lindex [dict get $item measure] end] eq "fall" ? \
+  $::env(TOP_CLOCK_DELAY_FALL_PS) : $::env(TOP_CLOCK_DELAY_PS)}}]
+set counts [lmap item $items {expr 0}]
+set previous {}
 for {set pass 0} {$pass < 4} {incr pass} {
   set latencies [lmap item $items {{*}[dict get $item measure]}]
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}$latencies]
+    set latest [lsearch -exact -real $latencies $target]
+    puts [format "clock_balance.tcl: target %.1f ps from %s" $target [dict get [lindex $items $latest] name]]
   }
+  if {[llength $previous]} {
+    set steps [lmap step $steps count $counts latency $latencies before $previous {
+      expr {$count > 0 && $latency > $before ? ($latency - $before) / $count : $step}
+    }]
+  }
+  set previous $latencies
   set added 0
-  foreach item $items latency $latencies {
-    set count [expr {int(round(($target - $latency) / $step_ps))}]
-    if {$latency >= $target - $::env(TOP_CLOCK_BALANCE_PS) || $count < 1} continue
+  set counts {}
+  foreach item $items latency $latencies step_ps $steps {
+    set goal [expr {$target + ([dict exists $item offset] ? [dict get $item offset] : 0.0)}]
+    set count [expr {int(round(($goal - $latency) / $step_ps))}]
+    if {$latency >= $goal - $::env(TOP_CLOCK_BALANCE_PS) || $count < 1} {
+      lappend counts 0
+      continue
+    }
+    lappend counts $count
     set prefix [dict get $item prefix]_$pass
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins [dict get $item pins] \
@@ -227,7 +271,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
 }
 foreach item $items latency $latencies {
-  if {[string match "*column*" [dict get $item name]]} {
+  if {[string match "*column*" [dict get $item name]] || [dict exists $item offset] && [dict get $item offset] != 0} {
     puts [format "clock_balance.tcl: %s at %.1f ps" [dict get $item name] $latency]
   }
 }

@@ -6,9 +6,10 @@
 # halves, and from each middle two of equal length to the taps, one above
 # the middle of each slice column. Each tap drives the clock pins of its
 # column's two slices through a buffer of its own, a register net that
-# feeds the top's flip-flops nearest to that column, and a gate net for the
-# clock gates and the test clock mux there, so that clock_balance.tcl can
-# delay the ungated registers and each gate's registers apart. The tree
+# feeds the top's flip-flops nearest to that column, a gate net for the
+# clock gates and the test clock mux there, and a net for the lockup latches
+# that end the column's scan chains, so that clock_balance.tcl can delay the
+# ungated registers, each gate's registers and the latches apart. The tree
 # builder then builds only these nets and the gated nets behind them
 # (CTS_ARGS is set here).
 
@@ -98,8 +99,8 @@ proc centre_um {inst} {
 }
 
 # halves along the longer side of the bounding box, until each part is small enough
-proc parts {iterms} {
-  if {[llength $iterms] <= $::env(TOP_GATE_SINKS)} {
+proc parts {iterms limit} {
+  if {[llength $iterms] <= $limit} {
     return [list $iterms]
   }
   set points [lmap iterm $iterms {list $iterm {*}[centre_um [$iterm getInst]]}]
@@ -109,16 +110,60 @@ proc parts {iterms} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [parts [lrange $sorted 0 [expr {$half - 1}]]] [parts [lrange $sorted $half end]]]
+  return [concat [parts [lrange $sorted 0 [expr {$half - 1}]] $limit] [parts [lrange $sorted $half end] $limit]]
 }
 
 set ::taps $taps
+
+# The lockup latch at each chain's end launches scan_out on the falling edge.
+# Clocked like the flop before it, deep in a gate's tree, its falling edge
+# came 74 ps after the mean rising arrival of the port registers at SS, and
+# its clock pin saw 114 ps of slew at TT (top-19). Each column's end
+# latches get a clock net of their own from the tap, which
+# clock_balance.tcl delays until their falling edge meets the target.
+set end_latches {}
+foreach inst [$::block getInsts] {
+  if {[regexp {^scan_chain_\d+_lockup_end$} [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    lappend end_latches $inst
+  }
+}
+
+# Gates whose enable comes from an input port (TOP_DIRECT_GATES) drive their
+# registers themselves, as the larger TOP_DIRECT_GATE_CELL in parts of at
+# most TOP_DIRECT_GATE_SINKS, with no tree below them. With a tree of two
+# levels below a gate copy, its clock came 88 ps before its registers', and
+# the enable from m_axis_tready missed the gate's setup by 19.2 ps at SS
+# (top-19); the registers launch to their ports with 210 ps to spare, so
+# clock_balance.tcl also puts these groups TOP_DIRECT_GATE_SKEW_PS after the
+# target, which moves the port registers' mean by less than a third of it.
+proc is_direct {name} {
+  foreach pattern $::env(TOP_DIRECT_GATES) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set direct_master [[ord::get_db] findMaster $::env(TOP_DIRECT_GATE_CELL)]
+if {$direct_master eq "NULL"} {
+  error "clock_trunk.tcl: no master $::env(TOP_DIRECT_GATE_CELL)"
+}
+set ::direct_nets {}
+set direct_gates 0
+
 set gate_copies 0
 foreach gate [$::block getInsts] {
   set master [$gate getMaster]
   if {![string match ICG* [$master getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
+  set limit $::env(TOP_GATE_SINKS)
+  if {[is_direct [$gate getName]]} {
+    set limit $::env(TOP_DIRECT_GATE_SINKS)
+    set master $direct_master
+    $gate swapMaster $master
+    lappend ::direct_nets [$gated getName]
+    incr direct_gates
+  }
   set columns {}
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -126,7 +171,7 @@ foreach gate [$::block getInsts] {
   }
   set all_parts {}
   dict for {column iterms} $columns {
-    lappend all_parts {*}[parts $iterms]
+    lappend all_parts {*}[parts $iterms $limit]
   }
   if {[llength $all_parts] < 2} continue
   set all_parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $all_parts]
@@ -151,6 +196,9 @@ foreach gate [$::block getInsts] {
     set net [odb::dbNet_create $::block "[$gated getName]_copy_$index"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
+    if {$master eq $direct_master} {
+      lappend ::direct_nets [$net getName]
+    }
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
@@ -161,7 +209,8 @@ foreach gate [$::block getInsts] {
     incr index
   }
 }
-puts "clock_trunk.tcl: $gate_copies clock gate copies, by column and in parts of at most $::env(TOP_GATE_SINKS)"
+puts "clock_trunk.tcl: $gate_copies clock gate copies, by column and in parts of at most $::env(TOP_GATE_SINKS);\
+  $direct_gates gates as $::env(TOP_DIRECT_GATE_CELL) on [llength $::direct_nets] nets without a tree"
 
 # The scan_out buffers sit in the spine and drive the wire down to their
 # pins under the south slices; the sign-off modes time them against the
@@ -197,6 +246,11 @@ set halves [list \
 set slice_nets {}
 set register_nets {}
 set gate_nets {}
+set latch_nets {}
+set latch_columns {}
+foreach latch $end_latches {
+  dict lappend latch_columns [column_at [lindex [centre_um $latch] 0]] $latch
+}
 for {set column 0} {$column < 4} {incr column} {
   lassign [lrange $halves [expr {2 * ($column / 2)}] [expr {2 * ($column / 2) + 1}]] half half_x
   set x [lindex $taps $column]
@@ -204,11 +258,19 @@ for {set column 0} {$column < 4} {incr column} {
   lappend slice_nets [trunk_buffer clock_slices_$column $x $spine_y $tap]
   lappend register_nets [trunk_buffer clock_registers_$column $x $spine_y $tap]
   lappend gate_nets [trunk_buffer clock_gates_$column $x $spine_y $tap]
+  if {[dict exists $latch_columns $column]} {
+    set net [trunk_buffer clock_latches_$column $x $spine_y $tap]
+    lappend latch_nets $net
+    foreach latch [dict get $latch_columns $column] {
+      [$latch findITerm CLK] connect $net
+    }
+  }
 }
 
 # each sink to its column: slice clock pins to the slice buffer, others to the register net
 foreach iterm $sinks {
   set inst [$iterm getInst]
+  if {[regexp {^scan_chain_\d+_lockup_end$} [$inst getName]]} continue
   if {[[$inst getMaster] getName] eq "peu_slice"} {
     regexp {^u_slice(\d)$} [$inst getName] -> index
     $iterm connect [lindex $slice_nets [expr {$index % 4}]]
@@ -225,7 +287,7 @@ foreach iterm $sinks {
 # the nets that the tree builder builds: register nets and every clock net
 # behind a gate or the test clock mux below them
 set built {}
-set pending [lmap net [concat $register_nets $gate_nets] {$net getName}]
+set pending [lmap net [concat $register_nets $gate_nets $latch_nets] {$net getName}]
 while {[llength $pending]} {
   set name [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -240,7 +302,8 @@ while {[llength $pending]} {
     if {[string match INV* [$master getName]]} continue
     foreach output [$iterm getInst] {
       foreach out [$output getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getName] ni $built} {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getName] ni $built
+            && [[$out getNet] getName] ni $::direct_nets} {
           lappend pending [[$out getNet] getName]
         }
       }
@@ -252,4 +315,5 @@ while {[llength $pending]} {
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $built " "] \
   -buf_list $::env(CTS_BUF_LIST)]
 puts "clock_trunk.tcl: taps at x [lmap x $taps {format %.1f $x}] um on y [format %.1f $spine_y] um,\
-  [llength $sinks] sinks moved, tree builder on [llength $built] nets"
+  [llength $sinks] sinks moved, [llength $end_latches] chain-end latches on [llength $latch_nets] nets of their own,\
+  tree builder on [llength $built] nets"
