@@ -49,15 +49,19 @@ TOP_BACKEND = $(TOP_SETTINGS)
 # keep theirs; they override backend.mk. Top-19's routed wires took up to
 # 16 ps of hold from what global route estimated (+8.0 ps there, -8.2 ps
 # after extraction) and lifted 19 slews past the 320 ps limit at SS (381 ps
-# at most), so both repairs aim further clear. Timing repair clones no gate:
+# at most), so both repairs aim further clear; the slices' pins get 45 ps of
+# hold margin more (see clock_balance.tcl). Timing repair clones no gate:
 # in top-19 it cloned five clock gates without their clock, and in a first
 # trial of this setting's run a trunk buffer with the end latches moved off
 # their delay chain. The stream output's two gates take their enables from
 # m_axis_tready (see clock_trunk.tcl); ICGx8DC's enable setup of 85 ps at SS
 # (ICGx5: 46 ps) lost that trial what the shorter clock path gained.
-TOP_CLOSURE = HOLD_SLACK_MARGIN=15 SLEW_MARGIN=25 SKIP_GATE_CLONING=1 TOP_CLOCK_DELAY_FALL_PS=30 \
-  TOP_DIRECT_GATES='u_stream_output.u_register/u_main_gate.u_icg u_stream_output.u_register/u_skid_gate.u_icg' \
-  TOP_DIRECT_GATE_CELL=ICGx5_ASAP7_75t_L TOP_DIRECT_GATE_SINKS=16 TOP_DIRECT_GATE_SKEW_PS=20
+TOP_CLOSURE = HOLD_SLACK_MARGIN=20 SLEW_MARGIN=25 SKIP_GATE_CLONING=1 TOP_CLOCK_DELAY_FALL_PS=30 \
+  TOP_DIRECT_GATES='u_stream_output.u_register/u_main_gate.u_icg u_stream_output.u_register/u_skid_gate.u_icg \
+    u_stream_input.u_register/u_skid_gate.u_icg' \
+  TOP_DIRECT_GATE_CELL=ICGx5_ASAP7_75t_L TOP_DIRECT_GATE_SINKS=16 \
+  TOP_LATE_GATES='u_stream_output.u_register/u_main_gate.u_icg u_stream_output.u_register/u_skid_gate.u_icg' \
+  TOP_LATE_GATE_PS=30 TOP_SLICE_HOLD_UNCERTAINTY_PS=53
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl constraints/peu.sdc \
   constraints/peu_scan.sdc
 TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/fastroute.tcl flow/top/route_layers.tcl flow/top/route_adjust.tcl

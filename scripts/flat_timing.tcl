@@ -90,11 +90,11 @@ set ::SIGNOFF_CORNER $corner
 # budgets mean here what they mean at sign-off.
 set ::flat_blocks [lmap {instance file} $::env(FLAT_BLOCK_SPEF) {set instance}]
 if {[llength $::flat_blocks]} {
-  rename ::sta::all_registers ::flat_all_registers
+  rename ::sta::all_registers ::sta::all_registers_of_blocks_too
   proc ::sta::all_registers {args} {
     set kept {}
     set left 0
-    foreach pin [::flat_all_registers {*}$args] {
+    foreach pin [::sta::all_registers_of_blocks_too {*}$args] {
       set name [get_full_name $pin]
       set inside 0
       foreach block $::flat_blocks {
@@ -118,7 +118,7 @@ foreach sdc $::env(FLAT_SDC) {
 }
 if {[llength $::flat_blocks]} {
   rename ::sta::all_registers {}
-  rename ::flat_all_registers ::sta::all_registers
+  rename ::sta::all_registers_of_blocks_too ::sta::all_registers
 }
 
 # The memories' Liberty is one nominal view for every corner, which the

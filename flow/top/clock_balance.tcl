@@ -11,13 +11,33 @@
 # so all meet one target, the latest of them at the slow corner. Delay
 # buffers go in ahead of a slice pair, a column's register tree or a gate's
 # clock pin until the group's mean latency comes within
-# TOP_CLOCK_BALANCE_PS of that target. The constraints are read again with
-# the tree built, for the port budgets.
+# TOP_CLOCK_BALANCE_PS of that target. The constraints are read again once
+# the tree is balanced, for the port budgets.
 
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read with the tree built. Read before the
+# balance, as up to top-21's first trial, it picked a register by its
+# arrival before the delay buffers went in, so that every port path in this
+# stage and the next counted from a register that the balance had moved by
+# an amount of its own. So the stage's SDC from placement, whose port
+# delays count from the clock's source, stands until the balance is done.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  # Repair aims further clear of hold at the slices' pins than sign-off
+  # asks. The slice's Liberty view read hold there 38 to 42 ps easier than
+  # flat timing of both netlists did on top-19 (scan_in[27] into slice 2:
+  # -3.3 ps against -41.7 ps at SS, where the slices' registers see the
+  # clock some 70 ps after the top's). This session's SDC, which the later
+  # stages read, gives the slices' clock pins a hold uncertainty of
+  # TOP_SLICE_HOLD_UNCERTAINTY_PS in place of the clock's; the constraints
+  # that sign-off reads don't have it.
+  set_clock_uncertainty -hold $::env(TOP_SLICE_HOLD_UNCERTAINTY_PS) [get_pins u_slice*/clk]
+}
 
 # the slice's insertion delay from its Liberty view, in ps
 proc insertion_ps {liberty} {
@@ -210,12 +230,16 @@ dict for {group pins} $groups {
     puts "clock_balance.tcl: no clock input found on $name, [llength $pins] flip-flops left as built"
     continue
   }
-  # Gates named in TOP_DIRECT_GATES (and their copies) are balanced
-  # TOP_DIRECT_GATE_SKEW_PS later than the rest: see clock_trunk.tcl.
+  # Gates named in TOP_LATE_GATES (and their copies) are balanced
+  # TOP_LATE_GATE_PS later than the rest. The stream output's registers
+  # launch to their ports with 210 ps to spare (top-19), and their gates'
+  # enables come from m_axis_tready. Since the port budgets count from the
+  # port registers' mean, of which these registers are some 30%, the gates
+  # gain about 70% of the offset and the stream input's gates lose 30%.
   set offset 0.0
   regsub {_copy_\d+$} $name {} original
-  foreach pattern $::env(TOP_DIRECT_GATES) {
-    if {[string match $pattern $original]} { set offset $::env(TOP_DIRECT_GATE_SKEW_PS) }
+  foreach pattern $::env(TOP_LATE_GATES) {
+    if {[string match $pattern $original]} { set offset $::env(TOP_LATE_GATE_PS) }
   }
   lappend items [dict create name $name pins [list [get_pins [pin_name $input]]] location [location_of $gate] \
     prefix clock_gate_delay_$index measure [list mean_latency $pins] offset $offset]
@@ -224,39 +248,33 @@ dict for {group pins} $groups {
 
 # A few passes: measure everything, then give each item that is early the
 # delay buffers that make up the difference, and measure again. Measuring
-# after every buffer takes hours at this size. Each item's step starts at
-# one buffer's rising (TOP_CLOCK_DELAY_PS) or falling delay
-# (TOP_CLOCK_DELAY_FALL_PS) and is then taken from what its buffers gave,
-# since a buffer can't be taken out again: in a first trial the end latches
-# ended 42 to 69 ps past the target on 25 ps a buffer.
+# after every buffer takes hours at this size. A step is one buffer's rising
+# delay (TOP_CLOCK_DELAY_PS), or its falling one for the end latches
+# (TOP_CLOCK_DELAY_FALL_PS). The chain stands at the item's pin, so its first
+# buffer takes the slow edge of the wire that the tree's leaf drove (up to
+# 80 ps where a step is 25 ps), and a buffer can't be taken out again: the
+# first pass gives each item that needs more than a step one buffer only,
+# and the passes after it count from what that buffer gave. (Steps learned
+# from each item's buffers, tried before this, ran away on items whose
+# latency moved with their neighbours' buffers.)
 set target ""
-set steps [lmap item $items {expr {[lindex [dict get $item measure] end] eq "fall" ? \
-  $::env(TOP_CLOCK_DELAY_FALL_PS) : $::env(TOP_CLOCK_DELAY_PS)}}]
-set counts [lmap item $items {expr 0}]
-set previous {}
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 5} {incr pass} {
   set latencies [lmap item $items {{*}[dict get $item measure]}]
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}$latencies]
     set latest [lsearch -exact -real $latencies $target]
     puts [format "clock_balance.tcl: target %.1f ps from %s" $target [dict get [lindex $items $latest] name]]
   }
-  if {[llength $previous]} {
-    set steps [lmap step $steps count $counts latency $latencies before $previous {
-      expr {$count > 0 && $latency > $before ? ($latency - $before) / $count : $step}
-    }]
-  }
-  set previous $latencies
   set added 0
-  set counts {}
-  foreach item $items latency $latencies step_ps $steps {
+  foreach item $items latency $latencies {
+    set step_ps [expr {[lindex [dict get $item measure] end] eq "fall" ? \
+      $::env(TOP_CLOCK_DELAY_FALL_PS) : $::env(TOP_CLOCK_DELAY_PS)}]
     set goal [expr {$target + ([dict exists $item offset] ? [dict get $item offset] : 0.0)}]
     set count [expr {int(round(($goal - $latency) / $step_ps))}]
-    if {$latency >= $goal - $::env(TOP_CLOCK_BALANCE_PS) || $count < 1} {
-      lappend counts 0
-      continue
+    if {$latency >= $goal - $::env(TOP_CLOCK_BALANCE_PS) || $count < 1} continue
+    if {$pass == 0} {
+      set count 1
     }
-    lappend counts $count
     set prefix [dict get $item prefix]_$pass
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins [dict get $item pins] \
@@ -271,13 +289,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
 }
 foreach item $items latency $latencies {
-  if {[string match "*column*" [dict get $item name]] || [dict exists $item offset] && [dict get $item offset] != 0} {
+  set goal [expr {$target + ([dict exists $item offset] ? [dict get $item offset] : 0.0)}]
+  if {abs($latency - $goal) > 3 * $::env(TOP_CLOCK_BALANCE_PS)} {
+    puts [format "clock_balance.tcl: %s at %.1f ps, %.1f ps from its goal" [dict get $item name] $latency [expr {$latency - $goal}]]
+  } elseif {[string match "*column*" [dict get $item name]]} {
     puts [format "clock_balance.tcl: %s at %.1f ps" [dict get $item name] $latency]
   }
 }
 
-# repair with the tree built, then legalise the new cells
+# repair with the tree built and the constraints read again, then legalise
+# the new cells
 detailed_placement
+read_constraints
 estimate_parasitics -placement
 
 # The gate copies hang on their originals' enable and scan enable nets,

@@ -134,9 +134,9 @@ foreach inst [$::block getInsts] {
 # most TOP_DIRECT_GATE_SINKS, with no tree below them. With a tree of two
 # levels below a gate copy, its clock came 88 ps before its registers', and
 # the enable from m_axis_tready missed the gate's setup by 19.2 ps at SS
-# (top-19); the registers launch to their ports with 210 ps to spare, so
-# clock_balance.tcl also puts these groups TOP_DIRECT_GATE_SKEW_PS after the
-# target, which moves the port registers' mean by less than a third of it.
+# (top-19). In a trial with only the stream output's gates direct, the
+# stream input's skid gate (enable from s_axis_tvalid) was the next, at
+# -36.5 ps after repair at global route.
 proc is_direct {name} {
   foreach pattern $::env(TOP_DIRECT_GATES) {
     if {[string match $pattern $name]} { return 1 }
