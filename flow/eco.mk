@@ -19,13 +19,14 @@ SLICE_ECO_AFTER ?= slice-final
 SLICE_ECO_HOLD_MARGIN ?= 15
 SLICE_ECO_INPUTS = $(SLICE_BACKEND)
 
-TOP_ECO_SDC ?= constraints/peu.sdc
+TOP_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc
 TOP_ECO_CORES ?= $(TOP_CORES)
 TOP_ECO_AFTER ?= top-final
 TOP_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 TOP_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl
-# the route stage's global routing adjustment, which top-route passes itself
-TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl)
+# the route stage's global routing adjustment, which top-route passes itself,
+# and the settings of the tree and route stages (top.mk)
+TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE)
 
 # The round reads the base variant's routed database and ends with ORFS's
 # own final report and GDS steps. The synthesis netlist and the scan chains
