@@ -295,13 +295,14 @@ run alone also passed gatesim on the older partition build slice-3b2d87a
      - 19 of 20
      - 20 of 20
    * - gatesim
-     - the runs pass on the synthesised and the final netlist of top-19 (24 items, ``build/signoff/peu``), although five registers there sit behind unclocked gate clones, so the runs do not observe those registers (``runs/peu/signoff.rst``)
+     - the runs pass on the synthesised and the final netlist of top-21 (24 items, ``build/signoff/peu``; ``runs/peu/signoff.rst``); on top-19 they had passed although five registers sat behind unclocked gate clones
      - every run passes on the synthesised and the final netlist of the current partition build, from three random starts and from all ones (``v-gatesim-slice-new``, 18 items)
 
-The top's gate-level runs passed with five registers unclocked (top-19:
-one each behind the clock gates of scheduler records 8 to 10 and slot 31,
+The top's gate-level runs passed on top-19 with five registers unclocked
+(one each behind the clock gates of scheduler records 8 to 10 and slot 31,
 and one in collection stage 2), so no run checks those registers' values
-through to an output. That is a weakness of the bench.
+through to an output. That is a weakness of the bench, which stands
+although top-21 has no such register.
 
 The bench times are the sum of the runs' own wall times with Verilator at
 ``-O1`` on a shared machine. Sign-off measured 32 s for the top's runs

@@ -34,3 +34,6 @@ top-16,peu,07809fb,cts-stopped,-43.9,-1777,,,,,runs/peu/route.rst
 top-17,peu,bd641c6,cts-failed,,,,,,,runs/peu/route.rst
 top-18,peu,f5b3d7e,route-failed,-40.8,-968,8.0,0,,,runs/peu/route.rst
 top-19,peu,7b9aeed,final,-19.2,-224,-8.2,0,0,160403,runs/peu/signoff.rst
+top-20a,peu,702e109,cts-stopped,-64.9,,,,,,runs/peu/closure.rst
+top-20b,peu,702e109,route-stopped,-23.5,,15.0,0,,,runs/peu/closure.rst
+top-21,peu,5e54c6c,final,-0.05,-0.05,-17.1,0,,,runs/peu/closure.rst

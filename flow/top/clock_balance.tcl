@@ -233,9 +233,9 @@ dict for {group pins} $groups {
   # Gates named in TOP_LATE_GATES (and their copies) are balanced
   # TOP_LATE_GATE_PS later than the rest. The stream output's registers
   # launch to their ports with 210 ps to spare (top-19), and their gates'
-  # enables come from m_axis_tready. Since the port budgets count from the
-  # port registers' mean, of which these registers are some 30%, the gates
-  # gain about 70% of the offset and the stream input's gates lose 30%.
+  # enables come from m_axis_tready. The port budgets count from the mean
+  # clock arrival of all the top's registers, of which these are about a
+  # tenth, so the gates gain most of the offset.
   set offset 0.0
   regsub {_copy_\d+$} $name {} original
   foreach pattern $::env(TOP_LATE_GATES) {

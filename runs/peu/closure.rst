@@ -20,11 +20,13 @@ tree builder: ``repair_timing``'s clone move copies a gate and splits its
 loads, and the copies of ICG cells kept their ``CLK`` pin unconnected. The
 reconnection that ``clock_balance.tcl`` gained after top-19 runs before
 that repair, so it found none (top-20a: "0 cloned clock gates given their
-original's clock"). In top-20a the same move copied the trunk buffer
-``clock_latches_0`` and hung the 17 end latches of column 0 on the copy,
-past the delay chain that the balance had put in front of them: their
-falling edge came at 503 ps against a target of 809 ps. The clock tree and
-route stages now run timing repair with ``SKIP_GATE_CLONING=1``.
+original's clock"). The clock tree and route stages now run timing repair
+with ``SKIP_GATE_CLONING=1``, and top-21 has no gate copy without a clock.
+In top-20a a copy of the trunk buffer ``clock_latches_0`` also carried the
+17 end latches of column 0, past the delay chain that the balance had put
+in front of them: their falling edge came at 503 ps against a target of
+809 ps. That copy is not repair's: top-21 has it too, with gate cloning
+off, and it is already there when the balance starts (see Top-21).
 
 The stream output's gate enables
 --------------------------------
@@ -40,8 +42,9 @@ registers, behind a tree of two levels::
     -46 ps  ICGx1 enable setup, -28 ps uncertainty
 
 The registers behind those gates launch to their ports with 210 ps to
-spare, and the port budgets count from the mean of the port registers'
-clock, of which the stream output's main register is about 30%.
+spare, and the port budgets count from the mean clock arrival of all the
+top's registers, of which these are about a tenth, so a later clock for
+them moves the gates and barely the mean.
 ``flow/top/clock_trunk.tcl`` now lets the gates named in
 ``TOP_DIRECT_GATES`` drive their registers themselves, with no tree below
 them, and ``flow/top/clock_balance.tcl`` balances the gates in
@@ -130,3 +133,79 @@ where the slice's own sign-off puts the mean arrival at its registers at
 own tree. Top-21's repair gives the slices' clock pins a hold uncertainty
 of 53 ps (the clock's 8 ps and 45 ps more) in the flow's SDC; their
 inputs have at least 275 ps of setup slack in top-19.
+
+Top-21
+------
+
+Top-21 ran from the tree to GDS at commit 5e54c6c: the tree stage in 8
+minutes (repair there to -7.1 ps of setup, estimated), global route without overflow
+(14.4% of resources), repair there from -47.7 ps to -16.1 ps of setup (two
+endpoints, estimated) and hold to +20.0 ps (1,375 buffers), the detailed
+router from 10,137 markers after its first pass to none in 94 minutes, and
+the final report and GDS in 9 minutes. The target check on the final
+database passes. Its sign-off run, in one piece with every check
+(``signoff run signoff/peu.toml -j 12 --record``; ``signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-19
+     - top-21
+   * - gate clones without a clock (structure, crossings, constrained)
+     - 5
+     - none; the three checks pass
+   * - setup, worst at SS
+     - -19.2 ps, 20 endpoints (``m_axis_tready`` to the stream output's
+       gate copies)
+     - -0.05 ps, 1 endpoint (``u_scheduler/job_active`` to a copy of
+       ``u_distribution/g_stage[0]``'s gate)
+   * - hold, worst
+     - -3.3 ps SS, -6.6 ps FF, -8.2 ps FF in shift
+     - -14.6 ps SS, -11.7 ps FF, -17.1 ps SS in shift; 1 endpoint
+       (``scan_in[1]`` to ``u_distribution/g_stage[1].data[192]`` SI)
+   * - slew over the limit (electrical)
+     - 19 pins at SS, 381 ps at most
+     - none; the check passes
+   * - port registers' spread at SS (limit 47 ps)
+     - 74 ps, 21 over
+     - 276.5 ps, 34 over (end latches of columns 0 and 3, early)
+   * - clock slew at TT (limit 60 ps)
+     - 114 ps at an end latch, 42 pins over
+     - 95.8 ps at a TAP flop, 43 pins over
+   * - IR drop, VDD
+     - 1.89% at 213.6 mW
+     - 1.89% at 216 mW
+   * - scan shift through all 68 chains
+     - 63 of 68
+     - 68 of 68
+   * - flat timing, setup / hold at SS
+     - -67.7 / -12.1 ps (port budgets from all registers' mean)
+     - -0.1 / -30.1 ps (from the top's registers' mean, as sign-off)
+
+What is left and why:
+
+* The end latches of columns 0 and 3 (34 of 68) hang on copies of their
+  trunk buffers, ``clone_1_clock_latches_0`` and ``_3``, which the tree
+  stage made before the balance ran (found in the tree database ahead of
+  any repair, so by ``repair_clock_inverters`` or the tree builder) and
+  fed from the tap, past the delay chain: their clock comes 276 ps before
+  the port registers' mean. Moving the copies' loads back to the
+  originals at the start of ``clock_balance.tcl`` was tried on the tree
+  stage in a scratch folder, by odb and by the timer's netlist commands:
+  both stopped the stage at the next parasitics estimate (EST-0104,
+  inconsistent parasitics state), so the flow is unchanged and the item
+  stays open. Finding which step makes the copies, and keeping it from
+  the latch nets, is the next work.
+* The TAP's flops on ``tap_clock`` see up to 97 ps of clock slew at SS and
+  95.8 ps at TT: the tree builder's last buffer drives 9 flops over a long
+  wire (22 ps at its output). The tap clock's tree needs a smaller cluster
+  diameter; not changed yet.
+* Hold at ``scan_in[1]``'s one endpoint went from +20 ps at global route to
+  -14.6 ps routed, and setup at one gate enable misses by 0.05 ps. Both are
+  for the ECO round on the routed top (``make top-eco``, not run: it routes
+  every signal net again, some 90 minutes, and this pass had no room for
+  it and a sign-off run after it).
+* Flat timing's hold from ``scan_in`` into the slices' first flops is
+  -30.1 ps at SS with the 45 ps of extra margin at the slices' pins, which
+  therefore falls some 30 ps short of what the slices' views hide.

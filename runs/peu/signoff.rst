@@ -1,5 +1,63 @@
-Sign-off of the top, top-19
-===========================
+Sign-off of the top
+===================
+
+Top-21
+------
+
+Top-21 (``closure.rst``) ran through sign-off in one piece with every
+check: ``signoff run signoff/peu.toml -j 12 --record``, 38 minutes of it
+in drc. The run ended::
+
+    SIGNOFF FAIL peu (not signed off): 22 passed; failed: structure, crossings, electrical, constrained, record; open: slack, clocks, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The five failed checks failed only because their rows in ``signoff/pending``
+had nothing left under them: the gate clones, the slews and the unclocked
+latches of top-19 are gone. The rows were removed, and structure,
+crossings, electrical and constrained were run again with ``--only`` against
+the new list: ``signoff run signoff/peu.toml --only
+structure,crossings,electrical,constrained --out build/signoff/peu-rows``
+gave PASS on all four (7, 13, 25 and 33 items). The run wrote its figures to ``runs/signoff.csv``
+(``--record``), which holds them for the failing run as for a passing one.
+The excerpt is ``runs/peu/signoff_excerpt.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-21
+   * - slack
+     - setup -0.05 ps at SS at one endpoint; hold -14.6 ps at SS, -11.7 ps
+       at TT and FF, -17.1 ps at SS in shift, at one endpoint
+       (``scan_in[1]`` to ``u_distribution/g_stage[1].data[192]``)
+   * - clocks
+     - port registers' spread 276.5 ps at SS (34 end latches early, behind
+       copies of their trunk buffers); clock slew 95.8 ps at TT at a TAP
+       flop, 43 pins over 60 ps
+   * - power, ir
+     - 216.1 mW; VDD drop 1.89%, VSS 1.79% (limit 1.9%), from the 50 um
+       bump array, each slice a 25.5 mW macro (estimates)
+   * - drc
+     - no judged marker on the 422 of 2,106 windows that the deck draws
+   * - goals
+     - ``bench_tile_cycles`` 32,768 against the locked 16,384 (the limit
+       misstates the requirements; pending)
+   * - every other check
+     - passes: lock, size, design, bench, coverage, mutants, gatesim,
+       equiv, rtl, placement, macros, grid, routing, lvs, corners,
+       parasitics, sdc, exceptions, levels, structure, crossings,
+       electrical, constrained
+
+The project's scripts on top-21's final netlist: ``make scan-shift-top``
+passes (68 chains of 788 to 795 flops, each delivering after exactly its
+length, 1,170 cycles at 10 ns); ``make flat-timing-top`` fails with setup
+-0.1 ps and hold -30.1 ps at SS (``flat_timing.txt``); ``make
+xprop-netlist`` passes (the top's 7 control outputs known in every sample
+of 400 cycles after reset, the top's and the slice's final netlists
+together); ``make top-targets-final`` passes (signal wire on M2 to M7, SLVT
+0%, 68 chains within 0.84% of their mean).
+
+Top-19
+------
 
 Top-19 is the first top routed to GDS (``runs/peu/route.rst``), on the
 views of slice-14 after its ECO round. Its sign-off ran in three parts at
@@ -18,7 +76,7 @@ levels pass on the routed top, and their rows were removed. The excerpt is
 ``runs/peu/signoff_excerpt.txt``.
 
 What the run found
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +137,7 @@ the bench's runs do not observe what those registers hold. That weakness
 of the bench is listed in ``doc/verification.rst``.
 
 Fixes for the next run
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/top/clock_balance.tcl`` now connects each cloned gate's clock pin to
 its original's clock net before the groups are formed. It was tried on
@@ -91,7 +149,7 @@ not fit in this pass. The ``m_axis_tready`` path needs more than repair:
 its budget leaves the gate enables about 350 ps after the port.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make flat-timing-top`` timed the top's and the slice's final netlists
 together with both levels' sign-off parasitics (``runs/peu/flat_timing.txt``):
@@ -124,7 +182,7 @@ the first flops of the slices' chains, which sign-off times only to the
 slice's pin, through its Liberty view.
 
 Scan shift and the four-state run
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make scan-shift-top`` on the top's and the slice's final netlists found
 5 of 68 chains open, chains 2, 23, 27, 51 and 57: their ``scan_out`` stays

@@ -20,7 +20,7 @@ cells in grey, ports on the south edge.
 
 ## Status
 
-**Partition signed off; top routed, not signed off.** Figures come from the runs
+**Partition signed off; top routed, its sign-off open on four items.** Figures come from the runs
 named beside them (`runs/runs.csv`, with a record of each run under
 `runs/`); the README itself is current at the commit that last changed it.
 
@@ -34,50 +34,51 @@ project's own scripts pass on its final netlist: scan shift through all 8
 chains (696 and 697 flops), the four-state run, flat timing equal to
 sign-off's (+63.6 / +11.3 ps) and the floorplan and scan targets.
 
-The top (top-19) is built on that slice's views and routed to GDS with no
-router marker (`runs/peu/route.rst`), after three fixes that the route runs
-found: south pins only in the mouths of the strips and channels (under a
-slice M2 to M6 are blocked), each column's pipeline stages steered into the
-spine beside that column, and the global router's M8 via-stack pieces taken
-off before detailed routing. Its first sign-off, run in three parts (all
-but drc, drc, power and IR; `runs/peu/signoff.rst`), gives SIGNOFF FAIL: gatesim, equivalence, bench, coverage, mutants, LVS,
-routing, grid, placement and the SDC checks pass, and the open items are
-recorded with their figures in `signoff/pending`. The real misses are five
-clock gates that the tree builder cloned without connecting their clock
-(fixed in the flow, not yet rebuilt), setup at -19.2 ps from
-`m_axis_tready` to the output register's gate enables, hold at -6.6 ps at
-FF, 19 pins over the slew limit, and the `scan_out` chain-end latches
-(output budget -7.0 ps, port-register spread 74 ps, clock slew 114 ps).
-Power is 213.6 mW and the static drop from the bump array 1.89% against
-the limit of 1.9% (estimate). The project's scripts on the top's final
-netlist: the four-state run passes; scan shift finds the 5 chains through
-the unclocked gate clones open and the other 63 shifting; flat timing
-across both levels reads setup -67.7 ps and hold -12.1 ps
-(`runs/peu/flat_timing.txt`). The DRC deck on the top's GDS passed with
-no judged marker on the 422 of 2,106 windows that it draws (60 minutes).
+The top (top-21) is built on that slice's views and routed to GDS with no
+router marker. Top-19 (`runs/peu/route.rst`) found the floorplan and
+routing fixes; top-20a, top-20b and top-21 (`runs/peu/closure.rst`) took on
+its sign-off misses in the clock tree stage: timing repair no longer clones
+gates (it had left five without a clock), the `scan_out` end latches have
+clock nets of their own balanced by their falling edge, the gates whose
+enables come from input ports drive their registers directly as ICGx5 (the
+stream output's two 30 ps late), the balance probes each item with one
+buffer before it counts the rest, the constraints are read again after the
+balance, and repair aims 20 ps clear of hold and 25% clear of slew, 45 ps
+more at the slices' pins. Top-21's sign-off run in one piece
+(`runs/peu/signoff.rst`): structure, crossings, constrained, electrical,
+IR (1.89% at 216 mW, limit 1.9%), DRC, gatesim, equivalence, LVS and the
+rest pass. Open: one setup endpoint at -0.05 ps and one hold endpoint at
+-14.6 ps (SS) / -11.7 ps (FF), both for the ECO round on the routed top,
+which has not been run; 34 end latches clocked 276 ps early, since the
+tree stage copied two of their trunk buffers past the delay chain; and the
+TAP's clock tree at 95.8 ps of slew at TT (limit 60 ps). The project's
+scripts on the top's final netlist: scan shift passes through all 68
+chains; flat timing across both levels reads setup -0.1 ps (as sign-off)
+and hold -30.1 ps from `scan_in` into the slices' first flops, which the
+slice's Liberty view does not show (`runs/peu/flat_timing.txt`).
 
-![peu routed, run top-19](runs/peu/layout.png)
+![peu routed, run top-21](runs/peu/layout.png)
 
-The top routed (top-19): the eight slices in blue, the top's flip-flops in
+The top routed (top-21): the eight slices in blue, the top's flip-flops in
 red in the spine, the west strip and the east column, and the south-edge
 pins in orange in the mouths of the channels.
 
 | target (the specification's) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: -19.2 ps routed and extracted (20 endpoints, `m_axis_tready` to gate enables), `scan_out` -7.0 ps | slice-14-eco, top-19 | partition met, top open |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: -3.3 ps at SS, -6.6 ps at FF (func), -8.2 ps at FF (shift) | slice-14-eco, top-19 | partition met, top open |
+| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: -0.05 ps routed and extracted (1 endpoint, a gate enable of `u_distribution/g_stage[0]`), `scan_out` met | slice-14-eco, top-21 | partition met, top open |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: -14.6 ps at SS, -11.7 ps at FF (func), -17.1 ps at SS (shift), all at one endpoint (`scan_in[1]`) | slice-14-eco, top-21 | partition met, top open |
 | TCK | 50 MHz, asynchronous | constrained in every mode; crossing bounded by set_max_delay | early runs | constrained |
-| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; top's sign-off run in all four, open as above | slice-14-eco, top-19 | top open |
+| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; top's sign-off run in all four, open as above | slice-14-eco, top-21 | top open |
 | operand and result port budgets | 470 ps | in the SDC by sign-off's mean clock arrival | early run | constrained |
 | command link budget | 380 ps | as above | early run | constrained |
 | TAP pin budget | 40% of TCK | as above | early run | constrained |
 | partition utilization | 52% | 51.9% placed, 54.6% routed after the ECO round | slice-14-eco | met |
 | channels between partitions | at most 12 um | 10.0 um | top-6 | met |
-| SLVT share | at most 25% of cells | 0% (LVT only) | slice-14-eco, top-19 | met |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-19 | met |
-| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 213.6 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-19 | met |
-| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, shifted in simulation on the top's placement with the partition's final netlist; the partition's 8 chains (696, 697) shifted on its final netlist | top-19 placement, slice-14-eco | met at placement |
-| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); partition's final netlist passes the bist run in gatesim | bench, slice-14-eco | top netlist open |
+| SLVT share | at most 25% of cells | 0% (LVT only) | slice-14-eco, top-21 | met |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-21 | met |
+| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.1 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-21 | met |
+| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-21, slice-14-eco | met |
+| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-21 | met |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
 | cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
 
@@ -99,7 +100,7 @@ of 30 and 19 of 20).
 
 The RTL is frozen at commit 599667c (one memory collar module for both
 widths, one reset synchroniser module). The runs since then (slice-13 to
-slice-14-eco and top-12 to top-19) called for no RTL change; the misses
+slice-14-eco and top-12 to top-21) called for no RTL change; the misses
 were physical and were fixed in the flow. From here an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
@@ -110,13 +111,15 @@ the Murphi models of the scheduler protocol and the basis refill, the full
 RTL of both levels, the testbench and reference model, constraints of the
 four modes at both levels, the partition signed off (SIGNOFF PASS,
 slice-14-eco) with its views for the top, the top routed to GDS with a
-sign-off run, and the project's scan shift, four-state and flat timing
-scripts on the partition's final results.
+sign-off run in one piece (top-21), the scan shift through all 68 chains
+on the top's final netlist, and the project's scan shift, four-state and
+flat timing scripts on the partition's final results.
 
-Open: the top's sign-off (the items in `signoff/pending`: unclocked gate
-clones, setup at the output register's gate enables, hold, slew, the
-`scan_out` latches), flat timing and scan shift on the top's final
-netlist, and `tile_cycles`.
+Open: the top's sign-off (the items in `signoff/pending`: one setup and
+one hold endpoint for the ECO round, the 34 end latches behind copied
+trunk buffers, the TAP clock's slew), flat timing across both levels (hold
+from `scan_in` into the slices), and `tile_cycles`. The top cannot give
+SIGNOFF PASS while `tile_cycles` stays pending.
 
 ## Using it
 
