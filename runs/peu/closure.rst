@@ -26,7 +26,7 @@ In top-20a a copy of the trunk buffer ``clock_latches_0`` also carried the
 17 end latches of column 0, past the delay chain that the balance had put
 in front of them: their falling edge came at 503 ps against a target of
 809 ps. That copy is not repair's: top-21 has it too, with gate cloning
-off, and it is already there when the balance starts (see Top-21).
+off; the tree builder makes it (see Top-21).
 
 The stream output's gate enables
 --------------------------------
@@ -186,17 +186,19 @@ database passes. Its sign-off run, in one piece with every check
 What is left and why:
 
 * The end latches of columns 0 and 3 (34 of 68) hang on copies of their
-  trunk buffers, ``clone_1_clock_latches_0`` and ``_3``, which the tree
-  stage made before the balance ran (found in the tree database ahead of
-  any repair, so by ``repair_clock_inverters`` or the tree builder) and
-  fed from the tap, past the delay chain: their clock comes 276 ps before
-  the port registers' mean. Moving the copies' loads back to the
+  trunk buffers, ``clone_1_clock_latches_0`` and ``_3``, fed from the tap
+  past the delay chain: their clock comes 276 ps before the port
+  registers' mean. A stand-alone session on top-21's placement (the trunk
+  script, ``repair_clock_inverters``, then ``clock_tree_synthesis`` with the
+  stage's arguments) found no copy after the first two steps and both
+  after the tree builder, whose tree for ``clock_latches_0_out`` covered
+  only 6 latches (x 135.6 to 138.7 um). Moving the copies' loads back to the
   originals at the start of ``clock_balance.tcl`` was tried on the tree
   stage in a scratch folder, by odb and by the timer's netlist commands:
   both stopped the stage at the next parasitics estimate (EST-0104,
   inconsistent parasitics state), so the flow is unchanged and the item
-  stays open. Finding which step makes the copies, and keeping it from
-  the latch nets, is the next work.
+  stays open. Keeping the tree builder from splitting the latch nets, or
+  moving the loads back before its parasitics estimate, is the next work.
 * The TAP's flops on ``tap_clock`` see up to 97 ps of clock slew at SS and
   95.8 ps at TT: the tree builder's last buffer drives 9 flops over a long
   wire (22 ps at its output). The tap clock's tree needs a smaller cluster
