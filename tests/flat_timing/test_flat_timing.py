@@ -10,7 +10,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
-from selftest import CASES, Case, edited, broken, place, run_cases  # noqa: E402
+from selftest import CASES, Case, edited, broken, place, run_cases, stub  # noqa: E402
 
 INPUTS = os.path.join(CASES, "flat_timing")
 WORK = os.path.join(ROOT, "build", "scripts", "tests", "flat_timing")
@@ -78,6 +78,11 @@ def main():
     garbled, crashing = broken(os.path.join(WORK, "stubs"), "sta",
                                "FLAT RESULT func SS setup fast 0.00 hold 1.00 0.00")
 
+    # a timer whose port budgets' mean kept the blocks' registers: a good run's lines, with none left out
+    kept_registers = stub(os.path.join(WORK, "stubs", "kept_registers"), "sta",
+                          "printf '%s\\n' 'FLAT LINKED pair_top 12' 'FLAT ANNOTATION 0 12' 'FLAT REGISTERS 4 0' "
+                          "'FLAT RESULT func SS setup 10.00 0.00 hold 10.00 0.00' 'FLAT DONE'")
+
     netlists = ["--netlist", top_netlist, "--netlist", block_netlist]
     parasitics = ["--spef", top_spef, "--block-spef", f"pair_block={block_spef}"]
     plain = ["--top", "pair_top", "--modes", "func,shift", "--jobs", "3"]
@@ -107,6 +112,8 @@ def main():
         ("no SPEF and no flag", plain + netlists + ["--sdc", sdc], 1, "could not run (no SPEF for the top"),
         ("SDC missing", plain + netlists + ["--sdc", f"{WORK}/none.sdc", "--no-parasitics"], 1,
          "could not run (no SDC"),
+        ("blocks' registers kept in the port budgets' mean", plain + netlists + ["--sdc", sdc] + parasitics, 1,
+         "the blocks' registers were not left out of the port budgets' mean", kept_registers),
         ("no timer", placed, 1, "sta is not installed", "/nonexistent"),
         ("unparsed result line", placed, 1, "unparsed line in", garbled),
         ("timer crash", placed, 1, "sta crashed (SIGSEGV)", crashing),
