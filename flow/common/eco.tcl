@@ -84,10 +84,21 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
+
+# A level's own edits before repair, inside the incremental route so that
+# their nets get guides (the top's clock nets, flow/top/eco_clock.tcl).
+# They may write to the report.
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  source $::env(ECO_EDIT_TCL)
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 log_cmd repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+# setup repair only where the level asks for it (the top)
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+}
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Hold repair can leave endpoints short of the margin (RSZ-0064). A delay

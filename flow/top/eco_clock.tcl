@@ -1,0 +1,126 @@
+# The top's clock edits in its ECO round, sourced by flow/common/eco.tcl
+# (ECO_EDIT_TCL) inside the incremental global route and before repair.
+#
+# 1. Copies of trunk buffers. The tree builder copied the end latches' trunk
+#    buffers of columns 0 and 3 (clone_1_clock_latches_0 and _3 in top-21)
+#    and fed the copies from the tap, past the delay chain that the clock
+#    balance put behind the originals: 34 end latches were clocked 276 ps
+#    before the port registers' mean at SS. Each copy's input moves to the
+#    net that the original's tree root reads, the end of its delay chain, so
+#    that the copy stands beside the tree's root buffer: one buffer and a
+#    long wire against the tree's two buffer levels. (Measured with the
+#    routed parasitics and no wire on the moved input, top-21 put the copy's
+#    latches 32 ps before the original's there, and 2 ps one level further
+#    down, behind the root buffer; the wire to the copy, some 180 um, adds to
+#    the copy's side, hence the earlier point.)
+# 2. Clock nets whose sinks see more than ECO_CLOCK_SLEW_PS of slew. The
+#    sign-off limit is 60 ps at TT. Top-21's TAP clock leaves reached 101 ps
+#    at SS against 95.8 ps at TT, so SS reads some 5% high; 56 ps at SS
+#    leaves a few ps for the new route. The sinks are cut along the net's
+#    longer side into groups of at most ECO_CLOCK_GROUP, each behind a
+#    buffer at its centre, so that the long wire drives buffer inputs and
+#    no flip-flop.
+#
+# The moved and new nets keep no parasitics until they are routed: this
+# OpenROAD does not estimate a net that a script reconnects while extracted
+# parasitics are loaded. Their sinks see their clock later in the routed
+# result than here (the TAP leaves' wires reached 101 ps of slew, some 40 to
+# 50 ps of wire delay), so each of them gets a hold uncertainty of
+# ECO_CLOCK_HOLD_PS in place of the clock's 8 ps, in this session only.
+
+set clock_edits {}
+set edited_sinks {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc eco_input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(clock_(?:slices|registers|gates|latches)_\d+)$} [$inst getName] -> original_name]} continue
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    error "eco_clock.tcl: no original of [$inst getName]"
+  }
+  # down the original's chain of single-load buffers to the tree's root
+  set net [[$original findITerm Y] getNet]
+  set previous $net
+  while {1} {
+    set loads [eco_input_loads $net]
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$next getMaster] getName]]} break
+    set previous $net
+    set net [[$next findITerm Y] getNet]
+  }
+  set input [$inst findITerm A]
+  set old [[$input getNet] getName]
+  $input disconnect
+  $input connect $previous
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction==input"] {
+    lappend edited_sinks [get_full_name $pin]
+  }
+  lappend clock_edits "[$inst getName] input moved from $old to [$previous getName]"
+}
+
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {![dict exists $slow_nets $net] || $slew > [dict get $slow_nets $net]} {
+    dict set slow_nets $net $slew
+  }
+}
+set group_size $::env(ECO_CLOCK_GROUP)
+set split_index 0
+foreach net_name [lsort [dict keys $slow_nets]] {
+  # the timer's names: odb escapes the brackets that they hold
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend sinks [list [get_full_name $pin] $x $y]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
+  set per_group [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $per_group} {
+    set group [lrange $sinks $first [expr {$first + $per_group - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set x [expr {$x / [llength $group] / $dbu}]
+    set y [expr {$y / [llength $group] / $dbu}]
+    set pins [lmap sink $group {lindex $sink 0}]
+    insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $::env(ECO_CLOCK_BUFFER) \
+      -location [list $x $y] -buffer_name eco_clock_$split_index -net_name eco_clock_$split_index
+    incr split_index
+    lappend edited_sinks {*}$pins
+  }
+  lappend clock_edits [format "%s (%.1f ps at a sink): %d sinks in %d groups, each behind a %s" \
+    $net_name [dict get $slow_nets $net_name] [llength $sinks] $groups $::env(ECO_CLOCK_BUFFER)]
+}
+
+set edited_sinks [lsort -unique $edited_sinks]
+if {[llength $edited_sinks]} {
+  set_clock_uncertainty -hold $::env(ECO_CLOCK_HOLD_PS) [get_pins $edited_sinks]
+}
+puts "eco_clock.tcl: [llength $clock_edits] clock edits, [llength $edited_sinks] sinks on edited nets"
+puts $report "\nclock edits (flow/top/eco_clock.tcl), slew limit $::env(ECO_CLOCK_SLEW_PS) ps, groups of at most $group_size"
+foreach edit $clock_edits {
+  puts $report "  $edit"
+}
+puts $report "sinks on edited clock nets, with $::env(ECO_CLOCK_HOLD_PS) ps of hold uncertainty: [llength $edited_sinks]"
