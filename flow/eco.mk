@@ -32,13 +32,10 @@ TOP_ECO_CLOCK = ECO_EDIT_TCL=$(abspath flow/top/eco_clock.tcl) ECO_CLOCK_SLEW_PS
 # Setup repair too at the top, whose routed result (top-21) missed by 0.05 ps
 # at one endpoint; the slice's had 63 ps to spare.
 TOP_ECO_SETUP_MARGIN ?= 5
-# The detailed router's seed. With its default, the first round on top-21
-# (top-22a) kept four M6 shorts at slice 6's east edge through 60 iterations.
-TOP_ECO_ROUTE_SEED ?= 2
 # the route stage's global routing adjustment, which top-route passes itself,
 # and the settings of the tree and route stages (top.mk)
 TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) $(TOP_ECO_CLOCK) \
-  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) OR_SEED=$(TOP_ECO_ROUTE_SEED)
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 
 # The round reads the base variant's routed database and ends with ORFS's
 # own final report and GDS steps. The synthesis netlist and the scan chains

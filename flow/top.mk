@@ -13,8 +13,6 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/peu/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/peu/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/peu/base
-# the top as signed off and handed off: the routed top after its ECO round (flow/eco.mk)
-TOP_HANDOFF := $(TOP_WORK)/results/asap7/peu/eco
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
 # The platform sets this list, so it goes on the command line.
@@ -112,19 +110,19 @@ top-final: top-route
 
 # Hand-off timing views and abstract of the top, one corner a session, from
 # the view mode of its constraints (no driving cells)
-TOP_VIEWS = $(TOP_HANDOFF)/peu.lef $(TOP_HANDOFF)/peu_slow.lib $(TOP_HANDOFF)/peu_fast.lib \
-  $(TOP_HANDOFF)/peu_typical.lib
+TOP_VIEWS = $(TOP_RESULTS)/peu.lef $(TOP_RESULTS)/peu_slow.lib $(TOP_RESULTS)/peu_fast.lib \
+  $(TOP_RESULTS)/peu_typical.lib
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
   VIEW_SDC=$(abspath constraints/peu.sdc)
 
-top-views: top-eco
-	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/eco \
+top-views: top-final
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/final \
 	  --inputs $(TOP_BACKEND) flow/common/write_views.tcl constraints/peu.sdc constraints/peu_scan.sdc \
 	  --outputs $(TOP_VIEWS) -- \
 	  bash -c "rm -f $(TOP_VIEWS) \
-	    && $(TOP_VIEW_RUN) FLOW_VARIANT=eco CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=7_views_slow \
-	    && $(TOP_VIEW_RUN) FLOW_VARIANT=eco CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
-	    && $(TOP_VIEW_RUN) FLOW_VARIANT=eco CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
+	    && $(TOP_VIEW_RUN) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=7_views_slow \
+	    && $(TOP_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
+	    && $(TOP_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
 	      TYPICAL_LIB_FILES='\$$(TC_NLDM_LIB_FILES) \$$(TOP_SLICE_VIEWS)/peu_slice_typical.lib \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib'"
 
 # global route of the placed top, for the congestion of the spine and the channels
@@ -156,10 +154,10 @@ top-targets: top-place
 	  --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
-top-targets-final: top-eco
-	python3 scripts/check_targets.py --level top --design $(TOP_HANDOFF)/6_final.odb \
+top-targets-final: top-final
+	python3 scripts/check_targets.py --level top --design $(TOP_RESULTS)/6_final.odb \
 	  --placement $(TOP_RESULTS)/3_place.odb --config flow/top/config.mk --limits signoff/peu.limits.toml \
-	  --chains $(TOP_HANDOFF)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
+	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
 # sign-off's feed points under the bump array, from the floorplan's M9 straps
 top-bumps: top-floorplan

@@ -37,3 +37,8 @@ top-19,peu,7b9aeed,final,-19.2,-224,-8.2,0,0,160403,runs/peu/signoff.rst
 top-20a,peu,702e109,cts-stopped,-64.9,,,,,,runs/peu/closure.rst
 top-20b,peu,702e109,route-stopped,-23.5,,15.0,0,,,runs/peu/closure.rst
 top-21,peu,5e54c6c,final,-0.05,-0.05,-17.1,0,,,runs/peu/closure.rst
+top-22a,peu,aca7e35,eco-route-failed,5.5,,12.0,,4,,runs/peu/closure.rst
+top-22b,peu,aca7e35,eco-stopped,5.5,,12.0,,,,runs/peu/closure.rst
+top-22a-trial,peu,aca7e35,eco-trial-signoff,-43.1,-221.1,-4.7,,4,,runs/peu/closure.rst
+top-22c,peu,aca7e35,eco-stopped-copy-driver,-151.3,,12.0,,,,runs/peu/closure.rst
+top-22d,peu,this commit,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst

@@ -10,7 +10,7 @@
 SCRIPTS_PYTHON ?= python3
 SCRIPTS_JOBS ?= 3
 SCRIPTS_SLICE_RESULTS ?= build/flow/peu_slice/results/asap7/peu_slice/base
-SCRIPTS_TOP_RESULTS ?= build/flow/peu/results/asap7/peu/eco
+SCRIPTS_TOP_RESULTS ?= build/flow/peu/results/asap7/peu/base
 SCRIPTS_SIGNOFF ?= build/signoff
 SCRIPTS_SLICE_SIGNOFF ?= $(SCRIPTS_SIGNOFF)/peu_slice
 SCRIPTS_TOP_SIGNOFF ?= $(SCRIPTS_SIGNOFF)/peu

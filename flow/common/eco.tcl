@@ -139,8 +139,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {![llength $short]} break
   puts "eco: round $round, [llength $short] endpoints under the hold margin"
+  # The nets need a prefix of their own: with one prefix for both, a buffer
+  # and the net it drives got the same name (top-22a), which a Verilog
+  # netlist cannot hold.
   foreach pin $short {
-    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name eco_hold -net_name eco_hold
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name eco_hold -net_name eco_hold_net
   }
 }
 set skipped [lsort -unique $skipped]

@@ -6,13 +6,14 @@
 #    and fed the copies from the tap, past the delay chain that the clock
 #    balance put behind the originals: 34 end latches were clocked 276 ps
 #    before the port registers' mean at SS. Each copy's input moves to the
-#    net that the original's tree root reads, the end of its delay chain, so
-#    that the copy stands beside the tree's root buffer: one buffer and a
-#    long wire against the tree's two buffer levels. (Measured with the
-#    routed parasitics and no wire on the moved input, top-21 put the copy's
-#    latches 32 ps before the original's there, and 2 ps one level further
-#    down, behind the root buffer; the wire to the copy, some 180 um, adds to
-#    the copy's side, hence the earlier point.)
+#    end of its original's delay chain, where the tree's root buffer reads,
+#    so that the copy stands beside the root: one buffer and a long wire
+#    against the tree's two buffer levels. (In top-22a's trial sign-off the
+#    copy's 180 um of wire on the chain's last BUFx4 made the originals'
+#    latches 39 ps later as well, and 40 end latches ended 47 to 64 ps after
+#    the mean. A BUFx12f of its own in front of that wire was tried in the
+#    round's session: the placement estimate of the wire put the latches'
+#    scan_out paths at -151 ps, so it waits for a routed trial.)
 # 2. Clock nets whose sinks see more than ECO_CLOCK_SLEW_PS of slew. The
 #    sign-off limit is 60 ps at TT. Top-21's TAP clock leaves reached 101 ps
 #    at SS against 95.8 ps at TT, so SS reads some 5% high; 56 ps at SS
@@ -106,7 +107,7 @@ foreach net_name [lsort [dict keys $slow_nets]] {
     set y [expr {$y / [llength $group] / $dbu}]
     set pins [lmap sink $group {lindex $sink 0}]
     insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $::env(ECO_CLOCK_BUFFER) \
-      -location [list $x $y] -buffer_name eco_clock_$split_index -net_name eco_clock_$split_index
+      -location [list $x $y] -buffer_name eco_clock_$split_index -net_name eco_clock_net_$split_index
     incr split_index
     lappend edited_sinks {*}$pins
   }

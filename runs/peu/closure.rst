@@ -211,3 +211,105 @@ What is left and why:
 * Flat timing's hold from ``scan_in`` into the slices' first flops is
   -30.1 ps at SS with the 45 ps of extra margin at the slices' pins, which
   therefore falls some 30 ps short of what the slices' views hide.
+
+Top-22a and top-22b: the ECO round on top-21
+--------------------------------------------
+
+The ECO round (``make top-eco TOP_ECO_AFTER=``, commit aca7e35 without its
+router seed for top-22a, with it for top-22b) started from top-21's routed
+database with three additions: the clock edits of ``flow/top/eco_clock.tcl``
+(the two copied latch trunk buffers fed from their original's delay chain,
+and every clock net with more than 56 ps of slew at a sink at SS split into
+groups of at most four sinks behind a BUFx4, 21 buffers on six TAP clock
+leaves), setup repair with a 5 ps margin, and a minimum delay of -130 ps on
+the ``scan_in`` ports in the round's SDC, to clear the hold that flat timing
+found up to 125 ps worse than the slice's Liberty view at the slices' scan
+inputs (``scan_in[51]`` into slice 5: +94.2 ps in sign-off's view, -30.1 ps
+flat). ``TOP_ECO_AFTER=`` left out the chain of stages before the round,
+whose stamps were current.
+
+Repair in the round's own session, with placement estimates on the changed
+nets: setup +5.5 ps at SS (one pin swap), hold +20.8 ps at SS and +12.0 ps
+at FF with 532 hold buffers and 24 delay cells, 1,622 cells in all. The
+detailed router went from 15,363 markers after its first pass to 4 at its
+seventh and kept those 4 through its 64th, so the round stopped on its own
+check (``eco.tcl: 4 routing violations left``) after 109 minutes. The four
+are M6 shorts of two nets in the channel between slices 6 and 7 (a hold
+buffer and a wire buffer at 544.9 and 550.2 um) with slice 6's VSS at its
+east edge, 543.0 um, 96 um up. Top-22b changed only the router's seed
+(``OR_SEED=2``): its marker counts were the same as top-22a's, iteration for
+iteration, to the sixth, and it was stopped. The seed is not kept.
+
+To judge the edits, top-22a's failed database went through the rest of the
+recipe in a scratch folder (fill, the final report and GDS), with the four
+shorts left in, and sign-off ran on it with ``-D top=`` and a list of checks
+that leaves out drc, mutants and the bench (top-22a-trial, ``eco_trial_excerpt.txt``). It
+is no hand-off: the top that is handed off and signed off stays top-21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-21
+     - top-22a-trial
+   * - port registers' spread at SS (limit 47 ps)
+     - 276.5 ps, 34 over (copied latch buffers on the tap)
+     - 64.1 ps, 61 over (40 end latches 47 to 64 ps late); FF passes
+   * - clock slew at TT (limit 60 ps)
+     - 95.8 ps at a TAP flop, 43 pins over
+     - passes
+   * - setup, worst at SS
+     - -0.05 ps, 1 endpoint
+     - -43.1 ps, 17 endpoints, all ``scan_in`` into the slices
+   * - hold, worst
+     - -14.6 ps at SS, 1 endpoint
+     - -4.7 ps at FF, 2 endpoints (``u_collection`` to
+       ``u_distribution/op_data[67]`` SI)
+   * - routing, LVS
+     - clean
+     - 4 M6 shorts, 1 short in LVS (as above)
+   * - netlist checks (structure, crossings, equivalence, gatesim, power)
+     - pass
+     - could not run: Yosys stops on ``eco_hold40971``, a delay cell and
+       the net it drives, which got the same name
+   * - parasitics
+     - pass
+     - 23 nets without parasitics, the same delay cells' nets
+   * - slew at FF (electrical)
+     - passes
+     - 22 pins over 320 ps in ``u_scheduler``; not traced
+
+What the evaluation shows, and what changed after it:
+
+* The TAP clock split clears every clock slew item.
+* The copied latch buffers no longer run early, but the copy's 180 um of
+  wire, hung on the delay chain's last BUFx4, made the originals' latches
+  39 ps later too (column 0's went from +10 to +49 ps against the mean).
+  A BUFx12f of its own beside the chain's end, to drive that wire, was
+  tried in the round's own session (top-22c, stopped before the router):
+  the placement estimate of the 180 um wire put the 34 latches' ``scan_out``
+  paths at -151.3 ps of setup, and repair sized 34 cells up against it. It
+  was taken out again until a routed trial can judge it; the round keeps
+  the rule that top-22a-trial measured.
+* The -130 ps on ``scan_in`` was wrong: in function the scan inputs carry a
+  budget of a quarter of the period into the slices' own input budget, not
+  the slack that the reasoning assumed, and the delay cells that it called
+  for filled the channels where the router left the shorts. It is taken
+  out. Flat timing's hold at the slices' scan inputs stays open; it needs
+  the slice's view to carry its registers' real clock arrival, or a margin
+  for each input from flat timing.
+* The ECO's own delay cells and their nets now have prefixes of their own
+  (``eco_hold``, ``eco_hold_net``; ``eco_clock_N``, ``eco_clock_net_N``).
+  The slice's round of slice-14 had no such clash; the next ``make
+  slice-eco`` runs its round again, since ``eco.tcl`` changed.
+* Reading back the failed database in a new session and routing two nets
+  again started a whole detailed route (11.9 GB after ten minutes at four
+  threads, no pass finished), as ``eco.tcl`` notes for the slice, and was
+  stopped.
+
+The round as it now stands (no delay on ``scan_in``, the names mended, the
+copies fed as in top-22a) was run once more up to the router, to see it go
+through the edits and repair (top-22d, stopped there): the same eight clock
+edits, setup +5.5 ps at SS, hold +16.7 ps at SS and +12.1 ps at FF with 53
+hold buffers and one delay cell, 660 cells inserted in all. Its route and
+sign-off are the next run.

@@ -57,6 +57,19 @@ chains; flat timing across both levels reads setup -0.1 ps (as sign-off)
 and hold -30.1 ps from `scan_in` into the slices' first flops, which the
 slice's Liberty view does not show (`runs/peu/flat_timing.txt`).
 
+The ECO round on the routed top (`make top-eco`) ran once on top-21
+(top-22a, `runs/peu/closure.rst`) and stopped on its own check: the
+detailed router kept four M6 shorts at slice 6's east edge, in a channel
+that the round's hold delay on `scan_in` had crowded. A trial sign-off of
+that database with the shorts left in (`runs/peu/eco_trial_excerpt.txt`,
+no hand-off) showed the round's clock edits at work: clock slew passes and
+the port registers' spread fell from 276.5 to 64.1 ps at SS. It also
+showed the hold delay on `scan_in` costing 43.1 ps of setup in function,
+and a delay cell named like its own net, which stopped the netlist checks.
+The `scan_in` delay is taken out and the names are mended; the round
+has not run again. The
+top that is handed off and signed off stays top-21.
+
 ![peu routed, run top-21](runs/peu/layout.png)
 
 The top routed (top-21): the eight slices in blue, the top's flip-flops in
@@ -116,9 +129,9 @@ on the top's final netlist, and the project's scan shift, four-state and
 flat timing scripts on the partition's final results.
 
 Open: the top's sign-off (the items in `signoff/pending`: one setup and
-one hold endpoint for the ECO round, the 34 end latches behind copied
-trunk buffers, the TAP clock's slew), flat timing across both levels (hold
-from `scan_in` into the slices), and `tile_cycles`. The top cannot give
+one hold endpoint, the 34 end latches behind copied trunk buffers and the
+TAP clock's slew, all for an ECO round that routes clean), flat timing
+across both levels (hold from `scan_in` into the slices), and `tile_cycles`. The top cannot give
 SIGNOFF PASS while `tile_cycles` stays pending.
 
 ## Using it
@@ -136,6 +149,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make slice-final slice-views-top` | the partition from RTL to GDS and its views for the top |
 | `make top-final` | the top to GDS against the partition's views |
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
+| `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`); not yet routed clean |
 | `make model` | the Murphi models (outside CI) |
 | `make scan-shift xprop flat-timing` | the project's own sign-off scripts |
 
