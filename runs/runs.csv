@@ -41,4 +41,4 @@ top-22a,peu,aca7e35,eco-route-failed,5.5,,12.0,,4,,runs/peu/closure.rst
 top-22b,peu,aca7e35,eco-stopped,5.5,,12.0,,,,runs/peu/closure.rst
 top-22a-trial,peu,aca7e35,eco-trial-signoff,-43.1,-221.1,-4.7,,4,,runs/peu/closure.rst
 top-22c,peu,aca7e35,eco-stopped-copy-driver,-151.3,,12.0,,,,runs/peu/closure.rst
-top-22d,peu,this commit,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst
+top-22d,peu,f11d4a8,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst
