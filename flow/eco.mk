@@ -19,7 +19,7 @@ SLICE_ECO_AFTER ?= slice-final
 SLICE_ECO_HOLD_MARGIN ?= 15
 SLICE_ECO_INPUTS = $(SLICE_BACKEND)
 
-TOP_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc
+TOP_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc flow/top/scan_hold.sdc
 TOP_ECO_CORES ?= $(TOP_CORES)
 TOP_ECO_AFTER ?= top-final
 TOP_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
@@ -71,3 +71,30 @@ endef
 
 $(eval $(call eco_level,SLICE,slice))
 $(eval $(call eco_level,TOP,top))
+
+# The extra hold that the top's round asks of each scan input whose hold
+# flat timing reads under 10 ps (flow/top/scan_hold.py gives the reason and
+# the formula). It reads flat timing of the round's source database, from
+# that database's sign-off run (run make signoff-top on it first), and the
+# round's own session on it, and writes flow/top/scan_hold.sdc, which is
+# committed. Variables are read when the recipe runs.
+TOP_SCAN_HOLD_WORK = build/flow/peu/scan_hold
+TOP_SCAN_HOLD_SIGNOFF ?= build/signoff/peu
+TOP_SCAN_HOLD_SOURCE ?= top-21
+.PHONY: top-scan-hold
+top-scan-hold:
+	rm -rf $(TOP_SCAN_HOLD_WORK) && mkdir -p $(TOP_SCAN_HOLD_WORK)
+	-$(SCRIPTS_PYTHON) scripts/flat_timing.py --top peu --jobs 2 --inputs \
+	  --netlist $(TOP_SCAN_HOLD_SIGNOFF)/layout/final.v --netlist $(SCRIPTS_SLICE_NETLIST) \
+	  --sdc constraints/peu.sdc --spef '$(TOP_SCAN_HOLD_SIGNOFF)/parasitics/{corner}.spef' \
+	  --block-spef 'peu_slice=$(SCRIPTS_SLICE_SIGNOFF)/parasitics/{corner}.spef' \
+	  --work $(TOP_SCAN_HOLD_WORK)/flat
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/scan_hold_session.tcl) RUN_LOG_NAME_STEM=scan_hold_session \
+	  SCAN_HOLD_DB=$(abspath $(TOP_RESULTS)/$(ECO_FROM).odb) SCAN_HOLD_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+	  SCAN_HOLD_SDC='$(abspath $(filter-out flow/top/scan_hold.sdc,$(TOP_ECO_SDC)))' $(TOP_CLOSURE) \
+	  > $(TOP_SCAN_HOLD_WORK)/session.log
+	python3 flow/top/scan_hold.py $(foreach mode,func bist shift tap,--flat slow=$(TOP_SCAN_HOLD_WORK)/flat/$(mode)_SS.paths.inputs \
+	  --flat fast=$(TOP_SCAN_HOLD_WORK)/flat/$(mode)_FF.paths.inputs) --session $(TOP_SCAN_HOLD_WORK)/session.log \
+	  --repair-margin $(TOP_ECO_HOLD_MARGIN) \
+	  --source "flat timing (all modes) and the round's session on $(TOP_SCAN_HOLD_SOURCE), make top-scan-hold" \
+	  --out flow/top/scan_hold.sdc

@@ -121,6 +121,7 @@ def session(arguments, mode, corner, libraries, netlists, spef, work):
                        FLAT_PARASITICS="0" if arguments.no_parasitics else "1",
                        FLAT_LIBERTY=" ".join(libraries), FLAT_NETLISTS=" ".join(netlists),
                        FLAT_SDC=" ".join(arguments.sdc), FLAT_REPORT=report,
+                       FLAT_INPUTS="1" if arguments.inputs else "0",
                        FLAT_SPEF=arguments.spef.format(corner=corner) if spef else "",
                        FLAT_BLOCK_SPEF=" ".join(f"{instance} {path.format(corner=corner)}"
                                                 for instance, path in spef if instance))
@@ -182,6 +183,8 @@ def main():
     parser.add_argument("--spef", help="the top's SPEF; {corner} stands for SS or FF")
     parser.add_argument("--block-spef", action="append", default=[], metavar="MODULE=SPEF",
                         help="a block's SPEF, read for every copy of the module")
+    parser.add_argument("--inputs", action="store_true",
+                        help="also list the worst hold slack from each input port (MODE_CORNER.paths.inputs)")
     parser.add_argument("--no-parasitics", action="store_true", help="time the netlists with pin loads only")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))

@@ -163,4 +163,17 @@ foreach {side check} {max setup min hold} {
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins} -digits 1 > $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 3 -fields {slew cap input_pins} -digits 1 >> $::env(FLAT_REPORT)
+
+# worst hold slack from each input port, for flow/top/scan_hold.py (--inputs)
+if {$::env(FLAT_INPUTS)} {
+  set inputs [open $::env(FLAT_REPORT).inputs w]
+  foreach port [all_inputs -no_clocks] {
+    set path [find_timing_paths -from $port -path_delay min -group_path_count 1]
+    if {[llength $path]} {
+      puts $inputs [format "%s %.1f %s" [get_full_name $port] [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $inputs
+}
 puts "FLAT DONE"

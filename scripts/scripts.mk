@@ -71,3 +71,4 @@ scripts-selftest:
 	$(SCRIPTS_PYTHON) tests/scan_shift/test_scan_shift.py
 	$(SCRIPTS_PYTHON) tests/xprop/test_xprop.py
 	$(SCRIPTS_PYTHON) tests/flat_timing/test_flat_timing.py
+	$(SCRIPTS_PYTHON) tests/scan_hold/test_scan_hold.py
