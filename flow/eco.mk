@@ -18,11 +18,20 @@ SLICE_ECO_AFTER ?= slice-final
 # flat timing takes 4 to 6 ps more from hold inside the slice.
 SLICE_ECO_HOLD_MARGIN ?= 15
 SLICE_ECO_INPUTS = $(SLICE_BACKEND)
+SLICE_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 
 TOP_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc flow/top/scan_hold.sdc
 TOP_ECO_CORES ?= $(TOP_CORES)
 TOP_ECO_AFTER ?= top-final
-TOP_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+# The flow's own hold margin (HOLD_SLACK_MARGIN in TOP_CLOSURE), for the same
+# reason as the slew margin below: in top-22a's trial a path repaired to
+# 12 ps read -4.7 ps at FF after the route.
+TOP_ECO_HOLD_MARGIN ?= 20
+# The round routes every signal net again, so it repairs slew with the
+# flow's own margin (SLEW_MARGIN in TOP_CLOSURE). At 10%, a net of 97 loads
+# in u_scheduler at 264 ps (limit 320 ps at FF) was left alone and read
+# 336 ps after top-22a's route.
+TOP_ECO_SLEW_MARGIN ?= 25
 TOP_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_clock.tcl
 # The top's clock edits (flow/top/eco_clock.tcl gives the reasons): copied
 # trunk buffers fed from their original's delay chain, and clock nets with
@@ -49,7 +58,7 @@ $(1)_ECO_REPORTS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_REPORTS))
 $(1)_ECO_LOGS = $$(patsubst %/base,%/$$(ECO_VARIANT),$$($(1)_LOGS))
 $(1)_ECO_ORFS = $$($(1)_ORFS) NUM_CORES=$$($(1)_ECO_CORES) FLOW_VARIANT=$$(ECO_VARIANT) \
   ECO_SOURCE=$$(abspath $$($(1)_RESULTS)/$$(ECO_FROM).odb) ECO_SDC='$$(abspath $$($(1)_ECO_SDC))' \
-  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) \
+  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$$($(1)_ECO_SLEW_MARGIN) \
   ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_SPEF='$$(ECO_SPEF)' $$($(1)_ECO_ARGS)
 
 .PHONY: $(2)-eco
