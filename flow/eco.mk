@@ -84,9 +84,10 @@ $(eval $(call eco_level,TOP,top))
 # The extra hold that the top's round asks of each scan input whose hold
 # flat timing reads under 10 ps (flow/top/scan_hold.py gives the reason and
 # the formula). It reads flat timing of the round's source database, from
-# that database's sign-off run (run make signoff-top on it first), and the
-# round's own session on it, and writes flow/top/scan_hold.sdc, which is
-# committed. Variables are read when the recipe runs.
+# that database's sign-off run (TOP_SCAN_HOLD_SIGNOFF: once the hand-off is
+# the ECO variant, sign the base off into a folder of its own with
+# -D top=... -D top_db=... and name that folder), and the round's own
+# session on it, and writes flow/top/scan_hold.sdc, which is committed.
 TOP_SCAN_HOLD_WORK = build/flow/peu/scan_hold
 TOP_SCAN_HOLD_SIGNOFF ?= build/signoff/peu
 TOP_SCAN_HOLD_SOURCE ?= top-21

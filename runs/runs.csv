@@ -42,3 +42,5 @@ top-22b,peu,aca7e35,eco-stopped,5.5,,12.0,,,,runs/peu/closure.rst
 top-22a-trial,peu,aca7e35,eco-trial-signoff,-43.1,-221.1,-4.7,,4,,runs/peu/closure.rst
 top-22c,peu,aca7e35,eco-stopped-copy-driver,-151.3,,12.0,,,,runs/peu/closure.rst
 top-22d,peu,f11d4a8,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst
+top-22e,peu,7d817dc,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst
+top-22f,peu,678dc4e,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst

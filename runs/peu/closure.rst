@@ -313,3 +313,43 @@ through the edits and repair (top-22d, stopped there): the same eight clock
 edits, setup +5.5 ps at SS, hold +16.7 ps at SS and +12.1 ps at FF with 53
 hold buffers and one delay cell, 660 cells inserted in all. Its route and
 sign-off are the next run.
+
+Top-22e to top-22g: a hold margin for each scan input, and the flow's margins
+-----------------------------------------------------------------------------
+
+Top-22e was ``make top-eco`` on top-21 with the round as top-22d left it. It
+was stopped in the router's first pass for the first change below, and
+top-22f for the second one, about 50 minutes into its route (15,012 markers
+after the router's first pass, against top-22a's 15,363).
+
+* A hold margin for each scan input (top-22f on). Flat timing of top-21
+  (all four modes, both corners) lists the worst hold slack from every
+  input port (``flat_timing.py --inputs``), and a session with the round's
+  own SDC files on top-21's database lists the same from each scan input
+  (``flow/top/scan_hold_session.tcl``). ``flow/top/scan_hold.py`` lowers the
+  minimum input delay of each scan input whose flat hold is under 10 ps by
+  the amount that makes the round's repair add 10 ps less the flat slack on
+  that input's path, and writes ``flow/top/scan_hold.sdc``, which only the
+  round reads (``TOP_ECO_SDC``). ``make top-scan-hold`` regenerates it, and
+  gave the committed file byte for byte. With the 12 ps repair margin of
+  top-22f, 42 of the 68 scan inputs were set, at -0.4 to -80.2 ps; in
+  top-22f the round's repair then found 258 hold endpoints and inserted 100
+  hold buffers (53 in top-22d). Unlike the uniform -130 ps of top-22a, it
+  asks delay only where flat timing misses, by at most 42.7 ps
+  (``scan_in[51]``, flat -32.7 ps at SS).
+* The flow's own repair margins in the round (top-22g). The round routes
+  every signal net again, which moves slack and slew as much as the flow's
+  route does; the flow repairs to 20 ps of hold and 25% of slew for that
+  reason. The round had 12 ps and 10%. In top-22a's trial a path repaired to
+  12 ps read -4.7 ps at FF after the route, and ``u_scheduler/net13306``
+  (a BUFx24 with 97 loads) read 264 ps in the round's session, inside the
+  10% margin of its 320 ps limit at FF, and 336 ps after the route. A
+  session on top-21 with repair_design at 25% found 59 slew misses, that net
+  among them. ``TOP_ECO_HOLD_MARGIN`` is now 20 and ``TOP_ECO_SLEW_MARGIN``
+  25 (the slice's round keeps its own). ``scan_hold.sdc`` was regenerated
+  for the 20 ps repair margin: 37 inputs set.
+
+Top-22g's round (eco.rpt): 59 slew misses at 25% mended with 73 buffers,
+940 hold endpoints under 20 ps with 423 hold buffers, the same eight clock
+edits, 1,624 cells inserted in all; estimated setup +4.6 ps at SS, hold
++31.3 ps at SS and +20.0 ps at FF.
