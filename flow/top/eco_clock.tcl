@@ -14,6 +14,10 @@
 #    the mean. A BUFx12f of its own in front of that wire was tried in the
 #    round's session: the placement estimate of the wire put the latches'
 #    scan_out paths at -151 ps, so it waits for a routed trial.)
+#    ECO_CLOCK_COPY_DROP_STAGES (0 unless set) takes that many of the delay
+#    chain's last stages out when a copy joins its end, their loads moved to
+#    the stage before: on top-22a's trial database a stage of the chain was
+#    some 38 ps at SS, about what the copy's wire added.
 # 2. Clock nets whose sinks see more than ECO_CLOCK_SLEW_PS of slew. The
 #    sign-off limit is 60 ps at TT. Top-21's TAP clock leaves reached 101 ps
 #    at SS against 95.8 ps at TT, so SS reads some 5% high; 56 ps at SS
@@ -43,8 +47,30 @@ proc eco_input_loads {net} {
   return $loads
 }
 
+# the clock pins of registers and latches behind a clock buffer's output, through further buffers
+proc eco_clock_sinks {pin} {
+  set sinks {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend sinks {*}[eco_clock_sinks [get_pins [get_full_name $cell]/Y]]
+    } else {
+      lappend sinks [get_full_name $load]
+    }
+  }
+  return $sinks
+}
+
+set copy_drop_stages [expr {[info exists ::env(ECO_CLOCK_COPY_DROP_STAGES)] ? $::env(ECO_CLOCK_COPY_DROP_STAGES) : 0}]
+# the copies first: taking a stage out destroys an instance
+set copies {}
 foreach inst [$block getInsts] {
-  if {![regexp {^clone_\d+_(clock_(?:slices|registers|gates|latches)_\d+)$} [$inst getName] -> original_name]} continue
+  if {[regexp {^clone_\d+_(clock_(?:slices|registers|gates|latches)_\d+)$} [$inst getName] -> original_name]} {
+    lappend copies [list $inst $original_name]
+  }
+}
+foreach copy $copies {
+  lassign $copy inst original_name
   set original [$block findInst $original_name]
   if {$original eq "NULL"} {
     error "eco_clock.tcl: no original of [$inst getName]"
@@ -52,13 +78,36 @@ foreach inst [$block getInsts] {
   # down the original's chain of single-load buffers to the tree's root
   set net [[$original findITerm Y] getNet]
   set previous $net
+  set chain {}
   while {1} {
     set loads [eco_input_loads $net]
     if {[llength $loads] != 1} break
     set next [[lindex $loads 0] getInst]
     if {![string match BUF* [[$next getMaster] getName]]} break
+    lappend chain $next
     set previous $net
     set net [[$next findITerm Y] getNet]
+  }
+  # the chain's last delay stages out, the root buffer on the stage before
+  for {set dropped 0} {$dropped < $copy_drop_stages} {incr dropped} {
+    set stage [lindex $chain end-1]
+    if {$stage eq "" || ![string match *delay* [$stage getName]]} {
+      error "eco_clock.tcl: no delay stage left in front of the tree root of $original_name to take out"
+    }
+    set stage_input [[$stage findITerm A] getNet]
+    foreach load [eco_input_loads $previous] {
+      $load disconnect
+      $load connect $stage_input
+    }
+    set stage_name [$stage getName]
+    set stage_master [[$stage getMaster] getName]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $previous
+    set previous $stage_input
+    set chain [lreplace $chain end-1 end-1]
+    set root [lindex $chain end]
+    lappend edited_sinks {*}[eco_clock_sinks [get_pins [$root getName]/Y]]
+    lappend clock_edits "$original_name: delay stage $stage_name ($stage_master) taken out, [$root getName] on [$previous getName]"
   }
   set input [$inst findITerm A]
   set old [[$input getNet] getName]
