@@ -186,3 +186,19 @@ kept in ``build/views/signoff-slice-14-eco``) passed every check but one:
 judged, 0 router markers; IR drop 0.42% at 25.5 mW (estimate, resting on
 the specification's memory power); coverage 100% of lines and branches;
 mutants 28 of 30.
+
+The round again with the current ``eco.tcl``
+--------------------------------------------
+
+``eco.tcl`` changed after slice-14-eco (the top's clock-edit hook, the
+optional setup repair, and prefixes of their own for the round's delay
+cells and nets), so ``make slice-eco`` runs the round again on a rebuild.
+It was run once more in a scratch folder on a copy of slice-14's routed
+database, at the same 8 threads (``make slice-eco SLICE_ECO_AFTER=
+SLICE_WORK=...``, 40 minutes beside the top's route): 1,709 cells
+inserted, the same final figures (setup +63.6 ps at SS, hold +29.3 ps at SS
+and +11.3 ps at FF), and a netlist (``6_final.v``) and DEF byte for byte
+equal to slice-14-eco's. The SPEF differs only in its date line, the GDS in
+664 bytes of the same length (its time stamps), and ``6_final.sdc`` in the
+order of two lines. The round used no delay cell, so the new names do not
+arise in the slice.
