@@ -44,3 +44,5 @@ top-22c,peu,aca7e35,eco-stopped-copy-driver,-151.3,,12.0,,,,runs/peu/closure.rst
 top-22d,peu,f11d4a8,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst
 top-22e,peu,7d817dc,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst
 top-22f,peu,678dc4e,eco-stopped,5.5,,12.1,,,,runs/peu/closure.rst
+top-22g,peu,7e468ad,eco-routed-signoff-fail,-19.2,-171.8,3.0,,0,,runs/peu/closure.rst
+top-22h,peu,91d0d72,eco-incremental-stopped,4.6,,20.0,,,,runs/peu/closure.rst

@@ -353,3 +353,90 @@ Top-22g's round (eco.rpt): 59 slew misses at 25% mended with 73 buffers,
 940 hold endpoints under 20 ps with 423 hold buffers, the same eight clock
 edits, 1,624 cells inserted in all; estimated setup +4.6 ps at SS, hold
 +31.3 ps at SS and +20.0 ps at FF.
+
+Top-22g routed without a marker: the detailed router went from 15,268
+markers after its first pass to 0 in 85 minutes (8 threads), and the GDS was
+written. The round's closing check (``eco_final.tcl``, the flow's extraction
+with the round's own SDC files, that is with the flow's margins at the
+slices' pins and the scan inputs' lowered minimum delays) then stopped the
+stage, so it left no stamp::
+
+    final        slow   setup    -19.2  hold      0.6  capacitance    0  slew    0
+    final        fast   setup     67.2  hold    -13.4  capacitance    0  slew   20
+
+Sign-off on top-22g (``signoff run signoff/peu.toml -j 12`` with the
+hand-off switched to the ECO variant in the working tree only; excerpt in
+``runs/peu/eco_22g_excerpt.txt``) and the project's scripts on its final
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-21 (hand-off)
+     - top-22g
+   * - setup at SS
+     - -0.05 ps, 1 endpoint
+     - -19.2 ps, 22 endpoints: ``u_slice1/scan_out[3]`` to a scan input of
+       ``u_distribution/g_stage[0]`` (a half-cycle path from the slice's
+       falling-edge end), ``cpl_data[0]`` to ``u_scheduler/retire_scale``
+       and ``retire_level``, and ``job_active`` to a gate copy's enable
+   * - hold, every mode and corner
+     - -14.6 ps at SS, -11.7 ps at FF (``scan_in[1]``)
+     - passes
+   * - port registers' spread at SS (limit 47.2 ps)
+     - 276.5 ps (34 end latches early)
+     - 49.3 ps (70 registers over, the worst an early stream input register)
+   * - clock slew at TT (limit 60 ps)
+     - 95.8 ps at a TAP flop
+     - passes
+   * - slew at FF (limit 320 ps)
+     - passes
+     - 20 pins over, worst 335.3 ps, all behind ``u_scheduler/load_slew39412``
+   * - flat timing (``make flat-timing-top``)
+     - setup -0.1 ps, hold -30.1 ps (SS) / -30.6 ps (FF)
+     - setup -18.4 ps, hold -10.2 ps (SS) / -18.3 ps (FF, shift)
+   * - scan shift (``make scan-shift-top``)
+     - 68 chains pass
+     - 68 chains pass
+   * - targets on the final database (``check_targets.py``)
+     - pass
+     - pass
+
+What the figures show:
+
+* The round's route moves slack by some 20 ps either way. Setup that the
+  repair left at +4.6 ps (estimate) read -19.2 ps routed, on paths that
+  top-21 had met, and the hold that the repair took to its 20 ps margin at
+  the scan inputs read -4 to -13 ps against the same SDC once routed. The
+  repair judges the new and moved nets by the placement estimate, which
+  reads long nets such as the scan inputs' (from the south edge to the
+  slices) slower than routed, so hold buffers on them come out too few.
+* The slew fix at 25% did not hold: repair_design split the 97-load net,
+  but the new BUFx24 (``load_slew39412``) took 88 of the loads, and the
+  route left its sinks at 335 ps at FF. A buffer cannot drive a net that
+  long; the loads need splitting by place.
+* The clock edits did what top-22a's trial showed: clock slew passes, and
+  the spread fell from 276.5 to 49.3 ps, now set by early stream
+  registers rather than the end latches.
+* The per-input hold lifted flat hold at the slices' scan inputs from
+  -30.6 to -18.3 ps, short of its 10 ps goal for the reason above.
+
+The hand-off stays top-21: top-22g misses its own closing check, and it
+would trade a hold miss and two clock misses for a setup miss of -19.2 ps
+over 22 endpoints (-171.8 ps in all, against -0.05 ps) and a new slew miss.
+The next round should keep every wire that did not change (``signoff help
+closing``, section "ECOs", describes a round that destroys only the changed
+nets' wires; ``eco.tcl`` records why that did not serve on the slice
+earlier), or else repair setup and hold with 25 ps of margin against a
+route that moves them by 20, and split the 97-load net by place.
+
+Top-22h tried that first part once more, on top-21 in a scratch folder: the
+same round (it inserted the same 1,624 cells) with ``eco.tcl``'s loop
+changed to destroy the wires of the 1,313 changed nets that had any and
+keep the rest. The detailed router's first pass reported 213,264
+violations by 10% (markers of a few nanometres on M3 around kept wires),
+as the slice had shown, and it was stopped after four minutes. Holding the
+kept nets as special wiring read from the DEF, as that help section
+describes for such a case, is the next thing to try; it was not tried
+here. ``make xprop-netlist`` was not run on top-22g.
