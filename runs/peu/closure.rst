@@ -408,10 +408,12 @@ What the figures show:
 * The round's route moves slack by some 20 ps either way. Setup that the
   repair left at +4.6 ps (estimate) read -19.2 ps routed, on paths that
   top-21 had met, and the hold that the repair took to its 20 ps margin at
-  the scan inputs read -4 to -13 ps against the same SDC once routed. The
-  repair judges the new and moved nets by the placement estimate, which
-  reads long nets such as the scan inputs' (from the south edge to the
-  slices) slower than routed, so hold buffers on them come out too few.
+  the scan inputs read -4 to -13 ps against the same SDC once routed (a
+  session on the routed database with the round's SDC files). The repair
+  judges the new and moved nets by the placement estimate; that it reads
+  long nets such as the scan inputs' (from the south edge to the slices)
+  slower than routed, so that too few hold buffers go on them, is the
+  likely cause, not traced net by net.
 * The slew fix at 25% did not hold: repair_design split the 97-load net,
   but the new BUFx24 (``load_slew39412``) took 88 of the loads, and the
   route left its sinks at 335 ps at FF. A buffer cannot drive a net that
