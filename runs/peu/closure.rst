@@ -416,8 +416,13 @@ What the figures show:
   likely cause, not traced net by net.
 * The slew fix at 25% did not hold: repair_design split the 97-load net,
   but the new BUFx24 (``load_slew39412``) took 88 of the loads, and the
-  route left its sinks at 335 ps at FF. A buffer cannot drive a net that
-  long; the loads need splitting by place.
+  route left its sinks at 335 ps at FF. A session on top-22g's database
+  (flow extraction, sign-off SDC) reads 26 ps at the buffer's output and
+  335 ps at its far sinks: the wire, not the driver. The 88 loads and
+  the buffer sit within 27 by 5 um, and the net's route is 83 um of M2, M3 and M4 (33, 44
+  and 6 um, from sign-off's routing DEF), so it is the thin layers'
+  resistance over a dense cluster of pins. The loads need splitting into
+  groups with a buffer each, or the net routing on wider layers.
 * The clock edits did what top-22a's trial showed: clock slew passes, and
   the spread fell from 276.5 to 49.3 ps, now set by early stream
   registers rather than the end latches.
