@@ -447,3 +447,14 @@ as the slice had shown, and it was stopped after four minutes. Holding the
 kept nets as special wiring read from the DEF, as that help section
 describes for such a case, is the next thing to try; it was not tried
 here. ``make xprop-netlist`` was not run on top-22g.
+
+A round inside the route stage's own session, where ORFS already calls the
+detailed router a second time after antenna repair, would route only what
+the round changed. A test of it on the partition in a scratch folder (the
+route stage from slice-14's global route, 7 threads, a
+``POST_DETAIL_ROUTE_TCL`` script that extracts, repairs hold to 15 ps and
+routes again) took the first detailed route to 0 markers in 45 minutes
+and then stopped on an error in the test script itself
+(``report_worst_slack`` takes no ``-corner`` in this OpenSTA) before the
+round began. It was not repeated in this pass, so whether the second call
+routes only the changed nets is not known yet.
