@@ -456,5 +456,13 @@ route stage from slice-14's global route, 7 threads, a
 routes again) took the first detailed route to 0 markers in 45 minutes
 and then stopped on an error in the test script itself
 (``report_worst_slack`` takes no ``-corner`` in this OpenSTA) before the
-round began. It was not repeated in this pass, so whether the second call
-routes only the changed nets is not known yet.
+round began. Run again at 12 threads with the script mended, the first
+detailed route again reached 0 markers (27 minutes 44 seconds); the round
+read setup +60.2 ps and hold +3.8 ps (worst over both corners, the flow's
+extraction), found 1,743 hold endpoints under 15 ps and inserted 1,723
+cells. The router's second call then began a whole route again: its first
+pass took 7 minutes 39 seconds and left 7,537 markers, against 6 minutes
+42 seconds and 7,847 for the first route's first pass. It was stopped in its
+second pass at the end of this session's time. So in this OpenROAD the
+second call in the same session does not keep the first route either; the
+DEF-based way (held nets made special wiring) is what is left to try.
