@@ -13,6 +13,14 @@ ECO_SPEF ?=
 # flow/common/eco_route_held.py routes them around the others; 0: every
 # signal net is routed again in the round's own session
 ECO_KEEP_WIRES ?= 0
+# With ECO_KEEP_WIRES = 1, how the changed nets are routed: held (every
+# kept wire held as special wiring, flow/common/eco_route_held.py) or
+# incremental (the detailed router's own incremental mode on the round's
+# database, every kept wire a plain routed net, flow/common/eco_route_incr.py)
+ECO_ROUTE ?= held
+# tries at most of the incremental route (flow/common/eco_route_incr.sh):
+# each one after a DRT-1231 stop frees the net of the pin that stopped it
+ECO_INCR_TRIES ?= 6
 # route sessions at most (flow/common/eco_route_held.sh): each one after
 # the first routes again the nets that the last one's markers, or the
 # router's rule check of its result (flow/common/eco_check_routed.tcl),
@@ -20,7 +28,7 @@ ECO_KEEP_WIRES ?= 0
 ECO_HELD_SESSIONS ?= 5
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_figures.tcl flow/common/eco_final.tcl flow/common/stage.py \
   flow/common/eco_route_held.py flow/common/eco_route_held.sh flow/common/eco_check_routed.tcl \
-  flow/common/eco_fill.tcl flow/common/route_args.tcl
+  flow/common/eco_fill.tcl flow/common/route_args.tcl flow/common/eco_route_incr.py flow/common/eco_route_incr.sh
 
 SLICE_ECO_SDC ?= constraints/peu_slice.sdc
 SLICE_ECO_FINAL_SDC ?= constraints/peu_slice.sdc
@@ -33,6 +41,7 @@ SLICE_ECO_INPUTS = $(SLICE_BACKEND)
 SLICE_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 SLICE_ECO_KEEP_WIRES ?= $(ECO_KEEP_WIRES)
 SLICE_ECO_SPEF ?= $(ECO_SPEF)
+SLICE_ECO_ROUTE ?= $(ECO_ROUTE)
 
 TOP_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc flow/top/scan_hold.sdc
 # the closing check judges with sign-off's constraints alone
@@ -75,10 +84,18 @@ TOP_ECO_SETUP_MARGIN ?= 15
 # on M6 and M7, and signal nets over 50 um that ran mostly on M5 and above
 # as well (eco_route_held.py gives the reasons).
 TOP_ECO_HELD = ECO_HELD_PASSES=10 ECO_HELD_CLOCK_LAYERS=M6-M7 ECO_HELD_UPPER_FROM=M5
+# The top's round routes with the detailed router's incremental mode: the
+# held route left corner spacings against the held wires, which the router
+# does not check against special wiring (top-22m). The round's clock nets
+# get M6 and M7 in the round's own incremental global route, whose guides
+# the detailed router follows (top-22p).
+TOP_ECO_ROUTE ?= incremental
+TOP_ECO_INCR = ECO_CLOCK_LAYERS=M6-M7
+TOP_ECO_ROUTE_ARGS = $(if $(filter incremental,$(TOP_ECO_ROUTE)),$(TOP_ECO_INCR),$(TOP_ECO_HELD))
 # the route stage's global routing adjustment, which top-route passes itself,
 # and the settings of the tree and route stages (top.mk)
 TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) $(TOP_ECO_CLOCK) \
-  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HELD)
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_ROUTE_ARGS)
 
 # The round reads the base variant's routed database and ends with ORFS's
 # own final report and GDS steps. The synthesis netlist and the scan chains
@@ -112,7 +129,8 @@ $(2): $$($(1)_ECO_AFTER)
 	    && mkdir -p $$($(1)_ECO_RESULTS) \
 	    && cp $$($(1)_ECO_FROM_RESULTS)/1_2_yosys.v $$($(1)_ECO_FROM_RESULTS)/scan_chains.json $$($(1)_ECO_RESULTS)/ \
 	    && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
-	    $$(if $$(filter 1,$$($(1)_ECO_KEEP_WIRES)),&& flow/common/eco_route_held.sh $$(ECO_HELD_SESSIONS) \
+	    $$(if $$(filter 1,$$($(1)_ECO_KEEP_WIRES)),&& $$(if $$(filter incremental,$$($(1)_ECO_ROUTE)), \
+	      flow/common/eco_route_incr.sh $$(ECO_INCR_TRIES),flow/common/eco_route_held.sh $$(ECO_HELD_SESSIONS)) \
 	      $$($(1)_ECO_RESULTS) $$($(1)_ECO_ORFS) && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco_fill.tcl) \
 	      RUN_LOG_NAME_STEM=6_eco_fill) \
 	    && cp $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc \
@@ -136,10 +154,11 @@ TOP2_ECO_FINAL_SDC ?= $(TOP_ECO_FINAL_SDC)
 TOP2_ECO_HOLD_MARGIN ?= 5
 TOP2_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 TOP2_ECO_KEEP_WIRES ?= 1
+TOP2_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
 TOP2_ECO_SPEF ?= slow $(abspath $(TOP_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP_ECO_RESULTS))/6_final.spef
 TOP2_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_setup.tcl
 TOP2_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
-  ECO_EDIT_TCL=$(abspath flow/top/eco_setup.tcl) ECO_SETUP_MARGIN=10 $(TOP_ECO_HELD) \
+  ECO_EDIT_TCL=$(abspath flow/top/eco_setup.tcl) ECO_SETUP_MARGIN=10 $(TOP_ECO_ROUTE_ARGS) \
   ECO_CHECK_REFERENCE=$(abspath $(TOP_RESULTS))/$(ECO_FROM).odb
 
 $(eval $(call eco_round,SLICE,slice-eco,SLICE,base,$(ECO_VARIANT)))

@@ -94,6 +94,15 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
 source_step_tcl PRE GLOBAL_ROUTE
+# The round's clock nets on layers of their own (the top: M6 and M7, where
+# the flow gives M4 to M7). In top-22k the copied trunk buffer's 180 um
+# input came back on M4 (M6 in top-22g's full route), some 96 ps, which
+# left its end latches 22.9 ps short of hold at FF. With ECO_ROUTE =
+# incremental, the guides of this incremental route are the ones that the
+# detailed router follows.
+if {[env_var_exists_and_non_empty ECO_CLOCK_LAYERS]} {
+  log_cmd set_routing_layers -clock $::env(ECO_CLOCK_LAYERS)
+}
 log_cmd global_route -start_incremental
 
 # A level's own edits before repair, inside the incremental route so that
@@ -251,10 +260,16 @@ foreach net [$block getNets] {
 # and the run crashed after 20 minutes (213,264 by 10% of the top in
 # top-22h).
 # ECO_KEEP_WIRES = 1: only the changed nets' wires go. The round stops here
-# and writes its database and a DEF, and flow/common/eco_route_held.py
-# routes the changed nets in a session of its own, from the DEF, with every
-# kept wire held as special wiring (the sign-off tool's closing help,
-# "ECOs").
+# and writes its database and a DEF. With ECO_ROUTE = held,
+# flow/common/eco_route_held.py routes the changed nets in a session of its
+# own, from the DEF, with every kept wire held as special wiring (the
+# sign-off tool's closing help, "ECOs"); with ECO_ROUTE = incremental,
+# flow/common/eco_route_incr.py runs the detailed router on the database
+# itself, every kept wire a plain routed net. The 266,000 and 213,264
+# violations above came from rounds that had extracted their own
+# parasitics, which drops every kept wire's patches (top-22k); with the
+# routed database's SPEF read instead, top-22m's round gave the
+# incremental route 430 violations by 10% of its first pass.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

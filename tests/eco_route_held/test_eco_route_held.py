@@ -12,6 +12,17 @@ again only the nets that the markers name; it must stop when the markers are mis
 net that the layout does not hold. flow/common/eco_route_held.sh runs sessions until one ends
 clean; with a stub in place of the flow it must stop at a clean session, and fail when markers
 are left after the last session, when a session writes nothing, or when the count is not one.
+
+flow/common/eco_route_incr.py routes a round's changed nets with the detailed router's own
+incremental mode, every kept wire a plain routed net. build_incr.tcl makes the same round inside an
+incremental global route, so that the new net has guides. The script must route the three nets
+without wire and leave the kept wires as they were; free kept nets over a pin's sliver in a worker
+box (every such net, with a box of one cell and a sliver wider than the block) and the net of a
+pin that a file names; and stop when the round's database is missing, when a net to route has no
+guides, or when the file names a pin that the layout does not hold. flow/common/eco_route_incr.sh
+runs it again after a DRT-1231 stop with the pin's net freed; with a stub in place of the flow it
+must route in the second try, and fail on the same pin twice, on another error, after its last
+try, and when the count is not one.
 """
 import os
 import re
@@ -25,6 +36,14 @@ SCRIPT = os.path.join(ROOT, "flow", "common", "eco_route_held.py")
 BUILD = os.path.join(ROOT, "tests", "eco_route_held", "build.tcl")
 DRIVER = os.path.join(ROOT, "flow", "common", "eco_route_held.sh")
 STUB = os.path.join(ROOT, "tests", "eco_route_held", "stub_session.sh")
+
+
+def fresh(name):
+    """An empty folder of the case's own under the test's work folder."""
+    folder = os.path.join(WORK, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    return folder
 
 
 def environment(results):
@@ -52,29 +71,34 @@ def openroad(arguments, env, log):
         return result.returncode, handle.read()
 
 
-def case(name, changed=None, clearance=None, settings=None):
-    """Build the block and its round in a folder of the case's own, then run the script."""
-    folder = os.path.join(WORK, name)
-    shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(folder)
+def run_case(name, build, built, script, log, settings=None, files=None):
+    """Build the block and its round with the build script (none: no round), write the files, run the script."""
+    folder = fresh(name)
     env = environment(folder)
-    if clearance is not None:
-        env["ECO_HELD_CLEARANCE"] = str(clearance)
     env.update(settings or {})
-    code, text = openroad([BUILD], env, os.path.join(folder, "build.log"))
-    if code != 0 or not os.path.isfile(os.path.join(folder, "6_eco_unrouted.def")):
-        sys.exit(f"test_eco_route_held: the small block did not build ({folder}/build.log)")
-    if changed is not None:
-        with open(os.path.join(folder, "6_eco_changed_nets.txt"), "w") as handle:
-            handle.write("\n".join(changed) + "\n")
-    return openroad(["-python", SCRIPT], env, os.path.join(folder, "held.log")) + (folder,)
+    if build:
+        code, text = openroad([build], env, os.path.join(folder, "build.log"))
+        if code != 0 or not os.path.isfile(os.path.join(folder, built)):
+            sys.exit(f"test_eco_route_held: the small block's round did not build ({folder}/build.log)")
+    for file_name, lines in (files or {}).items():
+        if lines is not None:
+            with open(os.path.join(folder, file_name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+    return openroad(["-python", script], env, os.path.join(folder, log)) + (folder,)
+
+
+def case(name, changed=None, clearance=None, settings=None):
+    """The held route on the block's round, with its list of changed nets replaced if asked."""
+    settings = dict(settings or {})
+    if clearance is not None:
+        settings["ECO_HELD_CLEARANCE"] = str(clearance)
+    return run_case(name, BUILD, "6_eco_unrouted.def", SCRIPT, "held.log", settings,
+                    {"6_eco_changed_nets.txt": changed})
 
 
 def session_two(good, name, markers, halo=0):
     """A second session on the good case's result, as if its route had left markers naming nets."""
-    folder = os.path.join(WORK, name)
-    shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(folder)
+    folder = fresh(name)
     env = environment(folder)
     env["ECO_HELD_SESSION"] = "2"
     env["ECO_HELD_MARKER_HALO"] = str(halo)
@@ -96,9 +120,7 @@ CHECK = os.path.join(ROOT, "flow", "common", "eco_check_routed.tcl")
 
 def check(good, name, move=None, copy=True, source_moved=False):
     """eco_check_routed.tcl on the good case's result, with a cell moved off its wires if asked."""
-    folder = os.path.join(WORK, name)
-    shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(folder)
+    folder = fresh(name)
     env = environment(folder)
     env["ECO_HELD_SESSION"] = "1"
     env["ECO_SOURCE"] = os.path.join(good, "routed.odb")
@@ -122,17 +144,82 @@ def check(good, name, move=None, copy=True, source_moved=False):
 
 def driver(name, plan, sessions="3"):
     """eco_route_held.sh with the stub in place of the flow; its exit and output."""
-    folder = os.path.join(WORK, name)
-    shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(folder)
+    folder = fresh(name)
     env = dict(os.environ, STUB_PLAN=plan, STUB_RESULTS=folder)
     result = subprocess.run([DRIVER, sessions, folder, STUB], env=env, capture_output=True, text=True,
                             timeout=60)
     return result.returncode, result.stdout + result.stderr
 
 
+INCR = os.path.join(ROOT, "flow", "common", "eco_route_incr.py")
+BUILD_INCR = os.path.join(ROOT, "tests", "eco_route_held", "build_incr.tcl")
+INCR_DRIVER = os.path.join(ROOT, "flow", "common", "eco_route_incr.sh")
+INCR_STUB = os.path.join(ROOT, "tests", "eco_route_held", "stub_incr.sh")
+
+
+def incr_case(name, settings=None, pins=None, build=True):
+    """The incremental route on the block's round made inside an incremental global route."""
+    return run_case(name, BUILD_INCR if build else None, "6_eco_unrouted.odb", INCR, "incr.log", settings,
+                    {"6_eco_access_pins.txt": pins})
+
+
+def incr_driver(name, plan, tries="3"):
+    """eco_route_incr.sh with the stub in place of the flow; its exit, output and the pins it wrote."""
+    folder = fresh(name)
+    env = dict(os.environ, STUB_PLAN=plan, STUB_RESULTS=folder)
+    result = subprocess.run([INCR_DRIVER, tries, folder, INCR_STUB], env=env, capture_output=True,
+                            text=True, timeout=60)
+    pins_file = os.path.join(folder, "6_eco_access_pins.txt")
+    pins = open(pins_file).read().split() if os.path.isfile(pins_file) else []
+    return result.returncode, result.stdout + result.stderr, pins
+
+
+def incr_cases(failures):
+    code, text, folder = incr_case("incr_good")
+    if (code != 0 or "3 nets without wire to route" not in text or "0 of 6 kept wires changed" not in text
+            or not os.path.isfile(os.path.join(folder, "6_eco_routed.odb"))):
+        failures.append(f"incr_good: exit {code}, expected three nets routed and the kept wires as they were "
+                        f"({folder}/incr.log)")
+    else:
+        print("incr_good: 3 nets routed, the 6 kept wires unchanged")
+    code, text, folder = incr_case("incr_sliver", settings={"ECO_INCR_SLIVER": "100000", "ECO_INCR_BOX": "1"})
+    match = re.search(r"(\d+) kept nets routed again", text)
+    if code != 0 or not match or int(match.group(1)) == 0 or "6_eco_routed.odb written" not in text:
+        failures.append(f"incr_sliver: exit {code}, expected kept nets over pins across a box edge routed again "
+                        f"({folder}/incr.log)")
+    else:
+        print(f"incr_sliver: {match.group(1)} kept nets over pins across a box edge routed again")
+    code, text, folder = incr_case("incr_pin_named", pins=["b5/A"])
+    if code != 0 or "n5 (b5/A, which stopped an earlier try" not in text or "6_eco_routed.odb written" not in text:
+        failures.append(f"incr_pin_named: exit {code}, expected n5 routed again for b5/A ({folder}/incr.log)")
+    else:
+        print("incr_pin_named: the named pin's net routed again")
+    for name, kwargs, message in (
+            ("incr_pin_unknown", {"pins": ["b9/A"]}, "whose instance is not in the database"),
+            ("incr_unguided", {"settings": {"TEST_UNGUIDED": "eco_n"}}, "nets to route have no guides: eco_n"),
+            ("incr_missing", {"build": False}, "the round's database")):
+        code, text, folder = incr_case(name, **kwargs)
+        if code == 0 or message not in text:
+            failures.append(f"{name}: exit {code}, expected a stop with '{message}' ({folder}/incr.log)")
+        else:
+            print(f"{name}: stopped as expected")
+    for name, plan, tries, want, message, pins in (
+            ("incr_driver_retry", "access clean", "3", 0, "routed in try 2", ["b1/A"]),
+            ("incr_driver_same_pin", "access access", "3", 1, "stopped on b1/A again", ["b1/A"]),
+            ("incr_driver_other", "crash", "3", 1, "without DRT-1231", []),
+            ("incr_driver_last_try", "access clean", "1", 1, "no route after 1 tries", ["b1/A"]),
+            ("incr_driver_bad_count", "clean", "0", 2, "TRIES must be a positive count", [])):
+        code, text, got = incr_driver(name, plan, tries)
+        if code != want or message not in text or got != pins:
+            failures.append(f"{name}: exit {code} and pins {got}, expected {want} with '{message}' and {pins}: "
+                            f"{text.strip()[-300:]}")
+        else:
+            print(f"{name}: as expected")
+
+
 def main():
     failures = []
+    incr_cases(failures)
     code, text, folder = case("good")
     good = folder
     routed = os.path.join(folder, "6_eco_routed.odb")
