@@ -52,3 +52,5 @@ top-22k,peu,08b3e4b,eco-held-signoff-fail,-9.3,-82.8,-22.9,,0,,runs/peu/closure.
 top-22m,peu,0038535,eco-held-signoff-fail,-4.7,-30.1,6.6,,0,,runs/peu/closure.rst
 top-22n,peu,0038535,eco-stopped-no-setup-gain,-4.7,,5.4,,,,runs/peu/closure.rst
 top-22o,peu,86f1ba8,eco2-held-check-fail,-20.6,,6.4,,396,,runs/peu/closure.rst
+top-22p,peu,0038535,eco-incr-signoff-open,-6.7,-13.2,-14.4,,0,,runs/peu/closure.rst
+top-22q,peu,f6de54d,eco-incr-signoff-fail-slew,-5.9,-9.8,4.8,,0,,runs/peu/closure.rst

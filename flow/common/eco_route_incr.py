@@ -31,7 +31,8 @@ are ECO_INCR_BOX global-route cells wide, at the router's offsets of 0, -2
 and -5 cells). Those nets keep their guides and are routed again with the
 changed ones. A pin that still stops the router is written to
 6_eco_access_pins.txt by flow/common/eco_route_incr.sh, which runs this
-script again with that pin's net freed too.
+script again with that pin's net freed too. The freed nets, each with the
+pin that freed it, are listed in 6_eco_freed_nets.txt.
 
 The result is 6_eco_routed.odb; flow/common/eco_fill.tcl fills it. Run by
 ORFS's `run` target (openroad -python) with RESULTS_DIR, REPORTS_DIR and
@@ -226,6 +227,9 @@ def main():
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
             destroyed += 1
+    with open(os.path.join(RESULTS, "6_eco_freed_nets.txt"), "w") as listing:
+        for name in sorted(freed):
+            listing.write(f"{name} {freed[name]}\n")
     log(f"{destroyed} kept nets routed again, over a pin that reaches less than {SLIVER} database units "
         f"into a worker box or named in {os.path.basename(PINS_FILE)} ({len(named)} pins): "
         + " ".join(f"{name} ({freed[name]})" for name in sorted(freed)[:10]))

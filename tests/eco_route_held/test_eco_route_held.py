@@ -190,7 +190,9 @@ def incr_cases(failures):
     else:
         print(f"incr_sliver: {match.group(1)} kept nets over pins across a box edge routed again")
     code, text, folder = incr_case("incr_pin_named", pins=["b5/A"])
-    if code != 0 or "n5 (b5/A, which stopped an earlier try" not in text or "6_eco_routed.odb written" not in text:
+    listing = os.path.join(folder, "6_eco_freed_nets.txt")
+    if (code != 0 or "n5 (b5/A, which stopped an earlier try" not in text or "6_eco_routed.odb written" not in text
+            or not os.path.isfile(listing) or not open(listing).read().startswith("n5 b5/A")):
         failures.append(f"incr_pin_named: exit {code}, expected n5 routed again for b5/A ({folder}/incr.log)")
     else:
         print("incr_pin_named: the named pin's net routed again")

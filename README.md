@@ -20,7 +20,7 @@ cells in grey, ports on the south edge.
 
 ## Status
 
-**Partition signed off; top routed (top-21), its sign-off open on four items; the top's ECO round, in evaluation (top-22m), meets hold and every clock item but misses setup by 4.7 ps and leaves corner spacings from its route; not handed off.** Figures come from the runs
+**Partition signed off; top routed (top-21), its sign-off open on four items; the top's ECO round now routes with the detailed router's own incremental mode, and in evaluation (top-22q) passes routing, DRC and hold but misses setup by 5.9 ps, 21 pins' slew by up to 13 ps and one register's clock spread by 0.07 ps; not handed off.** Figures come from the runs
 named beside them (`runs/runs.csv`, with a record of each run under
 `runs/`); the README itself is current at the commit that last changed it.
 
@@ -58,39 +58,43 @@ and hold -30.1 ps from `scan_in` into the slices' first flops, which the
 slice's Liberty view does not show (`runs/peu/flat_timing.txt`).
 
 The ECO round on the routed top (`make top-eco`, `runs/peu/closure.rst`)
-keeps every wire that it has no reason to move (`ECO_KEEP_WIRES`): the
-changed nets, and the held nets with wires over the round's new cells, are
-routed in a session built from the round's DEF with the other nets held as
-special wiring (`flow/common/eco_route_held.py`), and the new wires are
-copied back and checked shape by shape. Markers that a route leaves go to a
-new session (`flow/common/eco_route_held.sh`), since a second route in one
-session stops with DRT-0053. The round's clock nets, and long signal nets
-that ran on M5 and above, route on M6 and M7. Routing every net again
-instead (top-22g) moved slack by some 20 ps either way.
-Top-22m, that round on top-21 (scratch folder, commit 0038535's flow),
-routed 5,030 nets to 18 markers and the nine nets that they name clean in
-a second session. Its sign-off as an evaluation
-(`runs/peu/eco_22m_excerpt.txt`): SIGNOFF FAIL with 24 checks passed;
-hold met in every mode and corner (+6.6 ps at FF; top-21: -14.6 ps at
-SS), every clock item met (the end latches' spread and the TAP clock's
-slew; top-21 failed both), LVS passing; setup -4.7 ps at SS over 9
-endpoints; `routing` and `drc` failing on corner-to-corner spacing on M2
-and M3. The router's own check over the whole top finds 483 corner
-spacings there against 45 on top-21, and the held route's router had
-reported none. A test on top-22m's DEF shows why: the router's rule check
-reports nothing between plain nets and special wiring (7, 4 and 7 markers
-in three boxes with every net plain, none with the wires held), so corner
-spacing against held wires goes unchecked. Each route
-session's result now goes through that check with every net plain
-(`flow/common/eco_check_routed.tcl`), and markers that top-21 lacks go to a
-further session, but freeing the marked nets does not converge (top-22o:
-529, then 396). A second round with three setup edits
-(`make top-eco2`, `flow/top/eco_setup.tcl`; top-22o) mended the stream
-output's gates and the gate copy's enable in the flow's timing (no
-sign-off run), but the resize on the slice's `scan_out[0]` path cost that
-net its M6 wire, and the path fell to -20.6 ps. Flat timing, which reads
-the slice from its own netlist, puts top-22o's setup at +0.2 ps, and its
-hold still 21.9 ps short at FF (`scan_in[15]` into slice 1).
+keeps every wire that it has no reason to move (`ECO_KEEP_WIRES`) and
+destroys the wires of the nets whose pins changed or moved. Those nets
+were first routed in a session with every other net held as special
+wiring (`flow/common/eco_route_held.py`, top-22j to top-22o): top-22m
+met hold and every clock item in sign-off, but `routing` and `drc` failed
+on corner-to-corner spacing, since the router's rule check reports nothing
+between plain nets and special wiring (tested on top-22m's DEF: 7, 4 and 7
+markers in three boxes with every net plain, none with the wires held).
+The round now routes with the detailed router's own incremental mode
+(`ECO_ROUTE=incremental`, `flow/common/eco_route_incr.py`): every kept
+wire stays a plain routed net, the router's first passes route only the
+nets without wire, and its rules are checked against everything. Before
+the route, kept nets whose wire overlaps a pin's sliver past a router
+worker box's edge are freed too, since one such pin stopped the first
+trial with DRT-1231; a try that still stops so is run again with that
+pin's net freed (`flow/common/eco_route_incr.sh`). The round's clock nets
+take M6 and M7 in its own incremental global route (`ECO_CLOCK_LAYERS`).
+Top-22p (the route of top-22m's round, scratch script; clock nets on the
+flow's M4 to M7) routed to 0 violations in eight passes and gave SIGNOFF
+OPEN with 27 checks passed and none failed outright: `routing` and `drc`
+pass, setup -6.7 ps, hold -14.4 ps at FF and the port registers' spread
+57.6 ps at the end latches, whose clock nets were on M4
+(`runs/peu/eco_22p_excerpt.txt`). Top-22q, the round as `make top-eco`
+runs it (commit f6de54d's scripts from a scratch script), routed to 0 in
+seven passes (2 h 26 min at 7 threads, 993 of 53,670 other kept wires
+changed). Its sign-off as an evaluation (`runs/peu/eco_22q_excerpt.txt`):
+SIGNOFF FAIL; hold met in every mode and corner (+4.8 ps at FF), `routing`,
+`drc`, LVS and IR passing, the end latches within the spread; setup
+-5.9 ps at SS over six endpoints (the slice's `scan_out[0]` into
+`u_distribution/g_stage[0].data[140]`, a path that every keep-wires round
+has missed by 4.7 to 6.7 ps), 21 loads of one 97-load net in
+`u_scheduler` at up to 333 ps of slew at FF (limit 320 ps; the script had
+freed the net for three pins on slivers, and its new route, of the same
+length, gained 69 ps), and one port register 0.07 ps outside the clock
+spread. Flat timing on it: setup -1.8 ps, hold -3.4 ps at SS and -19.2 ps
+at FF (`scan_in[15]` into slice 1). Routing every net again instead
+(top-22g) moved slack by some 20 ps either way.
 The top that is handed off and signed off stays top-21.
 ![peu routed, run top-21](runs/peu/layout.png)
 
@@ -152,16 +156,17 @@ flat timing scripts on the partition's final results.
 
 Open: the top's sign-off (the items in `signoff/pending`: one setup and
 one hold endpoint, the 34 end latches behind copied trunk buffers and the
-TAP clock's slew; the ECO round that keeps the other wires, top-22m,
-meets hold and the clock items in evaluation but misses setup by 4.7 ps
-and leaves corner spacings on M2 and M3 that fail `routing` and `drc`),
+TAP clock's slew; the ECO round that keeps the other wires, now routed
+by the detailed router's incremental mode, top-22q, passes routing, DRC
+and hold in evaluation but misses setup by 5.9 ps, 21 pins' slew by up to
+13 ps and one register's clock spread by 0.07 ps),
 flat timing
 across both levels (hold from `scan_in` into the slices), and
 `tile_cycles`. The top cannot give SIGNOFF PASS while `tile_cycles` stays
 pending. The README's figures are at the commit that last changed it;
 top-22g's come from commit 7e468ad's flow, top-22k's from 08b3e4b's,
-top-22m's from 0038535's and top-22o's from 86f1ba8's (scratch copies,
-`runs/runs.csv`).
+top-22m's and top-22p's rounds from 0038535's, top-22o's from 86f1ba8's
+and top-22q's from f6de54d's (scratch copies, `runs/runs.csv`).
 
 ## Using it
 
@@ -178,7 +183,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make slice-final slice-views-top` | the partition from RTL to GDS and its views for the top |
 | `make top-final` | the top to GDS against the partition's views |
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
-| `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`): routes the changed nets around the held ones in sessions (`flow/common/eco_route_held.sh`), each checked with every net plain (`flow/common/eco_check_routed.tcl`), and reads the routed top's extraction; `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); no run has passed its closing check, and the make target has not been run end to end with the keep-wires way (its runs, top-22j to top-22m, were scratch copies) |
+| `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7; `TOP_ECO_ROUTE=held` routes them around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); no run has passed its closing check, and the make target has not been run end to end (its runs, top-22j to top-22q, were scratch copies) |
 | `make top-eco2` | a second ECO round on `top-eco`'s result: the setup edits of `flow/top/eco_setup.tcl`, hold margin 5 ps, setup margin 10 ps, no clock edits; run only as a scratch copy (top-22o), which failed its closing check (setup -20.6 ps) |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
 | `make model` | the Murphi models (outside CI) |
