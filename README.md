@@ -87,8 +87,8 @@ changed). Its sign-off as an evaluation (`runs/peu/eco_22q_excerpt.txt`):
 SIGNOFF FAIL; hold met in every mode and corner (+4.8 ps at FF), `routing`,
 `drc`, LVS and IR passing, the end latches within the spread; setup
 -5.9 ps at SS over six endpoints (the slice's `scan_out[0]` into
-`u_distribution/g_stage[0].data[140]`, a path that every keep-wires round
-has missed by 4.7 to 6.7 ps), 21 loads of one 97-load net in
+`u_distribution/g_stage[0].data[140]`, a path that top-22m and top-22p
+missed by 4.7 and 6.7 ps), 21 loads of one 97-load net in
 `u_scheduler` at up to 333 ps of slew at FF (limit 320 ps; the script had
 freed the net for three pins on slivers, and its new route, of the same
 length, gained 69 ps), and one port register 0.07 ps outside the clock
