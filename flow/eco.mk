@@ -28,7 +28,8 @@ ECO_INCR_TRIES ?= 6
 ECO_HELD_SESSIONS ?= 5
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_figures.tcl flow/common/eco_final.tcl flow/common/stage.py \
   flow/common/eco_route_held.py flow/common/eco_route_held.sh flow/common/eco_check_routed.tcl \
-  flow/common/eco_fill.tcl flow/common/route_args.tcl flow/common/eco_route_incr.py flow/common/eco_route_incr.sh
+  flow/common/eco_fill.tcl flow/common/route_args.tcl flow/common/eco_route_incr.py flow/common/eco_route_incr.sh \
+  flow/common/eco_vt.tcl
 
 SLICE_ECO_SDC ?= constraints/peu_slice.sdc
 SLICE_ECO_FINAL_SDC ?= constraints/peu_slice.sdc
@@ -46,7 +47,9 @@ SLICE_ECO_ROUTE ?= $(ECO_ROUTE)
 TOP_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc flow/top/scan_hold.sdc
 # the closing check judges with sign-off's constraints alone
 TOP_ECO_FINAL_SDC ?= constraints/peu.sdc
-TOP_ECO_CORES ?= $(TOP_CORES)
+# The detailed router's result follows its thread count: top-22q's round
+# ran at 7 (and 7 cores stay free for sign-off beside it).
+TOP_ECO_CORES ?= 7
 TOP_ECO_AFTER ?= top-final
 # The flow's own hold margin (HOLD_SLACK_MARGIN in TOP_CLOSURE), for the same
 # reason as the slew margin below: in top-22a's trial a path repaired to
@@ -91,11 +94,14 @@ TOP_ECO_HELD = ECO_HELD_PASSES=10 ECO_HELD_CLOCK_LAYERS=M6-M7 ECO_HELD_UPPER_FRO
 # the detailed router follows (top-22p).
 TOP_ECO_ROUTE ?= incremental
 TOP_ECO_INCR = ECO_CLOCK_LAYERS=M6-M7
+# The first round's result feeds the second (top-eco2), which judges: its
+# closing check lists the misses and goes on (flow/common/eco_final.tcl).
+TOP_ECO_FINAL_NEXT ?= 1
 TOP_ECO_ROUTE_ARGS = $(if $(filter incremental,$(TOP_ECO_ROUTE)),$(TOP_ECO_INCR),$(TOP_ECO_HELD))
 # the route stage's global routing adjustment, which top-route passes itself,
 # and the settings of the tree and route stages (top.mk)
 TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) $(TOP_ECO_CLOCK) \
-  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_ROUTE_ARGS)
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_ROUTE_ARGS) ECO_FINAL_NEXT=$(TOP_ECO_FINAL_NEXT)
 
 # The round reads the base variant's routed database and ends with ORFS's
 # own final report and GDS steps. The synthesis netlist and the scan chains
@@ -138,18 +144,24 @@ $(2): $$($(1)_ECO_AFTER)
 	    && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco_final.tcl) RUN_LOG_NAME_STEM=6_eco_final"
 endef
 
-# The top's second round (top-eco2) starts from the first round's result,
-# reads its extraction, makes the setup edits of flow/top/eco_setup.tcl
-# (the file gives each one's reason, from top-22m's sign-off) and repairs
-# with a setup margin of 10 ps and a hold margin of 5 ps: the first round's
-# hold repair had aimed 20 ps clear for what routing would change, and
-# this round changes a few dozen nets. No clock edits. Its route's check
-# counts only the markers that the routed top (top-21) lacks, so that what
-# the first round's route left counts too.
+# The top's second round (top-eco2) starts from the first round's result
+# (top-22q's settings), reads its extraction and makes the edits of
+# flow/top/eco_setup.tcl (the file gives each one's reason, from top-22q's
+# sign-off): setup by swaps to SLVT, which keep every wire, one clock
+# buffer to RVT for the port registers' spread, and the slices' scan_out
+# nets left alone. Its repair has a setup margin of 10 ps and a hold margin
+# of 5 ps (the first round's hold repair had aimed 20 ps clear for what
+# routing would change; this round changes a few nets), and the extra hold
+# of flow/top/scan_hold2.sdc at the scan inputs. No clock edits. Its
+# incremental route frees kept nets over pins' slivers only near the nets
+# that it routes (ECO_INCR_SLIVER_NEAR; top-22q's route freed 2,976 over
+# the whole die and took 2 h 26 min). The flavours' views: every ASAP7
+# flavour's Liberty and LEF and GDS (ASAP7_USE_VT), LVT fill, and repair
+# barred from the other flavours, so that only the swaps use them.
 TOP_ECO2_VARIANT ?= eco2
 TOP2_ECO_CORES ?= $(TOP_ECO_CORES)
 TOP2_ECO_AFTER ?= top-eco
-TOP2_ECO_SDC ?= $(TOP_ECO_SDC)
+TOP2_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc flow/top/scan_hold2.sdc
 TOP2_ECO_FINAL_SDC ?= $(TOP_ECO_FINAL_SDC)
 TOP2_ECO_HOLD_MARGIN ?= 5
 TOP2_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
@@ -157,9 +169,13 @@ TOP2_ECO_KEEP_WIRES ?= 1
 TOP2_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
 TOP2_ECO_SPEF ?= slow $(abspath $(TOP_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP_ECO_RESULTS))/6_final.spef
 TOP2_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_setup.tcl
+TOP2_ECO_VT = ASAP7_USE_VT='LVT SLVT RVT' \
+  ECO_VT_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
+  FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L' \
+  DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R'
 TOP2_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
   ECO_EDIT_TCL=$(abspath flow/top/eco_setup.tcl) ECO_SETUP_MARGIN=10 $(TOP_ECO_ROUTE_ARGS) \
-  ECO_CHECK_REFERENCE=$(abspath $(TOP_RESULTS))/$(ECO_FROM).odb
+  ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
 
 $(eval $(call eco_round,SLICE,slice-eco,SLICE,base,$(ECO_VARIANT)))
 $(eval $(call eco_round,TOP,top-eco,TOP,base,$(ECO_VARIANT)))
@@ -172,23 +188,46 @@ $(eval $(call eco_round,TOP2,top-eco2,TOP,$(ECO_VARIANT),$(TOP_ECO2_VARIANT)))
 # the ECO variant, sign the base off into a folder of its own with
 # -D top=... -D top_db=... and name that folder), and the round's own
 # session on it, and writes flow/top/scan_hold.sdc, which is committed.
-TOP_SCAN_HOLD_WORK = build/flow/peu/scan_hold
+TOP_SCAN_HOLD_WORK ?= build/flow/peu/scan_hold
 TOP_SCAN_HOLD_SIGNOFF ?= build/signoff/peu
 TOP_SCAN_HOLD_SOURCE ?= top-21
+TOP_SCAN_HOLD_DB ?= $(TOP_RESULTS)/$(ECO_FROM).odb
+TOP_SCAN_HOLD_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_SCAN_HOLD_ROUND_SDC ?= $(filter-out flow/top/scan_hold.sdc,$(TOP_ECO_SDC))
+TOP_SCAN_HOLD_REPAIR_MARGIN ?= $(TOP_ECO_HOLD_MARGIN)
+TOP_SCAN_HOLD_OUT ?= flow/top/scan_hold.sdc
+TOP_SCAN_HOLD_TARGET ?= top-scan-hold
+TOP_SCAN_HOLD_SDC_AGAIN ?= 0
+TOP_SCAN_HOLD_JOBS ?= 2
+TOP_SCAN_HOLD_READER ?= TOP_ECO_SDC
 .PHONY: top-scan-hold
 top-scan-hold:
 	rm -rf $(TOP_SCAN_HOLD_WORK) && mkdir -p $(TOP_SCAN_HOLD_WORK)
-	-$(SCRIPTS_PYTHON) scripts/flat_timing.py --top peu --jobs 2 --inputs \
+	-$(SCRIPTS_PYTHON) scripts/flat_timing.py --top peu --jobs $(TOP_SCAN_HOLD_JOBS) --inputs \
 	  --netlist $(TOP_SCAN_HOLD_SIGNOFF)/layout/final.v --netlist $(SCRIPTS_SLICE_NETLIST) \
 	  --sdc constraints/peu.sdc --spef '$(TOP_SCAN_HOLD_SIGNOFF)/parasitics/{corner}.spef' \
 	  --block-spef 'peu_slice=$(SCRIPTS_SLICE_SIGNOFF)/parasitics/{corner}.spef' \
 	  --work $(TOP_SCAN_HOLD_WORK)/flat
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/scan_hold_session.tcl) RUN_LOG_NAME_STEM=scan_hold_session \
-	  SCAN_HOLD_DB=$(abspath $(TOP_RESULTS)/$(ECO_FROM).odb) SCAN_HOLD_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
-	  SCAN_HOLD_SDC='$(abspath $(filter-out flow/top/scan_hold.sdc,$(TOP_ECO_SDC)))' $(TOP_CLOSURE) \
+	  SCAN_HOLD_DB=$(abspath $(TOP_SCAN_HOLD_DB)) SCAN_HOLD_SPEF=$(abspath $(TOP_SCAN_HOLD_SPEF)) \
+	  SCAN_HOLD_SDC='$(abspath $(TOP_SCAN_HOLD_ROUND_SDC))' SCAN_HOLD_SDC_AGAIN=$(TOP_SCAN_HOLD_SDC_AGAIN) $(TOP_CLOSURE) \
 	  > $(TOP_SCAN_HOLD_WORK)/session.log
 	python3 flow/top/scan_hold.py $(foreach mode,func bist shift tap,--flat slow=$(TOP_SCAN_HOLD_WORK)/flat/$(mode)_SS.paths.inputs \
 	  --flat fast=$(TOP_SCAN_HOLD_WORK)/flat/$(mode)_FF.paths.inputs) --session $(TOP_SCAN_HOLD_WORK)/session.log \
-	  --repair-margin $(TOP_ECO_HOLD_MARGIN) \
-	  --source "flat timing (all modes) and the round's session on $(TOP_SCAN_HOLD_SOURCE), make top-scan-hold" \
-	  --out flow/top/scan_hold.sdc
+	  --repair-margin $(TOP_SCAN_HOLD_REPAIR_MARGIN) \
+	  --source "flat timing (all modes) and the round's session on $(TOP_SCAN_HOLD_SOURCE), make $(TOP_SCAN_HOLD_TARGET)" \
+	  --target $(TOP_SCAN_HOLD_TARGET) --reader $(TOP_SCAN_HOLD_READER) --out $(TOP_SCAN_HOLD_OUT)
+# The same for the top's second round (flow/top/scan_hold2.sdc), on the
+# first round's result: its sign-off run (an evaluation into a folder of its
+# own, -D top=... -D top_db=..., named by TOP_SCAN_HOLD2_SIGNOFF) and the
+# second round's session, whose hold margin is its own.
+TOP_SCAN_HOLD2_SIGNOFF ?= build/signoff/peu-eco
+TOP_SCAN_HOLD2_SOURCE ?= top-22q
+.PHONY: top-scan-hold2
+top-scan-hold2:
+	$(MAKE) --no-print-directory top-scan-hold TOP_SCAN_HOLD_WORK=build/flow/peu/scan_hold2 \
+	  TOP_SCAN_HOLD_SIGNOFF=$(TOP_SCAN_HOLD2_SIGNOFF) TOP_SCAN_HOLD_SOURCE=$(TOP_SCAN_HOLD2_SOURCE) \
+	  TOP_SCAN_HOLD_DB=$(TOP_ECO_RESULTS)/$(ECO_FROM).odb TOP_SCAN_HOLD_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	  TOP_SCAN_HOLD_ROUND_SDC='$(filter-out flow/top/scan_hold2.sdc,$(TOP2_ECO_SDC))' \
+	  TOP_SCAN_HOLD_REPAIR_MARGIN=$(TOP2_ECO_HOLD_MARGIN) TOP_SCAN_HOLD_OUT=flow/top/scan_hold2.sdc \
+	  TOP_SCAN_HOLD_TARGET=top-scan-hold2 TOP_SCAN_HOLD_SDC_AGAIN=1 TOP_SCAN_HOLD_READER=TOP2_ECO_SDC

@@ -73,3 +73,4 @@ scripts-selftest:
 	$(SCRIPTS_PYTHON) tests/flat_timing/test_flat_timing.py
 	$(SCRIPTS_PYTHON) tests/scan_hold/test_scan_hold.py
 	$(SCRIPTS_PYTHON) tests/eco_route_held/test_eco_route_held.py
+	$(SCRIPTS_PYTHON) tests/eco_vt/test_eco_vt.py

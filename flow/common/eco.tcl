@@ -2,9 +2,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_figures.tcl]
+source [file join [file dirname [info script]] eco_vt.tcl]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_SOURCE)
+# the other flavours' cells, for swaps (ECO_VT_LEFS, flow/common/eco_vt.tcl)
+eco_vt_read_lefs
 set block [ord::get_db_block]
 
 # sign-off constraints with the tree built
@@ -44,6 +47,20 @@ if {[env_var_exists_and_non_empty ECO_SPEF]} {
 }
 foreach {corner file} $spef_files {
   log_cmd read_spef -corner $corner $file
+}
+# ECO_SDC_AGAIN = 1: the constraints again, now that the wires are read.
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes from the timer when it is read (the sign-off tool's timing help:
+# "a later load is timed wrongly until the SPEF is read again"). Read
+# before the parasitics only, they gave the stream input's out_data[449]
+# +4.4 ps of setup on top-22q, where sign-off read -1.4 ps and a session
+# that read them again -2.0 ps. The top's first round (top-22q) ran
+# without it, and keeps its settings.
+if {[env_var_exists_and_non_empty ECO_SDC_AGAIN] && $::env(ECO_SDC_AGAIN)} {
+  foreach constraints $::env(ECO_SDC) {
+    source $constraints
+  }
+  set_propagated_clock [all_clocks]
 }
 
 # Nets that repair adds or changes get placement estimates, and every other
@@ -202,7 +219,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] ne $master && ![eco_vt_same_footprint [dict get $masters $name] $master]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -219,8 +237,14 @@ set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  set moved [expr {[dict exists $places $name]
+    && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
   if {![dict exists $masters $name]} {
     lappend inserted [list $name $master]
+  } elseif {[dict get $masters $name] ne $master && !$moved
+            && [eco_vt_same_footprint [dict get $masters $name] $master]} {
+    # a swap between flavours in place: every pin where it was
+    continue
   } elseif {[dict get $masters $name] ne $master} {
     lappend resized [list $name "[dict get $masters $name] -> $master"]
   } elseif {[dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
@@ -342,6 +366,7 @@ puts $report "cells removed: [llength $removed]"
 foreach item [lsort -index 0 -dictionary $removed] {
   puts $report "  [join $item {  }]"
 }
+eco_vt_report $report
 puts $report "hold endpoints under the margin after repair, estimated: [llength $left]"
 foreach item $left {
   puts $report "  $item"

@@ -18,6 +18,12 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# and again once the wires are read, for the port budgets, as sign-off
+# reads them (flow/common/eco.tcl, ECO_SDC_AGAIN)
+foreach constraints $::env(ECO_FINAL_SDC) {
+  source $constraints
+}
+set_propagated_clock [all_clocks]
 
 set report [open $::env(REPORTS_DIR)/eco.rpt a]
 puts $report "\nfinal database, extracted"
@@ -30,6 +36,16 @@ foreach line [eco_figures $report final] {
 }
 close $report
 
+# ECO_FINAL_NEXT = 1: a round whose result only feeds a further round
+# (the top's first, ahead of top-eco2) lists its misses and goes on; the
+# last round and sign-off judge. Any other round stops on them.
 if {[llength $misses]} {
-  error "eco_final.tcl: the ECO left violations:\n[join $misses \n]"
+  if {[env_var_exists_and_non_empty ECO_FINAL_NEXT] && $::env(ECO_FINAL_NEXT)} {
+    set report [open $::env(REPORTS_DIR)/eco.rpt a]
+    puts $report "left to the next round: [llength $misses] corners with violations"
+    close $report
+    puts "eco_final.tcl: the ECO left violations, for the next round:\n[join $misses \n]"
+  } else {
+    error "eco_final.tcl: the ECO left violations:\n[join $misses \n]"
+  }
 }

@@ -34,6 +34,13 @@ changed ones. A pin that still stops the router is written to
 script again with that pin's net freed too. The freed nets, each with the
 pin that freed it, are listed in 6_eco_freed_nets.txt.
 
+With ECO_INCR_SLIVER_NEAR set (a count of global-route cells), the rule
+looks only at pins within that many cells of a guide of a net to route.
+The router works on a kept net only in boxes where it has work, so a small
+round need not free kept nets across the whole die: top-22q's round freed
+2,976 for about 2,800 changed nets, and its route took 2 h 26 min at 7
+threads. A pin that the narrower rule misses still reaches the retry.
+
 The result is 6_eco_routed.odb; flow/common/eco_fill.tcl fills it. Run by
 ORFS's `run` target (openroad -python) with RESULTS_DIR, REPORTS_DIR and
 the route settings of the flow. Exits non-zero on a routing violation, an
@@ -53,6 +60,7 @@ RESULTS = ENV["RESULTS_DIR"]
 REPORTS = ENV["REPORTS_DIR"]
 SLIVER = int(ENV.get("ECO_INCR_SLIVER", "27"))
 BOX = int(ENV.get("ECO_INCR_BOX", "7"))
+NEAR = ENV.get("ECO_INCR_SLIVER_NEAR", "")
 OFFSETS = (0, -2, -5)
 PINS_FILE = os.path.join(RESULTS, "6_eco_access_pins.txt")
 
@@ -123,6 +131,8 @@ class WorkerEdges:
         ys = sorted(grid.getGridY())
         if len(xs) < 2 or len(ys) < 2:
             fail("the global-route cell grid is empty")
+        self.grid_x = xs
+        self.grid_y = ys
         self.x = sorted({xs[k] for k in range(len(xs)) for offset in OFFSETS if (k - offset) % BOX == 0})
         self.y = sorted({ys[k] for k in range(len(ys)) for offset in OFFSETS if (k - offset) % BOX == 0})
 
@@ -134,6 +144,10 @@ class WorkerEdges:
             found.append(edges[index])
             index += 1
         return found
+
+    def cell(self, x, y):
+        """The global-route cell that holds a point, as (column, row)."""
+        return (bisect.bisect_right(self.grid_x, x) - 1, bisect.bisect_right(self.grid_y, y) - 1)
 
     def sliver(self, rects, shapes):
         """The first edge past which the pin reaches less than SLIVER and a wire overlaps it there."""
@@ -192,6 +206,21 @@ def main():
 
     # kept wires over a pin's sliver in a worker box
     edges = WorkerEdges(block)
+    near = None
+    if NEAR:
+        if not NEAR.isdigit():
+            fail(f"ECO_INCR_SLIVER_NEAR must be a count of global-route cells, not '{NEAR}'")
+        reach = int(NEAR)
+        near = set()
+        for net in open_nets:
+            for guide in net.getGuides():
+                box = guide.getBox()
+                low = edges.cell(box.xMin(), box.yMin())
+                high = edges.cell(box.xMax() - 1, box.yMax() - 1)
+                for column in range(low[0] - reach, high[0] + reach + 1):
+                    for row in range(low[1] - reach, high[1] + reach + 1):
+                        near.add((column, row))
+        log(f"the sliver rule looks within {reach} global-route cells of the guides: {len(near)} cells")
     freed = {}
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
@@ -202,6 +231,9 @@ def main():
                 continue
             rects = pin_rects(iterm)
             if not rects:
+                continue
+            if near is not None and not any(edges.cell((x1 + x2) // 2, (y1 + y2) // 2) in near
+                                            for _, x1, y1, x2, y2 in rects):
                 continue
             if shapes is None:
                 shapes = wire_shapes(net.getWire())

@@ -14,6 +14,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SCAN_HOLD_SPEF)
 }
+# SCAN_HOLD_SDC_AGAIN = 1: the constraints again once the wires are read,
+# as a round with ECO_SDC_AGAIN reads them (flow/common/eco.tcl)
+if {[info exists ::env(SCAN_HOLD_SDC_AGAIN)] && $::env(SCAN_HOLD_SDC_AGAIN) eq "1"} {
+  foreach constraints $::env(SCAN_HOLD_SDC) {
+    source $constraints
+  }
+  set_propagated_clock [all_clocks]
+}
 set count 0
 foreach corner $::env(CORNERS) {
   foreach port [get_ports {scan_in[*]}] {

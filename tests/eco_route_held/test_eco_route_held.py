@@ -17,9 +17,11 @@ flow/common/eco_route_incr.py routes a round's changed nets with the detailed ro
 incremental mode, every kept wire a plain routed net. build_incr.tcl makes the same round inside an
 incremental global route, so that the new net has guides. The script must route the three nets
 without wire and leave the kept wires as they were; free kept nets over a pin's sliver in a worker
-box (every such net, with a box of one cell and a sliver wider than the block) and the net of a
-pin that a file names; and stop when the round's database is missing, when a net to route has no
-guides, or when the file names a pin that the layout does not hold. flow/common/eco_route_incr.sh
+box (every such net, with a box of one cell and a sliver wider than the block; fewer, but some,
+when only the guides' own cells count, ECO_INCR_SLIVER_NEAR = 0) and the net of a pin that a
+file names; and stop when the round's database is missing, when a net to route has no
+guides, when the file names a pin that the layout does not hold, or when ECO_INCR_SLIVER_NEAR is
+not a count. flow/common/eco_route_incr.sh
 runs it again after a DRT-1231 stop with the pin's net freed; with a stub in place of the flow it
 must route in the second try, and fail on the same pin twice, on another error, after its last
 try, and when the count is not one.
@@ -189,6 +191,16 @@ def incr_cases(failures):
                         f"({folder}/incr.log)")
     else:
         print(f"incr_sliver: {match.group(1)} kept nets over pins across a box edge routed again")
+    everywhere = int(match.group(1)) if match else 0
+    code, text, folder = incr_case("incr_sliver_near", settings={"ECO_INCR_SLIVER": "100000", "ECO_INCR_BOX": "1",
+                                                                 "ECO_INCR_SLIVER_NEAR": "0"})
+    match = re.search(r"(\d+) kept nets routed again", text)
+    if (code != 0 or not match or not 0 < int(match.group(1)) < everywhere
+            or "the sliver rule looks within 0 global-route cells" not in text or "6_eco_routed.odb written" not in text):
+        failures.append(f"incr_sliver_near: exit {code}, expected fewer kept nets freed than the {everywhere} "
+                        f"of the whole block, and some ({folder}/incr.log)")
+    else:
+        print(f"incr_sliver_near: {match.group(1)} of {everywhere} kept nets freed, only on the guides' cells")
     code, text, folder = incr_case("incr_pin_named", pins=["b5/A"])
     listing = os.path.join(folder, "6_eco_freed_nets.txt")
     if (code != 0 or "n5 (b5/A, which stopped an earlier try" not in text or "6_eco_routed.odb written" not in text
@@ -199,7 +211,8 @@ def incr_cases(failures):
     for name, kwargs, message in (
             ("incr_pin_unknown", {"pins": ["b9/A"]}, "whose instance is not in the database"),
             ("incr_unguided", {"settings": {"TEST_UNGUIDED": "eco_n"}}, "nets to route have no guides: eco_n"),
-            ("incr_missing", {"build": False}, "the round's database")):
+            ("incr_missing", {"build": False}, "the round's database"),
+            ("incr_near_bad", {"settings": {"ECO_INCR_SLIVER_NEAR": "seven"}}, "must be a count of global-route cells")):
         code, text, folder = incr_case(name, **kwargs)
         if code == 0 or message not in text:
             failures.append(f"{name}: exit {code}, expected a stop with '{message}' ({folder}/incr.log)")
