@@ -145,11 +145,12 @@ $(2): $$($(1)_ECO_AFTER)
 endef
 
 # The top's second round (top-eco2) starts from the first round's result
-# (top-22q's settings), reads its extraction and makes the edits of
-# flow/top/eco_setup.tcl (the file gives each one's reason, from top-22q's
-# sign-off): setup by swaps to SLVT, which keep every wire, one clock
-# buffer to RVT for the port registers' spread, and the slices' scan_out
-# nets left alone. Its repair has a setup margin of 10 ps and a hold margin
+# (top-22q's settings), reads its extraction and makes the swaps of
+# flow/top/eco_swaps.tcl and the edits of flow/top/eco_setup.tcl (the
+# files give each one's reason, from top-22q's sign-off): setup by swaps to
+# SLVT, which keep every wire, one clock buffer to RVT for the port
+# registers' spread, the 97-load net's far half behind a buffer, and the
+# slices' scan_out nets left alone. Its repair has a setup margin of 10 ps and a hold margin
 # of 5 ps (the first round's hold repair had aimed 20 ps clear for what
 # routing would change; this round changes a few nets), and the extra hold
 # of flow/top/scan_hold2.sdc at the scan inputs. No clock edits. Its
@@ -168,14 +169,14 @@ TOP2_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 TOP2_ECO_KEEP_WIRES ?= 1
 TOP2_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
 TOP2_ECO_SPEF ?= slow $(abspath $(TOP_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP_ECO_RESULTS))/6_final.spef
-TOP2_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_setup.tcl
+TOP2_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_swaps.tcl flow/top/eco_setup.tcl
 TOP2_ECO_VT = ASAP7_USE_VT='LVT SLVT RVT' \
   ECO_VT_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
   FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L' \
   DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R'
 TOP2_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
-  ECO_EDIT_TCL=$(abspath flow/top/eco_setup.tcl) ECO_SETUP_MARGIN=10 $(TOP_ECO_ROUTE_ARGS) \
-  ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
+  ECO_SWAP_TCL=$(abspath flow/top/eco_swaps.tcl) ECO_EDIT_TCL=$(abspath flow/top/eco_setup.tcl) ECO_SETUP_MARGIN=10 \
+  $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
 
 $(eval $(call eco_round,SLICE,slice-eco,SLICE,base,$(ECO_VARIANT)))
 $(eval $(call eco_round,TOP,top-eco,TOP,base,$(ECO_VARIANT)))

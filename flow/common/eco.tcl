@@ -63,6 +63,17 @@ if {[env_var_exists_and_non_empty ECO_SDC_AGAIN] && $::env(ECO_SDC_AGAIN)} {
   set_propagated_clock [all_clocks]
 }
 
+# A level's swaps between flavours in place (flow/common/eco_vt.tcl), ahead
+# of the incremental route and of the layout's record below: inside the
+# incremental route, a swapped cell's nets lost their wires at its end
+# (top-23b's trial: 123 nets, the slices' scan_out nets among them), and
+# the swapped nets keep their extracted parasitics. The file may add lines
+# for the report to ::eco_swap_notes.
+set ::eco_swap_notes {}
+if {[env_var_exists_and_non_empty ECO_SWAP_TCL]} {
+  source $::env(ECO_SWAP_TCL)
+}
+
 # Nets that repair adds or changes get placement estimates, and every other
 # net keeps its extracted parasitics.
 est::set_parasitics_src placement
@@ -72,7 +83,11 @@ puts $report "ECO round on $::env(ECO_SOURCE)"
 puts $report [format "hold margin %s ps, capacitance margin %s%%, slew margin %s%%" \
   $::env(ECO_HOLD_MARGIN) $::env(ECO_CAP_MARGIN) $::env(ECO_SLEW_MARGIN)]
 puts $report "\nworst slack (ps) and pins over their limits"
-eco_figures $report routed
+# (after the swaps in place, where the level has any)
+eco_figures $report [expr {[env_var_exists_and_non_empty ECO_SWAP_TCL] ? "swapped" : "routed"}]
+foreach line $::eco_swap_notes {
+  puts $report $line
+}
 
 # layout before the edits
 log_cmd remove_fillers

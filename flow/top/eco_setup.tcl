@@ -1,44 +1,29 @@
-# The top's second ECO round (top-eco2), on the first round's routed result
-# (top-22q's settings), sourced by flow/common/eco.tcl (ECO_EDIT_TCL) inside
-# the incremental global route and before repair. The round reads the
-# constraints again once the wires are read (ECO_SDC_AGAIN), so that the
-# port budgets count as sign-off counts them.
+# Edits of the top's second ECO round (top-eco2), on the first round's
+# routed result (top-22q's settings), sourced by flow/common/eco.tcl
+# (ECO_EDIT_TCL) inside the incremental global route and before repair;
+# flow/top/eco_swaps.tcl has made the round's swaps in place before it.
 #
 # Sign-off of the first round's result (top-22q, runs/peu/closure.rst)
-# missed three things that this file takes on; each edit is checked
-# against the database before it is made, and an edit whose cell, cell
-# type or connection differs stops the round.
+# missed setup, one register's clock spread and slew; eco_swaps.tcl takes on
+# the first two, and this file the third and what keeps the first from
+# coming back. Each edit is checked against the database before it is
+# made, and an edit whose cell, cell type or connection differs stops the
+# round.
 #
-# 1. Setup, -5.9 ps at SS over six endpoints: the slice's scan_out[0] into
-#    u_distribution/g_stage[0].data[140] (a half-cycle path from the
-#    slice's end latch over 108 um of M6 into wire13909), the gate enable
-#    of g_stage[0]'s copy 1 from u_scheduler/job_active, and the stream
-#    ports' paths into u_stream_input and the stream output's gates. In a
-#    timing session on top-22q with its extraction, swaps to SLVT alone
-#    (flow/common/eco_vt.tcl, eco_vt_setup) took every endpoint to +4.3 ps
-#    or better with 45 cells, and moved no pin, so every wire stays. Resizes
-#    would move pins: in top-22o a resize of wire13909 cost the scan_out[0]
-#    net its M6 wire and 16 ps.
-# 2. The slices' scan_out nets and the cells that they drive are set
-#    dont_touch ahead of repair, for the same reason.
-# 3. The port registers' spread at SS: u_stream_input.u_register/
-#    out_data[365] is clocked 47.24 ps before the port registers' mean,
-#    against 47.17 ps. Its leaf buffer clkbuf_1_0__f_u_stream_input.
-#    u_register/main_clock_copy_11 (BUFx8, 12 registers, all of them the
-#    stream input's, 641.0 to 641.5 ps in the session) goes to RVT: +8.4 ps
-#    of arrival at SS and +2.4 at FF in the session, setup at the 12
-#    registers' inputs better by 8 ps, hold there still over 34 ps.
-# 4. Slew at FF, 21 pins up to 333.3 ps against 320 ps: the far loads of
+# 1. Slew at FF, 21 pins up to 333.3 ps against 320 ps: the far loads of
 #    u_scheduler/net13306 (97 loads in 27 x 5 um, BUFx24 place13307 at
 #    its east end, 8.2 kOhm of wire in the extraction). The first round
 #    freed the net for pins on slivers and routed it again at the same
 #    length (264 ps in top-21), and this round's repair_design finds the
-#    violation and inserts nothing. A BUFx12f at the centre of the loads
-#    more than 13 um from the driver (the west half of the net) drives
-#    them on a net of its own.
+#    violation and inserts nothing (top-23a's trial). A BUFx12f at the
+#    centre of the loads more than 13 um from the driver (the west half of
+#    the net) drives them on a net of its own.
+# 2. The slices' scan_out nets and the cells that they drive are set
+#    dont_touch ahead of repair: the half-cycle paths from the slices' end
+#    latches run on long M6 wires, and in top-22o a resize of one such load
+#    (wire13909) cost the scan_out[0] net its M6 wire and 16 ps.
 #
-# What is left under the margin and the nets held go to eco.rpt (eco.tcl's
-# open report, $report); eco.tcl lists the swaps.
+# What the edits did goes to eco.rpt (eco.tcl's open report, $report).
 
 # the net on a pin of a cell, by name, through the timer
 proc eco_setup_net {pin_name} {
@@ -53,18 +38,7 @@ proc eco_setup_net {pin_name} {
   return [get_full_name $net]
 }
 
-# 3, first, since it moves the arrivals that setup and hold read
-set leaf clkbuf_1_0__f_u_stream_input.u_register/main_clock_copy_11
-set leaf_master [get_property [eco_vt_cell $leaf] ref_name]
-if {$leaf_master ne "BUFx8_ASAP7_75t_L"} {
-  error "eco_setup.tcl: $leaf is $leaf_master, not BUFx8_ASAP7_75t_L"
-}
-if {[eco_setup_net $leaf/Y] ne [eco_setup_net {u_stream_input.u_register/out_data[365]$_DFF_P_/CLK}]} {
-  error "eco_setup.tcl: $leaf does not clock u_stream_input.u_register/out_data\[365\]"
-}
-eco_vt_swap $leaf R "port registers' spread: out_data\[365\] 47.24 ps before the mean at SS in top-22q, limit 47.17"
-
-# 4, before the swaps, since it moves the loads' arrivals
+# 1
 set slew_net u_scheduler/net13306
 set slew_driver u_scheduler/place13307
 if {[get_property [eco_vt_cell $slew_driver] ref_name] ne "BUFx24_ASAP7_75t_L"
@@ -102,14 +76,6 @@ insert_buffer -load_pins $far -buffer_cell BUFx12f_ASAP7_75t_L -location $locati
   -buffer_name eco_slew -net_name eco_slew_net
 puts $report "\nslew: [llength $far] of the 97 loads of $slew_net behind a BUFx12f at\
   [format {(%.1f, %.1f)} {*}$location] um"
-
-# 1
-set left [eco_vt_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 200]
-puts $report "\nsetup edits (flow/top/eco_setup.tcl): endpoints still under the setup margin of\
-  $::env(ECO_SETUP_MARGIN) ps after the swaps: [llength $left]"
-foreach item $left {
-  puts $report [format "  %s %.1f ps" {*}$item]
-}
 
 # 2
 set kept {}
