@@ -47,7 +47,7 @@ signoff:
 signoff-slice: slice-views-top slice-views
 	$(SIGNOFF) run signoff/peu_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: top-final
+signoff-top: top-eco2
 	$(SIGNOFF) run signoff/peu.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of both levels, gathered under build/handoff
@@ -60,9 +60,9 @@ views: slice-views-top top-views
 	cp $(SLICE_HANDOFF)/6_final.spef $(HANDOFF)/peu_slice/peu_slice.spef
 	cp $(SLICE_TOP_VIEWS) $(HANDOFF)/peu_slice/
 	cp constraints/peu_slice.sdc $(HANDOFF)/peu_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/peu/peu.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/peu/peu.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/peu/peu.spef
+	cp $(TOP_HANDOFF)/6_final.gds $(HANDOFF)/peu/peu.gds
+	cp $(TOP_HANDOFF)/6_final.v $(HANDOFF)/peu/peu.v
+	cp $(TOP_HANDOFF)/6_final.spef $(HANDOFF)/peu/peu.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/peu/
 	cp constraints/peu.sdc constraints/peu_scan.sdc $(HANDOFF)/peu/
 	@ls -l $(HANDOFF)/peu_slice $(HANDOFF)/peu

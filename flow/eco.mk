@@ -157,8 +157,10 @@ endef
 # incremental route frees kept nets over pins' slivers only near the nets
 # that it routes (ECO_INCR_SLIVER_NEAR; top-22q's route freed 2,976 over
 # the whole die and took 2 h 26 min). The flavours' views: every ASAP7
-# flavour's Liberty and LEF and GDS (ASAP7_USE_VT), LVT fill, and repair
-# barred from the other flavours, so that only the swaps use them.
+# flavour's Liberty, LEF, GDS and fill (ASAP7_USE_VT; the filler placer
+# fills beside an SLVT cell only with SLVT fill, DPL-0050 in top-23c with
+# LVT fill alone), and repair barred from the other flavours, so that only
+# the swaps use them.
 TOP_ECO2_VARIANT ?= eco2
 TOP2_ECO_CORES ?= $(TOP_ECO_CORES)
 TOP2_ECO_AFTER ?= top-eco
@@ -172,7 +174,6 @@ TOP2_ECO_SPEF ?= slow $(abspath $(TOP_ECO_RESULTS))/6_final.spef fast $(abspath 
 TOP2_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_swaps.tcl flow/top/eco_setup.tcl
 TOP2_ECO_VT = ASAP7_USE_VT='LVT SLVT RVT' \
   ECO_VT_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
-  FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L' \
   DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R'
 TOP2_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
   ECO_SWAP_TCL=$(abspath flow/top/eco_swaps.tcl) ECO_EDIT_TCL=$(abspath flow/top/eco_setup.tcl) ECO_SETUP_MARGIN=10 \

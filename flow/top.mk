@@ -13,6 +13,10 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/peu/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/peu/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/peu/base
+# The top that is handed off and signed off: the second ECO round's result
+# (make top-eco2, flow/eco.mk)
+TOP_HANDOFF_VARIANT := eco2
+TOP_HANDOFF := $(TOP_WORK)/results/asap7/peu/$(TOP_HANDOFF_VARIANT)
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
 # The platform sets this list, so it goes on the command line.
@@ -109,15 +113,17 @@ top-final: top-route
 	  bash -c "$(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
 # Hand-off timing views and abstract of the top, one corner a session, from
-# the view mode of its constraints (no driving cells)
-TOP_VIEWS = $(TOP_RESULTS)/peu.lef $(TOP_RESULTS)/peu_slow.lib $(TOP_RESULTS)/peu_fast.lib \
-  $(TOP_RESULTS)/peu_typical.lib
+# the view mode of its constraints (no driving cells), of the handed-off
+# variant, with the round's views of every flavour (TOP2_ECO_VT)
+TOP_VIEWS = $(TOP_HANDOFF)/peu.lef $(TOP_HANDOFF)/peu_slow.lib $(TOP_HANDOFF)/peu_fast.lib \
+  $(TOP_HANDOFF)/peu_typical.lib
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
-  VIEW_SDC=$(abspath constraints/peu.sdc)
+  VIEW_SDC=$(abspath constraints/peu.sdc) FLOW_VARIANT=$(TOP_HANDOFF_VARIANT) $(TOP2_ECO_VT)
 
-top-views: top-final
-	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/final \
+top-views: top-eco2
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/$(TOP_HANDOFF_VARIANT) \
 	  --inputs $(TOP_BACKEND) flow/common/write_views.tcl constraints/peu.sdc constraints/peu_scan.sdc \
+	    $(TOP_HANDOFF)/6_final.odb $(TOP_HANDOFF)/6_final.spef \
 	  --outputs $(TOP_VIEWS) -- \
 	  bash -c "rm -f $(TOP_VIEWS) \
 	    && $(TOP_VIEW_RUN) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=7_views_slow \
@@ -154,10 +160,10 @@ top-targets: top-place
 	  --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
-top-targets-final: top-final
-	python3 scripts/check_targets.py --level top --design $(TOP_RESULTS)/6_final.odb \
+top-targets-final: top-eco2
+	python3 scripts/check_targets.py --level top --design $(TOP_HANDOFF)/6_final.odb \
 	  --placement $(TOP_RESULTS)/3_place.odb --config flow/top/config.mk --limits signoff/peu.limits.toml \
-	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
+	  --chains $(TOP_HANDOFF)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
 # sign-off's feed points under the bump array, from the floorplan's M9 straps
 top-bumps: top-floorplan

@@ -54,3 +54,6 @@ top-22n,peu,0038535,eco-stopped-no-setup-gain,-4.7,,5.4,,,,runs/peu/closure.rst
 top-22o,peu,86f1ba8,eco2-held-check-fail,-20.6,,6.4,,396,,runs/peu/closure.rst
 top-22p,peu,0038535,eco-incr-signoff-open,-6.7,-13.2,-14.4,,0,,runs/peu/closure.rst
 top-22q,peu,f6de54d,eco-incr-signoff-fail-slew,-5.9,-9.8,4.8,,0,,runs/peu/closure.rst
+top-23a,peu,7005006,eco2-stopped-slew-not-repaired,4.3,,6.8,,,,runs/peu/closure.rst
+top-23b,peu,7005006,eco2-stopped-swapped-nets-lost-wires,4.3,,6.8,,,,runs/peu/closure.rst
+top-23c,peu,6f76e14,eco2-incr-signoff-three-parts,3.9,0,5.1,,0,,runs/peu/closure.rst

@@ -103,6 +103,19 @@ proc eco_vt_cell {inst_name} {
   return $cell
 }
 
+# the net on a pin, by name, through the timer
+proc eco_vt_pin_net {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    error "eco_vt.tcl: no pin $pin_name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    error "eco_vt.tcl: $pin_name is not connected"
+  }
+  return [get_full_name $net]
+}
+
 proc eco_vt_swap {inst_name flavour reason} {
   set cell [eco_vt_cell $inst_name]
   set from [[[sta::sta_to_db_inst $cell] getMaster] getName]

@@ -25,24 +25,13 @@
 #
 # What the edits did goes to eco.rpt (eco.tcl's open report, $report).
 
-# the net on a pin of a cell, by name, through the timer
-proc eco_setup_net {pin_name} {
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] != 1} {
-    error "eco_setup.tcl: no pin $pin_name"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] != 1} {
-    error "eco_setup.tcl: $pin_name is not connected"
-  }
-  return [get_full_name $net]
-}
+# the net on a pin: eco_vt_pin_net (flow/common/eco_vt.tcl)
 
 # 1
 set slew_net u_scheduler/net13306
 set slew_driver u_scheduler/place13307
 if {[get_property [eco_vt_cell $slew_driver] ref_name] ne "BUFx24_ASAP7_75t_L"
-    || [eco_setup_net $slew_driver/Y] ne $slew_net} {
+    || [eco_vt_pin_net $slew_driver/Y] ne $slew_net} {
   error "eco_setup.tcl: $slew_driver is not the BUFx24 that drives $slew_net"
 }
 set driver_pin [get_pins $slew_driver/Y]

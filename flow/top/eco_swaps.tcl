@@ -31,18 +31,7 @@
 #    better with 45 cells. Resizes would move pins: in top-22o a resize of
 #    wire13909 cost the scan_out[0] net its M6 wire and 16 ps.
 
-# the net on a pin of a cell, by name, through the timer
-proc eco_swaps_net {pin_name} {
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] != 1} {
-    error "eco_swaps.tcl: no pin $pin_name"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] != 1} {
-    error "eco_swaps.tcl: $pin_name is not connected"
-  }
-  return [get_full_name $net]
-}
+# the net on a pin: eco_vt_pin_net (flow/common/eco_vt.tcl)
 
 # 1
 set leaf clkbuf_1_0__f_u_stream_input.u_register/main_clock_copy_11
@@ -50,7 +39,7 @@ set leaf_master [get_property [eco_vt_cell $leaf] ref_name]
 if {$leaf_master ne "BUFx8_ASAP7_75t_L"} {
   error "eco_swaps.tcl: $leaf is $leaf_master, not BUFx8_ASAP7_75t_L"
 }
-if {[eco_swaps_net $leaf/Y] ne [eco_swaps_net {u_stream_input.u_register/out_data[365]$_DFF_P_/CLK}]} {
+if {[eco_vt_pin_net $leaf/Y] ne [eco_vt_pin_net {u_stream_input.u_register/out_data[365]$_DFF_P_/CLK}]} {
   error "eco_swaps.tcl: $leaf does not clock u_stream_input.u_register/out_data\[365\]"
 }
 eco_vt_swap $leaf R "port registers' spread: out_data\[365\] 47.24 ps before the mean at SS in top-22q, limit 47.17"

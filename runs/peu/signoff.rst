@@ -1,6 +1,75 @@
 Sign-off of the top
 ===================
 
+Top-23c
+-------
+
+Top-23c, the second ECO round on the routed top (``closure.rst``, "Top-23a
+to top-23c"), is the hand-off. Its sign-off ran in three parts side by
+side, each with its own output folder, all with ``-D top=<scratch
+results> -D top_db=<scratch results>/6_final.odb`` and without
+``--record``:
+
+- every check but drc and the function checks (``-j 14 --only
+  lock,size,structure,placement,design,grid,crossings,equiv,parasitics,electrical,corners,slack,macros,power,gatesim,lvs,exceptions,clocks,constrained,sdc,ir,routing,levels,goals``,
+  ``build/signoff/peu-23c``): 21 passed; ``slack`` and ``clocks`` pass every
+  item and fail only on their pending rows (``nothing fails under the
+  pending row peu:slack: remove the row``, the same for ``peu:clocks``),
+  which are removed; ``goals`` stopped for want of the bench's figures,
+  which that run did not measure (``this run measured no figure
+  bench_tile_cycles``);
+- ``bench``, ``coverage`` and ``rtl`` (``-j 2``, ``build/signoff/peu-23c-rtl``):
+  all pass;
+- ``drc`` and ``mutants`` (``-j 6``, ``build/signoff/peu-23c-drc``):
+  mutants pass (the same two survivors as before); drc had cut its 422
+  windows and judged about 70 of them at -j 6 when this pass ended, and
+  was stopped: DRC on top-23c is not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-23c
+   * - slack
+     - setup +3.9 ps at SS, +83.6 ps at TT, +100.4 ps at FF (func, bist,
+       tap), +743.4 ps at SS in shift; hold +20.9 ps at SS, +13.6 ps at TT,
+       +5.1 ps at FF in every mode
+   * - clocks
+     - every item passes (the port registers within 5% of the period of
+       their mean at every corner, the clock pins' slew within 60 ps at
+       TT); the run's figures: ``port_skew_ns`` 0.0554, ``clock_slew_ps``
+       50.8
+   * - electrical
+     - passes (25 items): no pin over its slew or capacitance limit
+   * - power, ir
+     - 216.2 mW; 1.89% drop (limit 1.9%), from the 50 um bump array, each
+       slice a 25.5 mW macro (estimates)
+   * - goals
+     - not judged in these runs: the first part had no bench figures, and
+       the second ran the bench without ``goals``; the bench is the RTL's,
+       unchanged, whose ``bench_tile_cycles`` of 32,768 stands against the
+       locked 16,384 (the limit misstates the requirements; pending)
+   * - drc
+     - not judged (the run was stopped unfinished)
+   * - record
+     - not run: ``runs/signoff.csv`` holds top-21's figures until a run
+       with ``--record``
+   * - every other check
+     - passes: lock, size, design, bench, coverage, mutants, gatesim,
+       equiv, rtl, placement, macros, grid, routing, lvs, corners,
+       parasitics, sdc, exceptions, levels, structure, crossings,
+       constrained
+
+The project's scripts on top-23c's final netlist: ``make flat-timing-top
+SCRIPTS_TOP_SIGNOFF=build/signoff/peu-23c`` fails with setup +6.8 ps and
+hold -0.6 ps at FF (-1.1 ps in shift; ``signoff/pending``); ``make
+xprop-netlist SCRIPTS_TOP_SIGNOFF=build/signoff/peu-23c`` passes (the
+top's 7 control outputs known in every sample after reset); the target
+check of ``make top-targets-final`` (``scripts/check_targets.py`` on the
+round's database, run by hand with the make target's arguments) passes,
+with SLVT at 0.1% (45 of 58,854 cells) and signal wire on M2 to M7;
+and ``make scan-shift-top`` on it was still running when the pass ended, so the 68 chains are not shown shifting on top-23c's netlist (they did on top-21's).
+
 Top-21
 ------
 

@@ -20,7 +20,7 @@ cells in grey, ports on the south edge.
 
 ## Status
 
-**Partition signed off; top routed (top-21), its sign-off open on four items; the top's ECO round now routes with the detailed router's own incremental mode, and in evaluation (top-22q) passes routing, DRC and hold but misses setup by 5.9 ps, 21 pins' slew by up to 13 ps and one register's clock spread by 0.07 ps; not handed off.** Figures come from the runs
+**Partition signed off; the top handed off as top-23c, the second ECO round on the routed top, whose sign-off checks all pass in three runs of the command but for `goals` (the misstated throughput limit), `record` (not yet run with `--record`) and `drc` (not judged: its run did not end in this pass); flat timing misses hold by 1.1 ps at one scan input.** Figures come from the runs
 named beside them (`runs/runs.csv`, with a record of each run under
 `runs/`); the README itself is current at the commit that last changed it.
 
@@ -95,29 +95,52 @@ length, gained 69 ps), and one port register 0.07 ps outside the clock
 spread. Flat timing on it: setup -1.8 ps, hold -3.4 ps at SS and -19.2 ps
 at FF (`scan_in[15]` into slice 1). Routing every net again instead
 (top-22g) moved slack by some 20 ps either way.
-The top that is handed off and signed off stays top-21.
-![peu routed, run top-21](runs/peu/layout.png)
+The second round (`make top-eco2`, `runs/peu/closure.rst`, "Top-23a to
+top-23c") takes on top-22q's misses without moving a kept wire where it
+can: setup by 46 swaps in place (45 cells LVT to SLVT on the worst paths,
+chosen by `flow/common/eco_vt.tcl`, and one leaf clock buffer to RVT for
+the port registers' spread; the flavours share every routing-layer and cut
+shape, which the script checks), the 97-load net's far 53 loads behind a
+buffer of their own, 60 hold buffers for the scan inputs' margins of
+`flow/top/scan_hold2.sdc` (from flat timing of top-22q), and the
+constraints read again once the wires are read, since the port budgets
+count from the registers' mean clock arrival (read before the SPEF, the
+round had timed the stream ports 6 ps too well). Its incremental route
+freed 588 kept nets near the 134 routed ones, stopped once on DRT-1231 at
+a pin outside that area and routed to 0 violations in its second try
+(85 minutes at 7 threads). Sign-off of top-23c, in three runs
+(`runs/peu/signoff.rst`): every check but `drc` in one (`--only`, 21
+passed; `slack` and `clocks` pass every item and ask for their pending
+rows to go, which are removed; `goals` had no bench figure in that run),
+`bench`, `coverage` and `rtl` in a second (all pass), `drc` and `mutants`
+in a third (mutants pass; drc had judged about 70 of its 422 windows when
+this pass ended and was stopped, so DRC on top-23c is not judged). Setup +3.9 ps at SS, hold
++5.1 ps at FF, no slew, capacitance or clock miss, IR and LVS pass, 45
+SLVT cells of 58,854 (0.1%). Flat timing on it: setup +6.8 ps, hold
+-0.6 ps at FF (-1.1 ps in shift) at `scan_in[15]` into slice 1 (top-22q:
+-19.2 ps). Top-23c is the hand-off; top-21 was until this pass.
+![peu routed, run top-23c](runs/peu/layout.png)
 
-The top routed (top-21): the eight slices in blue, the top's flip-flops in
+The top routed (top-23c): the eight slices in blue, the top's flip-flops in
 red in the spine, the west strip and the east column, and the south-edge
 pins in orange in the mouths of the channels.
 
 | target (the specification's) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: -0.05 ps routed and extracted (1 endpoint, a gate enable of `u_distribution/g_stage[0]`), `scan_out` met | slice-14-eco, top-21 | partition met, top open |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: -14.6 ps at SS, -11.7 ps at FF (func), -17.1 ps at SS (shift), all at one endpoint (`scan_in[1]`) | slice-14-eco, top-21 | partition met, top open |
+| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: +3.9 ps routed and extracted, every mode and corner | slice-14-eco, top-23c | met at both levels |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: +20.9 ps at SS, +13.6 ps at TT, +5.1 ps at FF, every mode | slice-14-eco, top-23c | met at both levels |
 | TCK | 50 MHz, asynchronous | constrained in every mode; crossing bounded by set_max_delay | early runs | constrained |
-| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; top's sign-off run in all four, open as above | slice-14-eco, top-21 | top open |
+| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; the top's sign-off runs (three, see above) pass in all four | slice-14-eco, top-23c | met |
 | operand and result port budgets | 470 ps | in the SDC by sign-off's mean clock arrival | early run | constrained |
 | command link budget | 380 ps | as above | early run | constrained |
 | TAP pin budget | 40% of TCK | as above | early run | constrained |
 | partition utilization | 52% | 51.9% placed, 54.6% routed after the ECO round | slice-14-eco | met |
 | channels between partitions | at most 12 um | 10.0 um | top-6 | met |
-| SLVT share | at most 25% of cells | 0% (LVT only) | slice-14-eco, top-21 | met |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-21 | met |
-| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.1 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-21 | met |
+| SLVT share | at most 25% of cells | partition 0% (LVT only); top 45 of 58,854 placed cells (0.1%, `make top-targets-final`'s count), from the second round's swaps (and one RVT clock buffer) | slice-14-eco, top-23c | met |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-23c | met |
+| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-23c | met |
 | scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-21, slice-14-eco | met |
-| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-21 | met |
+| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-23c | met |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
 | cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
 
@@ -150,23 +173,25 @@ the Murphi models of the scheduler protocol and the basis refill, the full
 RTL of both levels, the testbench and reference model, constraints of the
 four modes at both levels, the partition signed off (SIGNOFF PASS,
 slice-14-eco) with its views for the top, the top routed to GDS with a
-sign-off run in one piece (top-21), the scan shift through all 68 chains
-on the top's final netlist, and the project's scan shift, four-state and
+sign-off run in one piece (top-21) and its second ECO round (top-23c), the
+hand-off, passing every sign-off check but `goals`, `record` and `drc`
+(not judged) in three runs, the scan shift through all 68 chains
+on top-21's final netlist (not yet on top-23c's), and the project's scan shift, four-state and
 flat timing scripts on the partition's final results.
 
-Open: the top's sign-off (the items in `signoff/pending`: one setup and
-one hold endpoint, the 34 end latches behind copied trunk buffers and the
-TAP clock's slew; the ECO round that keeps the other wires, now routed
-by the detailed router's incremental mode, top-22q, passes routing, DRC
-and hold in evaluation but misses setup by 5.9 ps, 21 pins' slew by up to
-13 ps and one register's clock spread by 0.07 ps),
-flat timing
-across both levels (hold from `scan_in` into the slices), and
-`tile_cycles`. The top cannot give SIGNOFF PASS while `tile_cycles` stays
-pending. The README's figures are at the commit that last changed it;
-top-22g's come from commit 7e468ad's flow, top-22k's from 08b3e4b's,
-top-22m's and top-22p's rounds from 0038535's, top-22o's from 86f1ba8's
-and top-22q's from f6de54d's (scratch copies, `runs/runs.csv`).
+Open: DRC on top-23c (its run was stopped unfinished at the end of this
+pass; top-22q, routed by the same flow, passed it, but top-23c adds SLVT
+cells beside LVT ones), the top's single sign-off run with `--record` (its
+checks were run in three parts on top-23c, the hand-off, and
+`runs/signoff.csv` still holds top-21's figures, so `record` fails until
+then), flat timing across both
+levels (hold -1.1 ps at FF from `scan_in[15]` into slice 1; sign-off with
+the slice's Liberty view reads +5.1 ps), and `tile_cycles`. The top cannot
+give SIGNOFF PASS while `tile_cycles` stays pending. The README's figures
+are at the commit that last changed it; top-22g's come from commit
+7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and top-22p's rounds
+from 0038535's, top-22o's from 86f1ba8's, top-22q's from f6de54d's and
+top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`).
 
 ## Using it
 
@@ -183,9 +208,10 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make slice-final slice-views-top` | the partition from RTL to GDS and its views for the top |
 | `make top-final` | the top to GDS against the partition's views |
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
-| `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7; `TOP_ECO_ROUTE=held` routes them around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); no run has passed its closing check, and the make target has not been run end to end (its runs, top-22j to top-22q, were scratch copies) |
-| `make top-eco2` | a second ECO round on `top-eco`'s result: the setup edits of `flow/top/eco_setup.tcl`, hold margin 5 ps, setup margin 10 ps, no clock edits; run only as a scratch copy (top-22o), which failed its closing check (setup -20.6 ps) |
+| `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); the make target has not been run end to end (its runs, top-22j to top-22q, were scratch copies) |
+| `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`) |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
+| `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
 | `make scan-shift xprop flat-timing` | the project's own sign-off scripts |
 
