@@ -68,7 +68,9 @@ top's 7 control outputs known in every sample after reset); the target
 check of ``make top-targets-final`` (``scripts/check_targets.py`` on the
 round's database, run by hand with the make target's arguments) passes,
 with SLVT at 0.1% (45 of 58,854 cells) and signal wire on M2 to M7;
-and ``make scan-shift-top`` on it was still running when the pass ended, so the 68 chains are not shown shifting on top-23c's netlist (they did on top-21's).
+and ``make scan-shift-top SCRIPTS_TOP_SIGNOFF=build/signoff/peu-23c``
+passes (68 chains of 788 to 795 flops, each delivering after exactly its
+length).
 
 Top-21
 ------

@@ -139,7 +139,7 @@ pins in orange in the mouths of the channels.
 | SLVT share | at most 25% of cells | partition 0% (LVT only); top 45 of 58,854 placed cells (0.1%, `make top-targets-final`'s count), from the second round's swaps (and one RVT clock buffer) | slice-14-eco, top-23c | met |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-23c | met |
 | static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-23c | met |
-| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-21, slice-14-eco | met |
+| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-23c, slice-14-eco | met |
 | March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-23c | met |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
 | cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
@@ -176,7 +176,7 @@ slice-14-eco) with its views for the top, the top routed to GDS with a
 sign-off run in one piece (top-21) and its second ECO round (top-23c), the
 hand-off, passing every sign-off check but `goals`, `record` and `drc`
 (not judged) in three runs, the scan shift through all 68 chains
-on top-21's final netlist (not yet on top-23c's), and the project's scan shift, four-state and
+on the top's final netlist (top-23c), and the project's scan shift, four-state and
 flat timing scripts on the partition's final results.
 
 Open: DRC on top-23c (its run was stopped unfinished at the end of this
