@@ -22,7 +22,7 @@ results> -D top_db=<scratch results>/6_final.odb`` and without
   all pass;
 - ``drc`` and ``mutants`` (``-j 6``, ``build/signoff/peu-23c-drc``):
   mutants pass (the same two survivors as before); drc had cut its 422
-  windows and judged about 70 of them at -j 6 when this pass ended, and
+  windows and written results for 96 of them at -j 6 when this pass ended, and
   was stopped: DRC on top-23c is not judged.
 
 .. list-table::

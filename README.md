@@ -113,7 +113,7 @@ a pin outside that area and routed to 0 violations in its second try
 passed; `slack` and `clocks` pass every item and ask for their pending
 rows to go, which are removed; `goals` had no bench figure in that run),
 `bench`, `coverage` and `rtl` in a second (all pass), `drc` and `mutants`
-in a third (mutants pass; drc had judged about 70 of its 422 windows when
+in a third (mutants pass; drc had written results for 96 of its 422 windows when
 this pass ended and was stopped, so DRC on top-23c is not judged). Setup +3.9 ps at SS, hold
 +5.1 ps at FF, no slew, capacitance or clock miss, IR and LVS pass, 45
 SLVT cells of 58,854 (0.1%). Flat timing on it: setup +6.8 ps, hold
