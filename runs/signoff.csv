@@ -1,19 +1,19 @@
 name,figure,value
 peu,bench_bist_cycles,2726
 peu,bench_tile_cycles,32768
-peu,cell_area_um2,7466.49
+peu,cell_area_um2,7581.85
 peu,core_area_um2,205295
 peu,die_area_um2,205856
 peu,excepted_endpoints,1036
 peu,exceptions,11
-peu,hold_slack_ns,-0.017102
+peu,hold_slack_ns,0.005055
 peu,max_delays_ns,10.9434
 peu,period_ns,0.9434
-peu,power_mw,216.144
-peu,setup_slack_ns,-4.7e-05
+peu,power_mw,216.165
+peu,setup_slack_ns,0.003904
 peu,synth_cells,27297
 peu,timed_endpoints,89083
-peu,wire_length_um,732413
+peu,wire_length_um,734717
 peu_slice,bench_bist_cycles,2726
 peu_slice,bench_tile_cycles,32768
 peu_slice,cell_area_um2,4368.1

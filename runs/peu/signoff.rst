@@ -25,6 +25,19 @@ results> -D top_db=<scratch results>/6_final.odb`` and without
   windows and written results for 96 of them at -j 6 when this pass ended, and
   was stopped: DRC on top-23c is not judged.
 
+Then the whole sign-off ran in one run with ``--record`` (``signoff run
+signoff/peu.toml -j 14 --record --out build/signoff/peu-23c-full -D
+top=<scratch results> -D top_db=<scratch results>/6_final.odb``, 35
+minutes, excerpt ``signoff_23c_full_excerpt.txt``): ``SIGNOFF OPEN peu (not
+signed off): 28 passed; open: goals``. Every check passes but ``goals``,
+whose one miss is the pending ``bench_tile_cycles`` (32,768 against
+16,384). ``drc`` passes (3 items, 2,101 s): the deck ran on 422 of the
+die's 2,106 windows, which the tool draws (``--seed`` draws others), and
+312,186 markers in 18 rules that the tool leaves unjudged, as stock
+blocks break them too, are not counted. The run wrote its 15 figures to
+``runs/signoff.csv`` (setup 3.904 ps, hold 5.055 ps, 216.165 mW, cell
+area 7,581.85 um2, wire 734,717 um), in place of top-21's.
+
 .. list-table::
    :header-rows: 1
 
@@ -45,15 +58,14 @@ results> -D top_db=<scratch results>/6_final.odb`` and without
      - 216.2 mW; 1.89% drop (limit 1.9%), from the 50 um bump array, each
        slice a 25.5 mW macro (estimates)
    * - goals
-     - not judged in these runs: the first part had no bench figures, and
-       the second ran the bench without ``goals``; the bench is the RTL's,
-       unchanged, whose ``bench_tile_cycles`` of 32,768 stands against the
-       locked 16,384 (the limit misstates the requirements; pending)
+     - open (the one-piece run): ``bench_tile_cycles`` 32,768 against the
+       locked 16,384 (the limit misstates the requirements; pending);
+       ``bench_bist_cycles`` 2,726 passes. The three-part runs had not
+       judged it.
    * - drc
-     - not judged (the run was stopped unfinished)
+     - passes (the one-piece run; the three-part run was stopped)
    * - record
-     - not run: ``runs/signoff.csv`` holds top-21's figures until a run
-       with ``--record``
+     - 15 figures written to ``runs/signoff.csv`` (the one-piece run)
    * - every other check
      - passes: lock, size, design, bench, coverage, mutants, gatesim,
        equiv, rtl, placement, macros, grid, routing, lvs, corners,

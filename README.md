@@ -20,7 +20,7 @@ cells in grey, ports on the south edge.
 
 ## Status
 
-**Partition signed off; the top handed off as top-23c, the second ECO round on the routed top, whose sign-off checks all pass in three runs of the command but for `goals` (the misstated throughput limit), `record` (not yet run with `--record`) and `drc` (not judged: its run did not end in this pass); flat timing misses hold by 1.1 ps at one scan input.** Figures come from the runs
+**Partition signed off; the top handed off as top-23c, the second ECO round on the routed top, whose sign-off run in one piece with `--record` passes every check but `goals` (SIGNOFF OPEN on the misstated throughput limit alone); flat timing misses hold by 1.1 ps at one scan input.** Figures come from the runs
 named beside them (`runs/runs.csv`, with a record of each run under
 `runs/`); the README itself is current at the commit that last changed it.
 
@@ -108,13 +108,14 @@ count from the registers' mean clock arrival (read before the SPEF, the
 round had timed the stream ports 6 ps too well). Its incremental route
 freed 588 kept nets near the 134 routed ones, stopped once on DRT-1231 at
 a pin outside that area and routed to 0 violations in its second try
-(85 minutes at 7 threads). Sign-off of top-23c, in three runs
-(`runs/peu/signoff.rst`): every check but `drc` in one (`--only`, 21
-passed; `slack` and `clocks` pass every item and ask for their pending
-rows to go, which are removed; `goals` had no bench figure in that run),
-`bench`, `coverage` and `rtl` in a second (all pass), `drc` and `mutants`
-in a third (mutants pass; drc had written results for 96 of its 422 windows when
-this pass ended and was stopped, so DRC on top-23c is not judged). Setup +3.9 ps at SS, hold
+(85 minutes at 7 threads). Sign-off of top-23c (`runs/peu/signoff.rst`),
+first in three runs and then in one run with `--record`
+(`build/signoff/peu-23c-full`, excerpt `runs/peu/signoff_23c_full_excerpt.txt`):
+28 checks pass, `drc` among them (on the 422 of the die's 2,106 windows
+that the tool draws; 312,186 markers in 18 rules that the tool leaves
+unjudged, as stock blocks break them too), and `goals` stays open on `tile_cycles` alone
+(SIGNOFF OPEN). `slack` and `clocks` passed every item in the first
+runs and asked for their pending rows to go, which are removed. Setup +3.9 ps at SS, hold
 +5.1 ps at FF, no slew, capacitance or clock miss, IR and LVS pass, 45
 SLVT cells of 58,854 (0.1%). Flat timing on it: setup +6.8 ps, hold
 -0.6 ps at FF (-1.1 ps in shift) at `scan_in[15]` into slice 1 (top-22q:
@@ -174,17 +175,12 @@ RTL of both levels, the testbench and reference model, constraints of the
 four modes at both levels, the partition signed off (SIGNOFF PASS,
 slice-14-eco) with its views for the top, the top routed to GDS with a
 sign-off run in one piece (top-21) and its second ECO round (top-23c), the
-hand-off, passing every sign-off check but `goals`, `record` and `drc`
-(not judged) in three runs, the scan shift through all 68 chains
+hand-off, passing every sign-off check but `goals` in one run with
+`--record`, the scan shift through all 68 chains
 on the top's final netlist (top-23c), and the project's scan shift, four-state and
 flat timing scripts on the partition's final results.
 
-Open: DRC on top-23c (its run was stopped unfinished at the end of this
-pass; top-22q, routed by the same flow, passed it, but top-23c adds SLVT
-cells beside LVT ones), the top's single sign-off run with `--record` (its
-checks were run in three parts on top-23c, the hand-off, and
-`runs/signoff.csv` still holds top-21's figures, so `record` fails until
-then), flat timing across both
+Open: flat timing across both
 levels (hold -1.1 ps at FF from `scan_in[15]` into slice 1; sign-off with
 the slice's Liberty view reads +5.1 ps), and `tile_cycles`. The top cannot
 give SIGNOFF PASS while `tile_cycles` stays pending. The README's figures
