@@ -23,6 +23,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sim_common import (ROOT, CheckError, ended, guarded, need_file, relative, strip_comments,  # noqa: E402
                         table, write_netlist, write_report)
+import spef_stitch  # noqa: E402
 
 MODES = ["func", "bist", "shift", "tap"]
 CORNERS = ["SS", "FF"]
@@ -114,7 +115,7 @@ def instances(found, top, block):
     return paths
 
 
-def session(arguments, mode, corner, libraries, netlists, spef, work):
+def session(arguments, mode, corner, libraries, netlists, spef, stitched, work):
     report = os.path.join(work, f"{mode}_{corner}.paths")
     log = os.path.join(work, f"{mode}_{corner}.log")
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=arguments.top,
@@ -122,7 +123,7 @@ def session(arguments, mode, corner, libraries, netlists, spef, work):
                        FLAT_LIBERTY=" ".join(libraries), FLAT_NETLISTS=" ".join(netlists),
                        FLAT_SDC=" ".join(arguments.sdc), FLAT_REPORT=report,
                        FLAT_INPUTS="1" if arguments.inputs else "0",
-                       FLAT_SPEF=arguments.spef.format(corner=corner) if spef else "",
+                       FLAT_SPEF=stitched.get(corner, arguments.spef.format(corner=corner)) if spef else "",
                        FLAT_BLOCK_SPEF=" ".join(f"{instance} {path.format(corner=corner)}"
                                                 for instance, path in spef if instance))
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
@@ -153,6 +154,10 @@ def session(arguments, mode, corner, libraries, netlists, spef, work):
         unannotated = int(found["FLAT ANNOTATION"][0][0])
         if unannotated:
             return mode, corner, None, f"{unannotated} loaded drivers without parasitics ({relative(log)})"
+        # With the nets across the blocks' edges stitched, every load of a driver is on its network.
+        partial = int(found["FLAT ANNOTATION"][0][1])
+        if stitched and partial:
+            return mode, corner, None, f"{partial} drivers with loads off their parasitic network ({relative(log)})"
     if any(instance for instance, _ in spef):
         # the port budgets' mean is taken over the top's own registers, as at sign-off
         if any(int(left) == 0 for _, left in found["FLAT REGISTERS"]):
@@ -243,13 +248,39 @@ def main():
         print(f"FLAT TIMING FAIL: the check could not run ({error})")
         return 1
 
+    # The nets that cross a block's edge, stitched into one network each in a
+    # copy of the top's SPEF (scripts/spef_stitch.py gives the reason).
     copies = {path for path, _ in spef if path}
+    stitched = {}
+    if copies:
+        for corner in corners:
+            blocks = {}
+            loaded = {}
+            try:
+                for instance, path in spef:
+                    if instance:
+                        path = path.format(corner=corner)
+                        loaded.setdefault(path, spef_stitch.Block(path))
+                        blocks[instance] = loaded[path]
+                out = os.path.join(work, f"stitched_{corner}.spef")
+                count, missing = spef_stitch.stitch(arguments.spef.format(corner=corner), blocks, out)
+            except (spef_stitch.StitchError, OSError, ValueError) as error:
+                print(f"flat_timing.py: {error}")
+                print(f"FLAT TIMING FAIL: the check could not run (stitching the {corner} SPEF: {error})")
+                return 1
+            if missing:
+                print(f"flat_timing.py: {corner}: {len(missing)} block pins without a port net in the block's "
+                      f"SPEF, {', '.join(missing[:5])}")
+                print(f"FLAT TIMING FAIL: the check could not run (block pins without parasitics at {corner})")
+                return 1
+            print(f"flat_timing.py: {corner}: {count} block pins stitched into the top's nets")
+            stitched[corner] = out
     print(f"flat_timing.py: {arguments.top} from {len(netlists)} netlists"
           f"{', block SPEF under ' + ', '.join(sorted(copies)) if copies else ''}{label}")
     jobs = [(mode, corner) for mode in modes for corner in corners]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        futures = [pool.submit(session, arguments, mode, corner, libraries[corner], netlists, spef, work)
+        futures = [pool.submit(session, arguments, mode, corner, libraries[corner], netlists, spef, stitched, work)
                    for mode, corner in jobs]
         for future in concurrent.futures.as_completed(futures):
             try:

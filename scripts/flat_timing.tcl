@@ -30,7 +30,7 @@ if {$parasitics} {
   read_parasitics
 
   # A driver without parasitics counts only where its net has a load. Nets
-  # that cross a block's edge are annotated in part by each SPEF.
+  # that cross a block's edge come stitched in the top's SPEF (flat_timing.py).
   set annotation $::env(FLAT_REPORT).annotation
   report_parasitic_annotation -report_unannotated > $annotation
   set file [open $annotation]

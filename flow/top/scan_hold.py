@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 """Write flow/top/scan_hold.sdc: the extra hold asked of each scan input in the top's ECO round.
 
-Flat timing (scripts/flat_timing.py) reads hold at the slices' scan inputs 27 to 125 ps worse
+Flat timing (scripts/flat_timing.py) read hold at the slices' scan inputs 27 to 125 ps worse
 than the slice's Liberty view does, by a different amount at each input, so the flow's one
-uncertainty at the slices' clock pins cannot serve. For each input port whose worst hold slack in
+uncertainty at the slices' clock pins could not serve. Most of that gap was flat timing's own:
+until it stitched the nets across the slices' edges (scripts/spef_stitch.py), the wire delay of
+those nets was left out (103.6 ps on scan_in[15]'s net into u_slice1 in top-23c), and the files
+written before then (flow/top/scan_hold.sdc, flow/top/scan_hold2.sdc, which made top-22q and
+top-23c) ask more hold delay of the rounds than the wires needed. They stay as those rounds read
+them; a file written now would differ. For each input port whose worst hold slack in
 flat timing, over its modes, is under MARGIN at a corner, this lowers the port's minimum input delay in the ECO
 round's session by
 

@@ -64,6 +64,11 @@ def main():
         place(os.path.join(WORK, "top", f"{corner}.spef"), spef(top_netlist, blocks))
         place(os.path.join(WORK, "block", f"{corner}.spef"), spef(block_netlist, blocks))
         place(os.path.join(WORK, "short", f"{corner}.spef"), spef(block_netlist, blocks, left_out=("stage_2",)))
+        place(os.path.join(WORK, "no_port_net", f"{corner}.spef"), spef(block_netlist, blocks, left_out=("data_in",)))
+        good = os.path.join(WORK, "block", f"{corner}.spef")
+        place(os.path.join(WORK, "feedthrough", f"{corner}.spef"),
+              edited(good, ("*D_NET data_in 1.5\n*CONN\n", "*D_NET data_in 1.5\n*CONN\n*P data_out O\n")))
+        place(os.path.join(WORK, "units", f"{corner}.spef"), edited(good, ("*C_UNIT 1 FF", "*C_UNIT 1 PF")))
     place(os.path.join(WORK, "old_names", "slow.spef"), spef(block_netlist, blocks))
     place(os.path.join(WORK, "old_names", "fast.spef"), spef(block_netlist, blocks))
     top_spef = os.path.join(WORK, "top", "{corner}.spef")
@@ -80,8 +85,12 @@ def main():
 
     # a timer whose port budgets' mean kept the blocks' registers: a good run's lines, with none left out
     kept_registers = stub(os.path.join(WORK, "stubs", "kept_registers"), "sta",
-                          "printf '%s\\n' 'FLAT LINKED pair_top 12' 'FLAT ANNOTATION 0 12' 'FLAT REGISTERS 4 0' "
+                          "printf '%s\\n' 'FLAT LINKED pair_top 12' 'FLAT ANNOTATION 0 0' 'FLAT REGISTERS 4 0' "
                           "'FLAT RESULT func SS setup 10.00 0.00 hold 10.00 0.00' 'FLAT DONE'")
+    # a timer that left loads off the stitched networks: a good run's lines but for the partial count
+    partial_loads = stub(os.path.join(WORK, "stubs", "partial_loads"), "sta",
+                         "printf '%s\\n' 'FLAT LINKED pair_top 12' 'FLAT ANNOTATION 0 3' 'FLAT REGISTERS 4 2' "
+                         "'FLAT RESULT func SS setup 10.00 0.00 hold 10.00 0.00' 'FLAT DONE'")
 
     netlists = ["--netlist", top_netlist, "--netlist", block_netlist]
     parasitics = ["--spef", top_spef, "--block-spef", f"pair_block={block_spef}"]
@@ -92,6 +101,20 @@ def main():
         ("placed netlists without parasitics", placed, 0, "(no parasitics"),
         ("both copies with their SPEF", plain + netlists + ["--sdc", sdc] + parasitics, 0,
          "block SPEF under u_block0, u_block1"),
+        ("the nets across the blocks' edges stitched", plain + netlists + ["--sdc", sdc] + parasitics, 0,
+         "SS: 6 block pins stitched into the top's nets"),
+        ("a port net left out of the block's SPEF", plain + netlists + ["--sdc", sdc, "--spef", top_spef,
+                                                                        "--block-spef",
+                                                                        f"pair_block={os.path.join(WORK, 'no_port_net', '{corner}.spef')}"],
+         1, "could not run (block pins without parasitics at SS)"),
+        ("a block port net joining two ports", plain + netlists + ["--sdc", sdc, "--spef", top_spef, "--block-spef",
+                                                                   f"pair_block={os.path.join(WORK, 'feedthrough', '{corner}.spef')}"],
+         1, "a feedthrough"),
+        ("a block SPEF in other units", plain + netlists + ["--sdc", sdc, "--spef", top_spef, "--block-spef",
+                                                            f"pair_block={os.path.join(WORK, 'units', '{corner}.spef')}"],
+         1, "could not run (stitching the SS SPEF: *C_UNIT"),
+        ("loads left off the stitched networks", plain + netlists + ["--sdc", sdc] + parasitics, 1,
+         "3 drivers with loads off their parasitic network", partial_loads),
         ("clock too fast for the block's path", plain + netlists + ["--sdc", fast_clock, "--no-parasitics"], 1,
          "func SS: setup -"),
         ("input without hold margin", plain + netlists + ["--sdc", no_hold_margin, "--no-parasitics"], 1, "hold -"),
