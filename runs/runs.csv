@@ -58,3 +58,4 @@ top-23a,peu,7005006,eco2-stopped-slew-not-repaired,4.3,,6.8,,,,runs/peu/closure.
 top-23b,peu,7005006,eco2-stopped-swapped-nets-lost-wires,4.3,,6.8,,,,runs/peu/closure.rst
 top-23c,peu,6f76e14,eco2-incr-signoff-three-parts,3.9,0,5.1,,0,,runs/peu/closure.rst
 top-23c,peu,6f76e14,eco2-incr-signoff-one-run-record,3.9,0,5.1,,0,,runs/peu/signoff.rst
+flat-23c-stitched,peu,9027910,flat-timing-stitched,-44.2,-146.7,5.1,,,,runs/peu/closure.rst

@@ -20,7 +20,7 @@ cells in grey, ports on the south edge.
 
 ## Status
 
-**Partition signed off; the top handed off as top-23c, the second ECO round on the routed top, whose sign-off run in one piece with `--record` passes every check but `goals` (SIGNOFF OPEN on the misstated throughput limit alone); flat timing misses hold by 1.1 ps at one scan input.** Figures come from the runs
+**Partition signed off; the top handed off as top-23c, the second ECO round on the routed top, whose sign-off run in one piece with `--record` passes every check but `goals` (SIGNOFF OPEN on the misstated throughput limit alone); flat timing, which now stitches the nets across the slices' edges, misses setup by 44.2 ps on the half-cycle scan paths out of the slices' end latches.** Figures come from the runs
 named beside them (`runs/runs.csv`, with a record of each run under
 `runs/`); the README itself is current at the commit that last changed it.
 
@@ -117,9 +117,16 @@ unjudged, as stock blocks break them too), and `goals` stays open on `tile_cycle
 (SIGNOFF OPEN). `slack` and `clocks` passed every item in the first
 runs and asked for their pending rows to go, which are removed. Setup +3.9 ps at SS, hold
 +5.1 ps at FF, no slew, capacitance or clock miss, IR and LVS pass, 45
-SLVT cells of 58,854 (0.1%). Flat timing on it: setup +6.8 ps, hold
--0.6 ps at FF (-1.1 ps in shift) at `scan_in[15]` into slice 1 (top-22q:
--19.2 ps). Top-23c is the hand-off; top-21 was until this pass.
+SLVT cells of 58,854 (0.1%). Flat timing on it, with the nets across
+the slices' edges stitched into one parasitic network each
+(`scripts/spef_stitch.py`; before, OpenSTA had left their wire delay
+out, and flat timing read setup +6.8 ps and hold -1.1 ps at `scan_in[15]`):
+hold +20.9 ps at SS and +5.1 ps at FF in every mode, setup -44.2 ps at SS
+(func, bist, tap) at seven SI pins of the top's first scan flops after the
+slices' `scan_out`, on the half-cycle paths from the slices' end latches,
+whose slice-side wire the slice's Liberty view does not see (sign-off reads
++3.9 ps there; `runs/peu/closure.rst`, "Flat timing across the slices'
+edges"). Top-23c is the hand-off; top-21 was until this pass.
 ![peu routed, run top-23c](runs/peu/layout.png)
 
 The top routed (top-23c): the eight slices in blue, the top's flip-flops in
@@ -181,8 +188,8 @@ on the top's final netlist (top-23c), and the project's scan shift, four-state a
 flat timing scripts on the partition's final results.
 
 Open: flat timing across both
-levels (hold -1.1 ps at FF from `scan_in[15]` into slice 1; sign-off with
-the slice's Liberty view reads +5.1 ps), and `tile_cycles`. The top cannot
+levels (setup -44.2 ps at SS on the half-cycle scan paths out of the
+slices' end latches; sign-off with the slice's Liberty view reads +3.9 ps), and `tile_cycles`. The top cannot
 give SIGNOFF PASS while `tile_cycles` stays pending. The README's figures
 are at the commit that last changed it; top-22g's come from commit
 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and top-22p's rounds
