@@ -171,7 +171,8 @@ TOP2_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 TOP2_ECO_KEEP_WIRES ?= 1
 TOP2_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
 TOP2_ECO_SPEF ?= slow $(abspath $(TOP_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP_ECO_RESULTS))/6_final.spef
-TOP2_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_swaps.tcl flow/top/eco_setup.tcl
+TOP2_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_swaps.tcl flow/top/eco_setup.tcl \
+  flow/top/eco_keep_scan_out.tcl
 TOP2_ECO_VT = ASAP7_USE_VT='LVT SLVT RVT' \
   ECO_VT_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
   DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R'
@@ -179,9 +180,37 @@ TOP2_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP
   ECO_SWAP_TCL=$(abspath flow/top/eco_swaps.tcl) ECO_EDIT_TCL=$(abspath flow/top/eco_setup.tcl) ECO_SETUP_MARGIN=10 \
   $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
 
+# The top's third round (top-eco3) starts from the second round's result
+# (top-23c) and takes on the setup misses that flat timing finds once the
+# nets across the slices' edges are stitched (scripts/spef_stitch.py):
+# nine half-cycle paths from the slices' end latches into the top's first
+# scan flops, whose clocks come later through BUFx2 chains
+# (flow/top/eco_skew.tcl gives the reasons and the figures). Its SDC keeps
+# the slices' hold uncertainty but not the scan inputs' extra hold, which
+# came from flat timing before the stitch (flow/top/scan_hold.py). No
+# setup repair (ECO_SETUP_REPAIR=0: on top-23c, with a 10 ps margin, it
+# resized 34 gates at 37 endpoints and gained nothing, and each resize
+# frees its nets' wires); the hold repair keeps 10 ps of setup clear, with
+# a margin of 5 ps. The slices' scan_out nets are held from repair.
+TOP_ECO3_VARIANT ?= eco3
+TOP3_ECO_CORES ?= $(TOP_ECO_CORES)
+TOP3_ECO_AFTER ?= top-eco2
+TOP3_ECO_SDC ?= constraints/peu.sdc flow/top/slice_hold.sdc
+TOP3_ECO_FINAL_SDC ?= $(TOP_ECO_FINAL_SDC)
+TOP3_ECO_HOLD_MARGIN ?= 5
+TOP3_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
+TOP3_ECO_KEEP_WIRES ?= 1
+TOP3_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
+TOP3_ECO_SPEF ?= slow $(abspath $(TOP2_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP2_ECO_RESULTS))/6_final.spef
+TOP3_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_skew.tcl flow/top/eco_keep_scan_out.tcl
+TOP3_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
+  ECO_EDIT_TCL=$(abspath flow/top/eco_skew.tcl) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
+  $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
+
 $(eval $(call eco_round,SLICE,slice-eco,SLICE,base,$(ECO_VARIANT)))
 $(eval $(call eco_round,TOP,top-eco,TOP,base,$(ECO_VARIANT)))
 $(eval $(call eco_round,TOP2,top-eco2,TOP,$(ECO_VARIANT),$(TOP_ECO2_VARIANT)))
+$(eval $(call eco_round,TOP3,top-eco3,TOP,$(TOP_ECO2_VARIANT),$(TOP_ECO3_VARIANT)))
 
 # The extra hold that the top's round asks of each scan input whose hold
 # flat timing reads under 10 ps (flow/top/scan_hold.py gives the reason and

@@ -155,8 +155,13 @@ if {[env_var_exists_and_non_empty ECO_MAX_FANOUT]} {
   set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 }
 log_cmd repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-# setup repair only where the level asks for it (the top)
-if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+# setup repair only where the level asks for it (the top), and not in a
+# round that sets ECO_SETUP_REPAIR to 0, where the margin guards the hold
+# repair alone (the top's third round: on top-23c the setup repair resized
+# 34 gates at 37 endpoints under the margin, which each cost their nets'
+# wires, and gained nothing)
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]
+    && !([info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) eq "0")} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 }
 # Hold repair keeps the setup margin clear as well, as the flow's own repair

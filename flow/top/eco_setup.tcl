@@ -66,23 +66,5 @@ insert_buffer -load_pins $far -buffer_cell BUFx12f_ASAP7_75t_L -location $locati
 puts $report "\nslew: [llength $far] of the 97 loads of $slew_net behind a BUFx12f at\
   [format {(%.1f, %.1f)} {*}$location] um"
 
-# 2
-set kept {}
-foreach slice [get_cells -quiet -filter "ref_name==peu_slice" *] {
-  foreach pin [get_pins -quiet -of_objects $slice -filter "direction==output"] {
-    if {![string match {*/scan_out\[*\]} [get_full_name $pin]]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set_dont_touch $net
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-      set cell [get_cells -of_objects $load]
-      if {[get_property $cell ref_name] eq "peu_slice"} continue
-      set_dont_touch $cell
-    }
-    lappend kept [get_full_name $net]
-  }
-}
-if {[llength $kept] != 64} {
-  error "eco_setup.tcl: [llength $kept] scan_out nets found, not 64 (8 slices, 8 chains each)"
-}
-puts $report "scan_out nets of the slices and their loads held from repair: [llength $kept]"
+# 2: flow/top/eco_keep_scan_out.tcl, which the third round (top-eco3) reads too
+source [file join [file dirname [info script]] eco_keep_scan_out.tcl]
