@@ -136,6 +136,7 @@ $(2): $$($(1)_ECO_AFTER)
 	    && cp $$($(1)_ECO_FROM_RESULTS)/1_2_yosys.v $$($(1)_ECO_FROM_RESULTS)/scan_chains.json $$($(1)_ECO_RESULTS)/ \
 	    && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	    $$(if $$(filter 1,$$($(1)_ECO_KEEP_WIRES)),&& $$(if $$(filter incremental,$$($(1)_ECO_ROUTE)), \
+	      $$(if $$($(1)_ECO_ACCESS_PINS),ECO_INCR_ACCESS_PINS=$$(abspath $$($(1)_ECO_ACCESS_PINS))) \
 	      flow/common/eco_route_incr.sh $$(ECO_INCR_TRIES),flow/common/eco_route_held.sh $$(ECO_HELD_SESSIONS)) \
 	      $$($(1)_ECO_RESULTS) $$($(1)_ECO_ORFS) && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco_fill.tcl) \
 	      RUN_LOG_NAME_STEM=6_eco_fill) \
@@ -202,7 +203,12 @@ TOP3_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 TOP3_ECO_KEEP_WIRES ?= 1
 TOP3_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
 TOP3_ECO_SPEF ?= slow $(abspath $(TOP2_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP2_ECO_RESULTS))/6_final.spef
-TOP3_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_skew.tcl flow/top/eco_keep_scan_out.tcl
+# Pins whose nets the first try of its incremental route frees already
+# (flow/common/eco_route_incr.sh): top-23c's first try and top-23d's stopped
+# with DRT-1231 on the same pin, each after some 90 minutes.
+TOP3_ECO_ACCESS_PINS ?= flow/top/eco3_access_pins.txt
+TOP3_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_skew.tcl flow/top/eco_keep_scan_out.tcl \
+  $(TOP3_ECO_ACCESS_PINS)
 TOP3_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
   ECO_EDIT_TCL=$(abspath flow/top/eco_skew.tcl) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
   $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)

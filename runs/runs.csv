@@ -59,3 +59,4 @@ top-23b,peu,7005006,eco2-stopped-swapped-nets-lost-wires,4.3,,6.8,,,,runs/peu/cl
 top-23c,peu,6f76e14,eco2-incr-signoff-three-parts,3.9,0,5.1,,0,,runs/peu/closure.rst
 top-23c,peu,6f76e14,eco2-incr-signoff-one-run-record,3.9,0,5.1,,0,,runs/peu/signoff.rst
 flat-23c-stitched,peu,9027910,flat-timing-stitched,-44.2,-146.7,5.1,,,,runs/peu/closure.rst
+top-23d,peu,1733b96,eco3-stopped-drt1231-then-end-of-pass,7.7,,5.1,,,,runs/peu/closure.rst

@@ -5,6 +5,10 @@
 # net that the round kept) adds the pin to 6_eco_access_pins.txt, and the
 # next try frees that pin's net too, as the sign-off tool's closing help
 # says ("ECOs"). Any other stop, or the same pin twice, ends the runs.
+# ECO_INCR_ACCESS_PINS, if set, names a file of pins (one a line) whose
+# nets the first try frees already: pins that stopped an earlier round's
+# route, each of which costs a whole try when found anew. A file that is
+# not there, or a line that is not a pin name, stops the runs.
 #
 # usage: eco_route_incr.sh TRIES RESULTS_DIR ORFS-MAKE-COMMAND...
 #   the make command is called with `run` and each try's settings; its
@@ -23,6 +27,18 @@ esac
 script=$(cd "$(dirname "$0")" && pwd)/eco_route_incr.py
 pins=$results/6_eco_access_pins.txt
 rm -f "$results/6_eco_routed.odb" "$pins"
+if [ -n "${ECO_INCR_ACCESS_PINS:-}" ]; then
+  if [ ! -f "$ECO_INCR_ACCESS_PINS" ]; then
+    echo "eco_route_incr.sh: no file $ECO_INCR_ACCESS_PINS (ECO_INCR_ACCESS_PINS)" >&2
+    exit 2
+  fi
+  if grep -qvE '^[^[:space:]#]+/[^[:space:]/]+$' "$ECO_INCR_ACCESS_PINS"; then
+    echo "eco_route_incr.sh: $ECO_INCR_ACCESS_PINS has a line that is not one pin name" >&2
+    exit 2
+  fi
+  cp "$ECO_INCR_ACCESS_PINS" "$pins"
+  echo "eco_route_incr.sh: $(wc -l < "$pins") pins from $ECO_INCR_ACCESS_PINS freed from the first try"
+fi
 for ((try = 1; try <= tries; try++)); do
   out=$results/6_eco_route_incr_$try.out
   "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM="6_eco_route_incr_$try" 2>&1 | tee "$out"

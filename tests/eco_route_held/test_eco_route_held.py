@@ -165,10 +165,17 @@ def incr_case(name, settings=None, pins=None, build=True):
                     {"6_eco_access_pins.txt": pins})
 
 
-def incr_driver(name, plan, tries="3"):
-    """eco_route_incr.sh with the stub in place of the flow; its exit, output and the pins it wrote."""
+def incr_driver(name, plan, tries="3", seed=None):
+    """eco_route_incr.sh with the stub in place of the flow; its exit, output and the pins it wrote.
+    seed: lines of an ECO_INCR_ACCESS_PINS file, or None for no such setting."""
     folder = fresh(name)
     env = dict(os.environ, STUB_PLAN=plan, STUB_RESULTS=folder)
+    env.pop("ECO_INCR_ACCESS_PINS", None)
+    if seed is not None:
+        seed_file = os.path.join(os.path.dirname(folder), f"{name}_seed.txt")
+        with open(seed_file, "w") as handle:
+            handle.write("".join(line + "\n" for line in seed))
+        env["ECO_INCR_ACCESS_PINS"] = seed_file
     result = subprocess.run([INCR_DRIVER, tries, folder, INCR_STUB], env=env, capture_output=True,
                             text=True, timeout=60)
     pins_file = os.path.join(folder, "6_eco_access_pins.txt")
@@ -218,13 +225,16 @@ def incr_cases(failures):
             failures.append(f"{name}: exit {code}, expected a stop with '{message}' ({folder}/incr.log)")
         else:
             print(f"{name}: stopped as expected")
-    for name, plan, tries, want, message, pins in (
+    for name, plan, tries, want, message, pins, *seed in (
             ("incr_driver_retry", "access clean", "3", 0, "routed in try 2", ["b1/A"]),
             ("incr_driver_same_pin", "access access", "3", 1, "stopped on b1/A again", ["b1/A"]),
             ("incr_driver_other", "crash", "3", 1, "without DRT-1231", []),
             ("incr_driver_last_try", "access clean", "1", 1, "no route after 1 tries", ["b1/A"]),
-            ("incr_driver_bad_count", "clean", "0", 2, "TRIES must be a positive count", [])):
-        code, text, got = incr_driver(name, plan, tries)
+            ("incr_driver_bad_count", "clean", "0", 2, "TRIES must be a positive count", []),
+            ("incr_driver_seeded", "clean", "1", 0, "1 pins from", ["b5/A"], ["b5/A"]),
+            ("incr_driver_seed_then_new", "access clean", "3", 0, "routed in try 2", ["b5/A", "b1/A"], ["b5/A"]),
+            ("incr_driver_seed_garbled", "clean", "1", 2, "not one pin name", [], ["b5/A extra"])):
+        code, text, got = incr_driver(name, plan, tries, *seed)
         if code != want or message not in text or got != pins:
             failures.append(f"{name}: exit {code} and pins {got}, expected {want} with '{message}' and {pins}: "
                             f"{text.strip()[-300:]}")

@@ -189,12 +189,17 @@ flat timing scripts on the partition's final results.
 
 Open: flat timing across both
 levels (setup -44.2 ps at SS on the half-cycle scan paths out of the
-slices' end latches; sign-off with the slice's Liberty view reads +3.9 ps), and `tile_cycles`. The top cannot
+slices' end latches; sign-off with the slice's Liberty view reads +3.9 ps;
+`make top-eco3` takes them on with later clocks at the nine flops, and
+its first run, top-23d, was stopped in its route at the end of this pass,
+`runs/peu/closure.rst`, "Top-23d"), and `tile_cycles`. The top cannot
 give SIGNOFF PASS while `tile_cycles` stays pending. The README's figures
 are at the commit that last changed it; top-22g's come from commit
 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and top-22p's rounds
 from 0038535's, top-22o's from 86f1ba8's, top-22q's from f6de54d's and
-top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`).
+top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`), top-23c's
+sign-off in one run from e3447ba's, its flat timing with the stitch
+(flat-23c-stitched) from 9027910's scripts and top-23d from 1733b96's.
 
 ## Using it
 
@@ -213,6 +218,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
 | `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); the make target has not been run end to end (its runs, top-22j to top-22q, were scratch copies) |
 | `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`) |
+| `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
 | `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
