@@ -170,13 +170,15 @@ session of ``scripts/flat_timing.tcl``. The session reads the corner's
 Liberty of all three flavours and the fakeram views, reads every level's
 netlist and links the top through them, so that the top and all eight
 copies of the partition are timed cell by cell. It reads the partition's
-SPEF once for each copy with ``read_spef -path u_slice<k>``, then the top's
-SPEF, and then the SDC with ``SIGNOFF_MODE`` set to the mode, as signoff
+SPEF once for each copy with ``read_spef -path u_slice<k>``, then a copy of
+the top's SPEF in which every net that reaches a partition pin also holds
+the partition's port net behind that pin (``scripts/spef_stitch.py``,
+written once for each corner), and then the SDC with ``SIGNOFF_MODE`` set to the mode, as signoff
 sets it. The clocks are propagated, with on-chip variation, recovery,
 removal and clock gating checks as in signoff. Setup and hold are reported,
 and any negative slack fails.
 
-Four details keep the session equal to signoff's own timing.
+Five details keep the session to signoff's own timing, or to the wires where the partition's Liberty view cannot follow them.
 
 * The SPEF is read again after the SDC. The SDC asks for the mean clock
   arrival, and the timer then keeps each net's reduced model, which a load
@@ -192,8 +194,16 @@ Four details keep the session equal to signoff's own timing.
 * A name in the SDC that matches nothing fails the session, as does a
   driver with a load and no parasitics, a cell other than a tap, filler or
   decap that links as a black box, and a mode without a constrained path.
-  Nets that cross a partition's edge are annotated in part by each SPEF and
-  are not counted as missing.
+* A net that crosses a partition's edge is timed from the top net's
+  parasitic network alone, so the partition side must be on it: until the
+  stitch, the loads inside the partition were left off that network
+  ("partially unannotated drivers") and got no wire delay, which made hold
+  at the scan inputs read worse (103.6 ps of wire into ``u_slice1`` left
+  out at ``scan_in[15]``), and setup on the half-cycle paths out of the
+  partitions' end latches better, than the wires give (top-23c, ``runs/peu/closure.rst``, "Flat timing across the slices'
+  edges"). A session with any such driver left now fails, as does a
+  stitch that meets a port net joining two ports, a partition pin without
+  a port net, or units that differ between the files.
 
 Two differences remain. In flat timing the port budgets of ``peu.sdc``
 count from the register nearest the mean arrival of all registers, those

@@ -198,7 +198,7 @@ are at the commit that last changed it; top-22g's come from commit
 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and top-22p's rounds
 from 0038535's, top-22o's from 86f1ba8's, top-22q's from f6de54d's and
 top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`), top-23c's
-sign-off in one run from e3447ba's, its flat timing with the stitch
+sign-off in one run from be941e8's, its flat timing with the stitch
 (flat-23c-stitched) from 9027910's scripts and top-23d from 1733b96's.
 
 ## Using it
