@@ -60,3 +60,5 @@ top-23c,peu,6f76e14,eco2-incr-signoff-three-parts,3.9,0,5.1,,0,,runs/peu/closure
 top-23c,peu,6f76e14,eco2-incr-signoff-one-run-record,3.9,0,5.1,,0,,runs/peu/signoff.rst
 flat-23c-stitched,peu,9027910,flat-timing-stitched,-44.2,-146.7,5.1,,,,runs/peu/closure.rst
 top-23d,peu,1733b96,eco3-stopped-drt1231-then-end-of-pass,7.7,,5.1,,,,runs/peu/closure.rst
+top-23e,peu,716120b,eco3-incr-signoff-one-run-record,9.0,0,4.6,,0,,runs/peu/signoff.rst
+flat-23e,peu,716120b,flat-timing-stitched,8.9,0,4.6,,,,runs/peu/closure.rst

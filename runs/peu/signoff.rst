@@ -1,11 +1,71 @@
 Sign-off of the top
 ===================
 
+Top-23e
+-------
+
+Top-23e, the third ECO round on the routed top (``closure.rst``,
+"Top-23e: the third round routed and signed off"), is the hand-off. Its
+sign-off ran in one run with ``--record`` (``signoff run signoff/peu.toml
+-j 12 --record --out build/signoff/peu-23e -D
+top=build/flow/peu/results/asap7/peu/eco3 -D
+top_db=build/flow/peu/results/asap7/peu/eco3/6_final.odb``, 38 minutes,
+excerpt ``signoff_23e_excerpt.txt``): ``SIGNOFF OPEN peu (not signed off):
+28 passed; open: goals``. Every check passes but ``goals``, whose one miss
+is the pending ``bench_tile_cycles`` (32,768 against 16,384). ``drc``
+passes (3 items) on the 422 windows that the tool draws, with the markers
+of the 18 rules that the tool leaves unjudged not counted, as on top-23c.
+The run wrote its 15 figures to ``runs/signoff.csv`` (setup 8.977 ps, hold
+4.586 ps, 216.166 mW, cell area 7,583.45 um2, wire 734,776 um), in place
+of top-23c's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-23e
+   * - slack
+     - setup +9.0 ps at SS, +82.3 ps at TT, +99.1 ps at FF (func, bist,
+       tap), +745.2 ps at SS in shift; hold +20.9 ps at SS, +13.4 ps at TT,
+       +4.6 ps at FF in every mode
+   * - clocks
+     - every item passes; the run's figures: ``port_skew_ns`` 0.0613,
+       ``clock_slew_ps`` 50.5
+   * - electrical
+     - passes (25 items): no pin over its slew or capacitance limit
+   * - power, ir
+     - 216.2 mW; 1.89% drop on VDD and 1.79% on VSS (limit 1.9%), from the
+       50 um bump array, each slice a 25.5 mW macro (estimates)
+   * - goals
+     - open: ``bench_tile_cycles`` 32,768 against the locked 16,384 (the
+       limit misstates the requirements; pending); ``bench_bist_cycles``
+       2,726 passes
+   * - drc
+     - passes
+   * - record
+     - 15 figures written to ``runs/signoff.csv``
+   * - every other check
+     - passes: lock, size, design, bench, coverage, mutants (the same two
+       survivors), gatesim, equiv, rtl, placement, macros, grid, routing,
+       lvs, corners, parasitics, sdc, exceptions, levels, structure,
+       crossings, constrained
+
+The project's scripts on top-23e's final netlist: ``make flat-timing-top
+SCRIPTS_TOP_SIGNOFF=build/signoff/peu-23e`` passes (setup +8.9 ps at SS,
+hold +20.9 ps at SS and +4.6 ps at FF in every mode; ``flat_timing.txt``);
+``make scan-shift-top SCRIPTS_TOP_SIGNOFF=build/signoff/peu-23e`` passes
+(68 chains of 788 to 795 flops, each delivering after exactly its
+length); ``make xprop-netlist SCRIPTS_TOP_SIGNOFF=build/signoff/peu-23e``
+passes (the top's 7 control outputs known in every sample after reset);
+and the target check (``scripts/check_targets.py`` with ``make
+top-targets-final``'s arguments) passes, with SLVT at 0.1% (45 of 58,876
+cells) and signal wire on M2 to M7.
+
 Top-23c
 -------
 
 Top-23c, the second ECO round on the routed top (``closure.rst``, "Top-23a
-to top-23c"), is the hand-off. Its sign-off ran in three parts side by
+to top-23c"), was the hand-off until top-23e. Its sign-off ran in three parts side by
 side, each with its own output folder, all with ``-D top=<scratch
 results> -D top_db=<scratch results>/6_final.odb`` and without
 ``--record``:
