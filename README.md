@@ -20,135 +20,89 @@ cells in grey, ports on the south edge.
 
 ## Status
 
-**Partition signed off; the top handed off as top-23c, the second ECO round on the routed top, whose sign-off run in one piece with `--record` passes every check but `goals` (SIGNOFF OPEN on the misstated throughput limit alone); flat timing, which now stitches the nets across the slices' edges, misses setup by 44.2 ps on the half-cycle scan paths out of the slices' end latches.** Figures come from the runs
-named beside them (`runs/runs.csv`, with a record of each run under
-`runs/`); the README itself is current at the commit that last changed it.
+**Partition signed off (SIGNOFF PASS, slice-14-eco). The top is handed
+off as top-23e, the third ECO round on the routed top: its sign-off in
+one run with `--record` passes 28 checks and stays open on `goals` alone,
+the misstated throughput limit (SIGNOFF OPEN); flat timing across both
+levels passes.** Figures come from the runs named beside them
+(`runs/runs.csv`, with a record of each run under `runs/`); the README
+itself is current at the commit that last changed it.
 
-The partition gives SIGNOFF PASS (slice-14-eco, `runs/peu_slice/signoff.rst`):
-slice-14 routed to GDS and then put through the scripted ECO round on the
-routed database (`flow/eco.mk`), which mended the one pin over its
-capacitance limit and raised hold at FF from +3.8 to +11.3 ps with 1,709
-hold buffers. Setup is +63.6 ps at SS, IR drop 0.42%, DRC and router
-markers 0, coverage 100% of lines and branches, mutants 28 of 30. The
-project's own scripts pass on its final netlist: scan shift through all 8
-chains (696 and 697 flops), the four-state run, flat timing equal to
-sign-off's (+63.6 / +11.3 ps) and the floorplan and scan targets.
+The partition (slice-14-eco, `runs/peu_slice/signoff.rst`): slice-14
+routed to GDS and then put through the scripted ECO round on the routed
+database (`flow/eco.mk`), which mended the one pin over its capacitance
+limit and raised hold at FF from +3.8 to +11.3 ps with 1,709 hold
+buffers. Setup is +63.6 ps at SS, IR drop 0.42%, DRC and router markers
+0, coverage 100% of lines and branches, mutants 28 of 30. The project's
+own scripts pass on its final netlist: scan shift through all 8 chains
+(696 and 697 flops), the four-state run, flat timing equal to sign-off's
+(+63.6 / +11.3 ps) and the floorplan and scan targets.
 
-The top (top-21) is built on that slice's views and routed to GDS with no
-router marker. Top-19 (`runs/peu/route.rst`) found the floorplan and
-routing fixes; top-20a, top-20b and top-21 (`runs/peu/closure.rst`) took on
-its sign-off misses in the clock tree stage: timing repair no longer clones
-gates (it had left five without a clock), the `scan_out` end latches have
-clock nets of their own balanced by their falling edge, the gates whose
-enables come from input ports drive their registers directly as ICGx5 (the
-stream output's two 30 ps late), the balance probes each item with one
-buffer before it counts the rest, the constraints are read again after the
-balance, and repair aims 20 ps clear of hold and 25% clear of slew, 45 ps
-more at the slices' pins. Top-21's sign-off run in one piece
-(`runs/peu/signoff.rst`): structure, crossings, constrained, electrical,
-IR (1.89% at 216 mW, limit 1.9%), DRC, gatesim, equivalence, LVS and the
-rest pass. Open: one setup endpoint at -0.05 ps and one hold endpoint at
--14.6 ps (SS) / -11.7 ps (FF), both for the ECO round on the routed top,
-which has not been run; 34 end latches clocked 276 ps early, since the
-tree stage copied two of their trunk buffers past the delay chain; and the
-TAP's clock tree at 95.8 ps of slew at TT (limit 60 ps). The project's
-scripts on the top's final netlist: scan shift passes through all 68
-chains; flat timing across both levels reads setup -0.1 ps (as sign-off)
-and hold -30.1 ps from `scan_in` into the slices' first flops, which the
-slice's Liberty view does not show (`runs/peu/flat_timing.txt`).
+The top (top-23e, `runs/peu/signoff.rst`, excerpt
+`runs/peu/signoff_23e_excerpt.txt`): setup +9.0 ps at SS, +82.3 ps at TT
+and +99.1 ps at FF; hold +20.9 ps at SS, +13.4 ps at TT and +4.6 ps at
+FF, in every mode; no slew, capacitance or clock miss; IR 1.89% at
+216.2 mW (limit 1.9%); LVS, gatesim, equivalence, routing and DRC pass;
+45 SLVT cells of 58,876 (0.1%). The project's scripts on its final
+netlist: flat timing passes (setup +8.9 ps, hold +4.6 ps,
+`runs/peu/flat_timing.txt`), scan shift through all 68 chains, the
+four-state run and the target check pass.
 
-The ECO round on the routed top (`make top-eco`, `runs/peu/closure.rst`)
-keeps every wire that it has no reason to move (`ECO_KEEP_WIRES`) and
-destroys the wires of the nets whose pins changed or moved. Those nets
-were first routed in a session with every other net held as special
-wiring (`flow/common/eco_route_held.py`, top-22j to top-22o): top-22m
-met hold and every clock item in sign-off, but `routing` and `drc` failed
-on corner-to-corner spacing, since the router's rule check reports nothing
-between plain nets and special wiring (tested on top-22m's DEF: 7, 4 and 7
-markers in three boxes with every net plain, none with the wires held).
-The round now routes with the detailed router's own incremental mode
-(`ECO_ROUTE=incremental`, `flow/common/eco_route_incr.py`): every kept
-wire stays a plain routed net, the router's first passes route only the
-nets without wire, and its rules are checked against everything. Before
-the route, kept nets whose wire overlaps a pin's sliver past a router
-worker box's edge are freed too, since one such pin stopped the first
-trial with DRT-1231; a try that still stops so is run again with that
-pin's net freed (`flow/common/eco_route_incr.sh`). The round's clock nets
-take M6 and M7 in its own incremental global route (`ECO_CLOCK_LAYERS`).
-Top-22p (the route of top-22m's round, scratch script; clock nets on the
-flow's M4 to M7) routed to 0 violations in eight passes and gave SIGNOFF
-OPEN with 27 checks passed and none failed outright: `routing` and `drc`
-pass, setup -6.7 ps, hold -14.4 ps at FF and the port registers' spread
-57.6 ps at the end latches, whose clock nets were on M4
-(`runs/peu/eco_22p_excerpt.txt`). Top-22q, the round as `make top-eco`
-runs it (commit f6de54d's scripts from a scratch script), routed to 0 in
-seven passes (2 h 26 min at 7 threads, 993 of 53,670 other kept wires
-changed). Its sign-off as an evaluation (`runs/peu/eco_22q_excerpt.txt`):
-SIGNOFF FAIL; hold met in every mode and corner (+4.8 ps at FF), `routing`,
-`drc`, LVS and IR passing, the end latches within the spread; setup
--5.9 ps at SS over six endpoints (the slice's `scan_out[0]` into
-`u_distribution/g_stage[0].data[140]`, a path that top-22m and top-22p
-missed by 4.7 and 6.7 ps), 21 loads of one 97-load net in
-`u_scheduler` at up to 333 ps of slew at FF (limit 320 ps; the script had
-freed the net for three pins on slivers, and its new route, of the same
-length, gained 69 ps), and one port register 0.07 ps outside the clock
-spread. Flat timing on it: setup -1.8 ps, hold -3.4 ps at SS and -19.2 ps
-at FF (`scan_in[15]` into slice 1). Routing every net again instead
-(top-22g) moved slack by some 20 ps either way.
-The second round (`make top-eco2`, `runs/peu/closure.rst`, "Top-23a to
-top-23c") takes on top-22q's misses without moving a kept wire where it
-can: setup by 46 swaps in place (45 cells LVT to SLVT on the worst paths,
-chosen by `flow/common/eco_vt.tcl`, and one leaf clock buffer to RVT for
-the port registers' spread; the flavours share every routing-layer and cut
-shape, which the script checks), the 97-load net's far 53 loads behind a
-buffer of their own, 60 hold buffers for the scan inputs' margins of
-`flow/top/scan_hold2.sdc` (from flat timing of top-22q), and the
-constraints read again once the wires are read, since the port budgets
-count from the registers' mean clock arrival (read before the SPEF, the
-round had timed the stream ports 6 ps too well). Its incremental route
-freed 588 kept nets near the 134 routed ones, stopped once on DRT-1231 at
-a pin outside that area and routed to 0 violations in its second try
-(85 minutes at 7 threads). Sign-off of top-23c (`runs/peu/signoff.rst`),
-first in three runs and then in one run with `--record`
-(`build/signoff/peu-23c-full`, excerpt `runs/peu/signoff_23c_full_excerpt.txt`):
-28 checks pass, `drc` among them (on the 422 of the die's 2,106 windows
-that the tool draws; 312,186 markers in 18 rules that the tool leaves
-unjudged, as stock blocks break them too), and `goals` stays open on `tile_cycles` alone
-(SIGNOFF OPEN). `slack` and `clocks` passed every item in the first
-runs and asked for their pending rows to go, which are removed. Setup +3.9 ps at SS, hold
-+5.1 ps at FF, no slew, capacitance or clock miss, IR and LVS pass, 45
-SLVT cells of 58,854 (0.1%). Flat timing on it, with the nets across
-the slices' edges stitched into one parasitic network each
-(`scripts/spef_stitch.py`; before, OpenSTA had left their wire delay
-out, and flat timing read setup +6.8 ps and hold -1.1 ps at `scan_in[15]`):
-hold +20.9 ps at SS and +5.1 ps at FF in every mode, setup -44.2 ps at SS
-(func, bist, tap) at seven SI pins of the top's first scan flops after the
-slices' `scan_out`, on the half-cycle paths from the slices' end latches,
-whose slice-side wire the slice's Liberty view does not see (sign-off reads
-+3.9 ps there; `runs/peu/closure.rst`, "Flat timing across the slices'
-edges"). Top-23c is the hand-off; top-21 was until this pass.
-![peu routed, run top-23c](runs/peu/layout.png)
+How the top got there (`runs/peu/route.rst`, `runs/peu/closure.rst`):
 
-The top routed (top-23c): the eight slices in blue, the top's flip-flops in
+- Top-19 to top-21: the floorplan and routing fixes, then the clock tree
+  stage's fixes (no gate cloning, the `scan_out` end latches on clock
+  nets of their own balanced by their falling edge, ICGx5 gates driving
+  the port-enabled registers directly, the constraints read again after
+  the balance, repair 20 ps clear of hold and 25% clear of slew). Top-21's
+  sign-off missed setup by 0.05 ps and hold by 14.6 ps, with the end
+  latches 276 ps early and the TAP tree at 95.8 ps of slew.
+- `make top-eco` (top-22g to top-22q): an ECO round on the routed top
+  that keeps every wire it has no reason to move and routes the changed
+  nets with the detailed router's own incremental mode
+  (`flow/common/eco_route_incr.py`); kept nets over a pin's sliver past a
+  worker box's edge are freed first, and a try that stops with DRT-1231
+  runs again with that pin's net freed (`flow/common/eco_route_incr.sh`).
+  Top-22q met hold and every clock item and missed setup by 5.9 ps.
+- `make top-eco2` (top-23c): 46 swaps in place (45 cells to SLVT on the
+  worst paths, one clock buffer to RVT), a 97-load net split, 60 hold
+  buffers at the scan inputs. Sign-off: every check but `goals` passes
+  (setup +3.9 ps, hold +5.1 ps). Flat timing, once the nets across the
+  slices' edges were stitched into one parasitic network each
+  (`scripts/spef_stitch.py`; OpenSTA had left the slice side's wire delay
+  out), missed setup by 44.2 ps on nine half-cycle scan paths out of the
+  slices' end latches, whose slice-side wire the slice's Liberty view does
+  not see.
+- `make top-eco3` (top-23e): those nine top flops take a later clock
+  through 20 BUFx2 in chains of 1 to 4 (`flow/top/eco_skew.tcl`), sized
+  in the round's timing to the flat deficit plus 10 ps. The route
+  freed, from its first try, the pin that had stopped top-23c's and
+  top-23d's first tries (`flow/top/eco3_access_pins.txt`), and routed to 0
+  violations in 85 minutes at 7 threads. The nine pins went from -44.2 to
+  +3.9 ps to +14.5 to +25.1 ps in flat timing.
+
+![peu routed, run top-23e](runs/peu/layout.png)
+
+The top routed (top-23e): the eight slices in blue, the top's flip-flops in
 red in the spine, the west strip and the east column, and the south-edge
 pins in orange in the mouths of the channels.
 
 | target (the specification's) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: +3.9 ps routed and extracted, every mode and corner | slice-14-eco, top-23c | met at both levels |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: +20.9 ps at SS, +13.6 ps at TT, +5.1 ps at FF, every mode | slice-14-eco, top-23c | met at both levels |
+| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: +9.0 ps routed and extracted, every mode and corner; flat timing across both levels +8.9 ps | slice-14-eco, top-23e | met at both levels |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: +20.9 ps at SS, +13.4 ps at TT, +4.6 ps at FF, every mode, the same in flat timing | slice-14-eco, top-23e | met at both levels |
 | TCK | 50 MHz, asynchronous | constrained in every mode; crossing bounded by set_max_delay | early runs | constrained |
-| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; the top's sign-off runs (three, see above) pass in all four | slice-14-eco, top-23c | met |
+| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; the top's sign-off run passes in all four | slice-14-eco, top-23e | met |
 | operand and result port budgets | 470 ps | in the SDC by sign-off's mean clock arrival | early run | constrained |
 | command link budget | 380 ps | as above | early run | constrained |
 | TAP pin budget | 40% of TCK | as above | early run | constrained |
 | partition utilization | 52% | 51.9% placed, 54.6% routed after the ECO round | slice-14-eco | met |
 | channels between partitions | at most 12 um | 10.0 um | top-6 | met |
-| SLVT share | at most 25% of cells | partition 0% (LVT only); top 45 of 58,854 placed cells (0.1%, `make top-targets-final`'s count), from the second round's swaps (and one RVT clock buffer) | slice-14-eco, top-23c | met |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-23c | met |
-| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-23c | met |
-| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-23c, slice-14-eco | met |
-| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-23c | met |
+| SLVT share | at most 25% of cells | partition 0% (LVT only); top 45 of 58,876 placed cells (0.1%, `make top-targets-final`'s count), from the second round's swaps (and one RVT clock buffer) | slice-14-eco, top-23e | met |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-23e | met |
+| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-23e | met |
+| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-23e, slice-14-eco | met |
+| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-23e | met |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
 | cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
 
@@ -180,26 +134,31 @@ review table with the second review's six cases (`doc/design_review.rst`),
 the Murphi models of the scheduler protocol and the basis refill, the full
 RTL of both levels, the testbench and reference model, constraints of the
 four modes at both levels, the partition signed off (SIGNOFF PASS,
-slice-14-eco) with its views for the top, the top routed to GDS with a
-sign-off run in one piece (top-21) and its second ECO round (top-23c), the
-hand-off, passing every sign-off check but `goals` in one run with
-`--record`, the scan shift through all 68 chains
-on the top's final netlist (top-23c), and the project's scan shift, four-state and
-flat timing scripts on the partition's final results.
+slice-14-eco) with its views for the top, the top routed to GDS and put
+through three ECO rounds on the routed database; the hand-off (top-23e)
+passing every sign-off check but `goals` in one run with `--record`, flat
+timing across both levels, the scan shift through all 68 chains, the
+four-state run and the target check on its final netlist; and the same
+scripts on the partition's final results.
 
-Open: flat timing across both
-levels (setup -44.2 ps at SS on the half-cycle scan paths out of the
-slices' end latches; sign-off with the slice's Liberty view reads +3.9 ps;
-`make top-eco3` takes them on with later clocks at the nine flops, and
-its first run, top-23d, was stopped in its route at the end of this pass,
-`runs/peu/closure.rst`, "Top-23d"), and `tile_cycles`. The top cannot
-give SIGNOFF PASS while `tile_cycles` stays pending. The README's figures
-are at the commit that last changed it; top-22g's come from commit
-7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and top-22p's rounds
-from 0038535's, top-22o's from 86f1ba8's, top-22q's from f6de54d's and
-top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`), top-23c's
-sign-off in one run from be941e8's, its flat timing with the stitch
-(flat-23c-stitched) from 9027910's scripts and top-23d from 1733b96's.
+Open:
+
+- `tile_cycles` (pending): the locked limit keeps the two-MAC figure
+  (below). The top cannot give SIGNOFF PASS while it stays pending.
+- `make top-eco`, `top-eco2` and `top-eco3` have not run one after the
+  other from a clean build: top-22q, top-23c and top-23e each started from
+  the round before's results in a scratch folder (`runs/peu/closure.rst`).
+  `make -n signoff` on a clean clone names the whole chain, the partition
+  through its ECO round and views, the top through its three rounds, and
+  no path outside the checkout.
+
+The README's figures are at the commit that last changed it; top-22g's
+come from commit 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and
+top-22p's rounds from 0038535's, top-22o's from 86f1ba8's, top-22q's from
+f6de54d's and top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`),
+top-23c's sign-off in one run from be941e8's, its flat timing with the
+stitch (flat-23c-stitched) from 9027910's scripts, and top-23e, its
+sign-off and flat timing (flat-23e) from 716120b's.
 
 ## Using it
 
@@ -218,7 +177,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
 | `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); the make target has not been run end to end (its runs, top-22j to top-22q, were scratch copies) |
 | `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`) |
-| `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only |
+| `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only; the route frees the nets of the pins in `flow/top/eco3_access_pins.txt` from its first try. Its result is the top's hand-off |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
 | `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
