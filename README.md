@@ -148,6 +148,12 @@ Open:
 - `make top-eco`, `top-eco2` and `top-eco3` have not run one after the
   other from a clean build: top-22q, top-23c and top-23e each started from
   the round before's results in a scratch folder (`runs/peu/closure.rst`).
+  The edit steps of rounds 1 and 2, run again at commit 194b968 with the
+  commands that `make -n` prints, gave the same bytes as top-22q's and
+  top-23c's (the database before the route, the changed nets, the SDC);
+  their routes, about two and a half hours each, were not run again. The
+  partition's ECO round, run again in full the same way, gave the same
+  layout as slice-14-eco (DEF and netlist byte for byte).
   `make -n signoff` on a clean clone names the whole chain, the partition
   through its ECO round and views, the top through its three rounds, and
   no path outside the checkout.
