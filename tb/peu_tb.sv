@@ -278,6 +278,11 @@ module peu_tb;
     status = captured[73:0];
   endtask
 
+  // Edge times are sums of reals, so they are compared to well inside the 1 ps precision
+  function automatic bit same_edge(real actual_ps, real predicted_ps);
+    return actual_ps - predicted_ps < 0.01 && predicted_ps - actual_ps < 0.01;
+  endfunction
+
   function automatic string status_text(logic [73:0] status);
     return $sformatf("DONE %b REFUSED %b FAIL %018x", status[0], status[1], status[73:2]);
   endfunction
@@ -520,8 +525,8 @@ module peu_tb;
           hold_reset(16);
         end
       join
-      if (u_tap.update_ps != update_ps)
-        fail($sformatf("bench: START update at %0.0f ps, predicted %0.0f ps", u_tap.update_ps, update_ps));
+      if (!same_edge(u_tap.update_ps, update_ps))
+        fail($sformatf("bench: START update at %0.3f ps, predicted %0.3f ps", u_tap.update_ps, update_ps));
       clocks(40);
       select(IR_STATUS);
       read_status(status);
@@ -547,8 +552,8 @@ module peu_tb;
           hold_reset(16);
         end
       join
-      if (u_tap.capture_ps != capture_ps)
-        fail($sformatf("bench: capture at %0.0f ps, predicted %0.0f ps", u_tap.capture_ps, capture_ps));
+      if (!same_edge(u_tap.capture_ps, capture_ps))
+        fail($sformatf("bench: capture at %0.3f ps, predicted %0.3f ps", u_tap.capture_ps, capture_ps));
       if (status[1] != 1'b0)
         fail($sformatf("[cycle %0d] REFUSED read 1 with rst_n falling %0d cycles before Capture-DR", cycle, offset));
       if (offset >= 16 && status[73:2] != {72{1'b1}})
@@ -664,8 +669,8 @@ module peu_tb;
           update_cycle = cycle;
         end
       join
-      if (u_tap.update_ps != update_ps)
-        fail($sformatf("bench: START update at %0.0f ps, predicted %0.0f ps", u_tap.update_ps, update_ps));
+      if (!same_edge(u_tap.update_ps, update_ps))
+        fail($sformatf("bench: START update at %0.3f ps, predicted %0.3f ps", u_tap.update_ps, update_ps));
       select(IR_STATUS);
       u_tap.poll_bit0(60, found, polls);
       u_tap.scan_dr('0, 2, captured);
@@ -928,7 +933,7 @@ module peu_tb;
         engine_delay_max = 40;
         engine_slow_serial = 1;
         engine_slow_delay = 600;
-        cycle_limit = 40000;
+        cycle_limit = 90000;
         test_completions();
       end
       "resets": begin

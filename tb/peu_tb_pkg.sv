@@ -5,7 +5,7 @@ package peu_tb_pkg;
   localparam int SLOT_WORDS = UNITS * 256 * 8;
   localparam int CASE_WORDS = 1 << 16;
   localparam int MAX_CONFIGS = 8;
-  localparam int MAX_PROGRAMS = 32;
+  localparam int MAX_PROGRAMS = 256;
   localparam int MAX_SEGMENTS = 8;
   localparam int CONFIG_WORDS = 8 * (4 + 32 + 256 + 12);
 
@@ -132,6 +132,13 @@ package peu_tb_pkg;
       length = int'(case_words[index][31:0]);
       if (kind == int'(REC_END))
         break;
+      if ((kind == int'(REC_CONFIG) && number >= MAX_CONFIGS) ||
+          ((kind == int'(REC_PROGRAM) || kind == int'(REC_COMMANDS)) && number >= MAX_PROGRAMS) ||
+          (kind == int'(REC_STATUS) && length > MAX_PROGRAMS) || (kind == int'(REC_SEGMENT) && number >= MAX_SEGMENTS)) begin
+        fail($sformatf("case %s: record %02x number %0d length %0d exceeds the bench's tables", path, kind, number,
+                       length));
+        break;
+      end
       case (kind)
         int'(REC_CONFIG): begin
           config_base[number] = index + 1;

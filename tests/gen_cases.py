@@ -311,6 +311,37 @@ def set_sweep_program(pairs=15):
     return words
 
 
+def record_program(tag, slot, polarity):
+    """Products that hold tags 0 to tag - 1, a RESCALE on tag `tag` that reads `slot` into slot x,
+    a write of `slot` that must wait for that tag while the engine holds every completion, and a
+    RESCALE of x. The commands show the level and scale that `slot` and the tag's record hold,
+    and the write shows the record's reader set. Polarity 1 sets the bitwise complements of
+    polarity 0's level, scale and x, so that each stored bit is seen at 0 and at 1."""
+    i = ref.instruction
+    level = 2 + slot * 11 % 28
+    scale = (slot * 23 + 5) % 64
+    copy = (slot + 16) % 32
+    if polarity:
+        level, scale, copy = 31 - level, 63 - scale, 31 - copy
+    free = [s for s in range(32) if s not in (slot, copy)]
+    source, reader = free[0], free[1]
+    words = [i(ref.OP_SET, slot, level=level, scale=scale), i(ref.OP_SET, source, level=3, scale=1)]
+    words += [i(ref.OP_MUL, free[2 + n], source, source) for n in range(tag)]
+    words += [i(ref.OP_RESCALE, copy, slot), i(ref.OP_MUL, slot, source, source), i(ref.OP_RESCALE, reader, copy)]
+    return words
+
+
+def record_sweep():
+    """Every slot read on each of tags 8 to 10, and two slots on each other tag."""
+    sweep = []
+    for tag in range(16):
+        if 8 <= tag <= 10:
+            sweep += [(tag, slot, slot // 2 % 2 if tag == 10 else tag % 2) for slot in range(32)]
+        else:
+            sweep += [(tag, (7 * tag + 3) % 32, 0), (tag, (7 * tag + 3) % 32, 1)]
+    return sweep
+
+
 def completions():
     case = Case("completions", 606)
     c = case.config(random_config(case.rng))
@@ -338,6 +369,10 @@ def completions():
     low_reader = case.program(reader_program(2))
     high_reader = case.program(reader_program(13))
     set_sweep = case.program(set_sweep_program())
+    records = []
+    for tag, slot, polarity in record_sweep():
+        records += [("hold", tag + 1, 40), ("program", case.program(record_program(tag, slot, polarity))),
+                    ("wait_status", len(case.programs) - 1)]
     case.segment([("init", 0, 32, c, 66), ("settings", 1, 1), ("cfg", ref.PKT_MODULI, c, 0),
                   ("cfg", ref.PKT_STEP, c, 0), ("commit",), ("program", hazard), ("cpl_inject",),
                   ("operands",), ("wait_status", hazard),
@@ -351,7 +386,8 @@ def completions():
                   ("wait_status", after),
                   ("hold", 3, 300), ("program", low_reader), ("wait_status", low_reader),
                   ("hold", 14, 300), ("program", high_reader), ("wait_status", high_reader),
-                  ("engine", 100, 1, 1, 8), ("program", set_sweep), ("wait_status", set_sweep), ("end",)])
+                  ("engine", 100, 1, 1, 8), ("program", set_sweep), ("wait_status", set_sweep),
+                  ("engine", 100, 4, 40, 0)] + records + [("end",)])
     return case
 
 
