@@ -114,7 +114,7 @@ Runs
      - a four-limb baby-step job with random ``m_axis`` stalls and source gaps, a 3,000-cycle stall with positions in flight, a 1,000-cycle stall in mid limb tile, a 2,600-cycle stall across a limb-tile boundary with the source always valid, and 8,000 cycles in which one result beat leaves every 200 cycles; then a linear job of two tiles and four limbs
      - R5, S1
    * - completions
-     - out-of-order and late completions with an engine that reads its operands when it completes; alignment that waits for outstanding readers; read-then-write pairs of one slot behind unrelated products on up to nine tags; a write of a slot whose reader holds tag 2, and one whose reader holds tag 13, while the engine holds every completion; SETs issued while a product is outstanding, with completion delays swept over eight cycles so that one lands in the cycle of a SET; a LIN whose source is a delayed product, and a MUL on a LIN's result while its last beats wait on ``m_axis``; 16 tags outstanding; an unmatched completion; scale wrap, levels 0 and 31; a one-beat program after a three-beat one; the SCALE, LEVEL and BAD_INSTR exits; a job after a program that stopped with a permit pending
+     - out-of-order and late completions with an engine that reads its operands when it completes; alignment that waits for outstanding readers; read-then-write pairs of one slot behind unrelated products on up to nine tags; a write of a slot whose reader holds tag 2, and one whose reader holds tag 13, while the engine holds every completion; SETs issued while a product is outstanding, with completion delays swept over eight cycles so that one lands in the cycle of a SET; a LIN whose source is a delayed product, and a MUL on a LIN's result while its last beats wait on ``m_axis``; 16 tags outstanding; an unmatched completion; scale wrap, levels 0 and 31; a one-beat program after a three-beat one; the SCALE, LEVEL and BAD_INSTR exits; a job after a program that stopped with a permit pending; a sweep of 122 short programs, each a RESCALE on one tag that reads one slot and a write of that slot behind it, which shows every slot's stored level and scale and tags 8 to 10's whole records at the ports, with each bit seen at 0 and at 1
      - R6, S3, S6
    * - resets
      - ``rst_n`` alone in a baby-step job with ``m_axis`` stalled and a command outstanding while a TAP scan runs, ``trst_n`` alone in a linear job and mid-scan, both together, each at its minimum length and at a random point; after each, an access in the first cycle (configuration beat, stale completion, stray beat, TAP scan); BAD_BEAT, an illegal opcode and STALE_SCALARS after reset
@@ -267,11 +267,15 @@ twelve runs. The partition's ``designs/peu_slice.json`` lists the nine that
 reach the partition: workload, stalls, two_jobs, misorder, completions,
 resets, bist, parity and faults. The partition's sign-off also runs
 ``tests/unit/slice/slice_tb.sv`` as an extra bench, which counts for its
-coverage and mutants but not at a release. The top's figures come from
-commit 7f35c07, the partition's coverage and mutants from 24c7416 and its
-gatesim from 0748dc5, in the run folders named under ``build/signoff/``. The workload
-run alone also passed gatesim on the older partition build slice-3b2d87a
-(``v-gatesim-slice``), once the resets were held from time 0.
+coverage and mutants but not at a release. The figures below come from
+two runs of ``signoff run ... --only bench,coverage,gatesim,mutants`` on
+the bench of commit 362921f, ``peu-tb`` on the top (gatesim on top-23e's
+synthesised and final netlists) and ``peu_slice-tb`` on the partition
+(gatesim on slice-14-eco's), each in its folder under ``build/signoff/``.
+The times are sign-off's ``rtl_simulation_s`` on a machine shared with
+two detailed routes. The workload run alone also passed gatesim on the
+older partition build slice-3b2d87a (``v-gatesim-slice``), once the resets
+were held from time 0.
 
 .. list-table::
    :header-rows: 1
@@ -280,33 +284,66 @@ run alone also passed gatesim on the older partition build slice-3b2d87a
      - top (``signoff/peu.toml``)
      - partition (``signoff/peu_slice.toml``)
    * - bench, time of all runs
-     - 12 runs, 28 s (``v-bench-peu``)
-     - 9 runs, 18 s, and the partition bench 0.3 s (``v-bench-slice``)
+     - 12 runs, 32.7 s (31.8 s in top-23e's sign-off, before the sweep)
+     - 9 runs and the partition bench, 20.9 s
    * - coverage, lines
-     - 100.0% (``v-cov-peu``)
-     - 100.0%, also by the design's own bench alone (``v-cov-slice``)
+     - 100.0%
+     - 100.0%, also by the design's own bench alone
    * - coverage, branches
      - 99.6%, one unreachable point left out
      - 100.0%, also by the design's own bench alone
    * - mutants, all modules
-     - 29 of 30 (``v-mut-peu``)
-     - 28 of 30, 27 of 30 by the design's own bench alone (``v-mut-slice``)
+     - 29 of 30
+     - 28 of 30, 27 of 30 by the design's own bench alone
    * - mutants, control logic
      - 19 of 20
      - 20 of 20
    * - gatesim
-     - the runs pass on the synthesised and the final netlist of top-21 (24 items, ``build/signoff/peu``; ``runs/peu/signoff.rst``); on top-19 they had passed although five registers sat behind unclocked gate clones
-     - every run passes on the synthesised and the final netlist of the current partition build, from three random starts and from all ones (``v-gatesim-slice-new``, 18 items)
+     - every run passes on the synthesised and the final netlist of top-23e, from three random starts and from all ones (24 items); on top-19 the runs had passed although five registers sat behind unclocked gate clones (below)
+     - every run passes on the synthesised and the final netlist of slice-14-eco, from three random starts and from all ones (18 items)
 
 The top's gate-level runs passed on top-19 with five registers unclocked
 (one each behind the clock gates of scheduler records 8 to 10 and slot 31,
-and one in collection stage 2), so no run checks those registers' values
-through to an output. That is a weakness of the bench, which stands
-although top-21 has no such register.
+and one in collection stage 2). To see why, the runs were simulated on a
+scratch copy of the RTL in which each of these groups never loads, and in
+which single fields and bits are held (Verilator, seed 1, judged at the
+ports only). Only programs that read slots 0 and 1 at one level and scale
+reached tags 8 to 10, and nothing read their results, so a record's level,
+scale or reader set held at its reset value passed every run (9 field
+mutants). Slot 31 was read only by the evaluate run's tree, whose level
+bit 4 and scale bits 1 to 5 equal the reset value. The completions run now
+ends with a sweep of 122 programs (``record_program`` in
+``tests/gen_cases.py``): on each of tags 8 to 10 a RESCALE reads every slot
+into a copy and a write of the slot waits behind it, with complementary
+values, and every other tag gets two such programs. With it, all 9 field
+mutants, 60 single-bit mutants of the three records (every bit of
+destination, level and scale, and reader bits 0, 7, 16 and 31) and all 11
+single-bit mutants of slot 31's level and scale fail the run: level and
+scale by the command check, reader bits by the destination hazard check,
+destination bits by the watchdog. The run's limit went from 40,000 to
+90,000 cycles. Collection stage 2 was already covered: every single-bit
+mutant of its registers fails a run except bits 2 and 7 of ``tuser``, which
+the result buffer ties to 0, so a register held at 0 there changes nothing.
+Not run: registers stuck at 1 from start-up, the other 28 reader bits of
+each of the three records (the sweep reads every slot on each, so the same
+check covers them, but they were not run as mutants), and the other tags'
+reader sets, which the sweep covers at two slots each.
+
+The bench checks its own timing in reset_sweep and bist: the edge at
+which the TAP model sees Update-DR or Capture-DR must be the one that the
+run predicted. Both are sums of reals, and with ``+seed=3`` the
+reset_sweep run failed on an exact comparison of two values that agree to
+the printed picosecond. The check now allows 0.01 ps (well inside the
+1 ps precision) and fails when the prediction is 1 ps off, which was run
+on a scratch copy of the bench. The table-size check that ``load_case``
+gained with the sweep fails on the new completions case when the bench's
+program table is held at its old 32 entries. After both changes all 12
+runs pass with seeds 1, 2 and 3 on the RTL.
 
 The bench times are the sum of the runs' own wall times with Verilator at
-``-O1`` on a shared machine. Sign-off measured 32 s for the top's runs
-under load, inside the 40 s that gatesim and mutants allow for.
+``-O1`` on a shared machine. The top's 32.7 s in ``peu-tb`` stay inside
+the 40 s that gatesim and mutants allow for, with the sweep's second or so
+added to the completions run.
 
 The top's coverage leaves out the scheduler's ``default`` state branch. The
 state register has three bits for seven states, reset gives ``IDLE`` and

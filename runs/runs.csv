@@ -62,3 +62,6 @@ flat-23c-stitched,peu,9027910,flat-timing-stitched,-44.2,-146.7,5.1,,,,runs/peu/
 top-23d,peu,1733b96,eco3-stopped-drt1231-then-end-of-pass,7.7,,5.1,,,,runs/peu/closure.rst
 top-23e,peu,716120b,eco3-incr-signoff-one-run-record,9.0,0,4.6,,0,,runs/peu/signoff.rst
 flat-23e,peu,716120b,flat-timing-stitched,8.9,0,4.6,,,,runs/peu/closure.rst
+top-22q-rerun,peu,117e28c,eco-route-rerun-identical,-5.9,,4.8,,0,,runs/peu/closure.rst
+top-23c-rerun,peu,117e28c,eco2-route-rerun-identical,3.9,,5.1,,0,,runs/peu/closure.rst
+top-23e-rerun,peu,117e28c,eco3-route-rerun-identical,9.3,,4.6,,0,,runs/peu/closure.rst

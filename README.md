@@ -118,7 +118,13 @@ are most of it. The clock tree then added 11,400 hold buffers and about
 The testbench passes all 12 runs of the top and 9 runs of the partition on
 the RTL, and the coverage and mutant figures of both levels are in
 `doc/verification.rst` (top: 100% of lines, 99.6% of branches, mutants 29
-of 30 and 19 of 20).
+of 30 and 19 of 20). Since commit 362921f the completions run ends with a
+sweep that shows every slot's stored level and scale and the whole records
+of tags 8 to 10 at the ports: a register there that never loads passed
+every run before (the weakness that top-19's five unclocked registers had
+shown). Bench, coverage, gatesim on the hand-off netlists and mutants of
+both levels were run again on it (`peu-tb` and `peu_slice-tb`,
+`runs/peu/signoff_tb_excerpt.txt`); all pass with the figures as before.
 
 ### RTL freeze
 
@@ -146,17 +152,19 @@ Open:
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
 - `make top-eco`, `top-eco2` and `top-eco3` have not run one after the
-  other from a clean build: top-22q, top-23c and top-23e each started from
-  the round before's results in a scratch folder (`runs/peu/closure.rst`).
-  The edit steps of rounds 1 and 2, run again at commit 194b968 with the
-  commands that `make -n` prints, gave the same bytes as top-22q's and
-  top-23c's (the database before the route, the changed nets, the SDC);
-  their routes, about two and a half hours each, were not run again. The
-  partition's ECO round, run again in full the same way, gave the same
-  layout as slice-14-eco (DEF and netlist byte for byte).
-  `make -n signoff` on a clean clone names the whole chain, the partition
-  through its ECO round and views, the top through its three rounds, and
-  no path outside the checkout.
+  other in one sequence from a clean build. The three rounds take about
+  6.7 hours at 7 threads, more than a session allows for. Each round was
+  run again in full at commit 117e28c from the recorded result of the
+  round before (round 1 as `make top-eco TOP_ECO_AFTER=` in the build
+  folder, rounds 2 and 3 with the commands that `make -n` prints, in a
+  scratch folder). Each gave the same layout as the run that it repeats,
+  top-22q, top-23c and top-23e: DEF, netlist, SDC and scan chains byte for
+  byte, SPEF but for its date and GDS but for its dates
+  (`runs/peu/closure.rst`, `runs/peu/eco_rerun_excerpt.txt`). The
+  partition's ECO round, run again in full the same way at commit 194b968,
+  gave the same layout as slice-14-eco. `make -n signoff` on a clean clone
+  names the whole chain, the partition through its ECO round and views,
+  the top through its three rounds, and no path outside the checkout.
 
 The README's figures are at the commit that last changed it; top-22g's
 come from commit 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and
@@ -164,7 +172,9 @@ top-22p's rounds from 0038535's, top-22o's from 86f1ba8's, top-22q's from
 f6de54d's and top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`),
 top-23c's sign-off in one run from be941e8's, its flat timing with the
 stitch (flat-23c-stitched) from 9027910's scripts, and top-23e, its
-sign-off and flat timing (flat-23e) from 716120b's.
+sign-off and flat timing (flat-23e) from 716120b's; the three rounds run
+again (top-22q-rerun to top-23e-rerun) from 117e28c's, and the bench
+runs `peu-tb` and `peu_slice-tb` on 362921f's bench.
 
 ## Using it
 
@@ -181,9 +191,9 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make slice-final slice-views-top` | the partition from RTL to GDS and its views for the top |
 | `make top-final` | the top to GDS against the partition's views |
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
-| `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); the make target has not been run end to end (its runs, top-22j to top-22q, were scratch copies) |
-| `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`) |
-| `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only; the route frees the nets of the pins in `flow/top/eco3_access_pins.txt` from its first try. Its result is the top's hand-off |
+| `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); its runs top-22j to top-22q were scratch copies, and the target itself, run on top-21 at commit 117e28c, gave top-22q's layout |
+| `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`); its command run again from top-22q at commit 117e28c gave top-23c's layout |
+| `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only; the route frees the nets of the pins in `flow/top/eco3_access_pins.txt` from its first try. Its result is the top's hand-off, top-23e, which its command run again from top-23c at commit 117e28c gave once more |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
 | `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
