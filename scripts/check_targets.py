@@ -395,16 +395,20 @@ def check_chains(report, facts, chain_files, level):
     wanted = SLICE_CHAINS if level == "slice" else TOP_CHAINS
     report.judge("chain_count", len(chains) == wanted, f"{len(chains)} chains, want {wanted}")
 
-    # at the top the 64 segments behind the slices are stitched from the top's own flops too
+    # Every flip-flop of the kit (DFF* and SDF*, an asynchronous one with its
+    # own scan mux too) must be on a chain. At the top the 64 segments behind
+    # the slices are stitched from the top's own flops as well.
     names = {inst["name"]: inst for inst in facts["instances"]}
-    scan_flops = {inst["name"] for inst in facts["instances"] if inst["master"].startswith("SDFH")}
+    flops = {inst["name"] for inst in facts["instances"] if inst["master"].startswith(("SDF", "DFF"))}
+    scan_cells = {name for name in flops if names[name]["master"].startswith("SDF")}
     listed = [flop for chain in chains + segments for flop in chain["flops"]]
-    missing = [flop for flop in listed if flop not in scan_flops]
-    unchained = scan_flops - set(listed)
+    missing = [flop for flop in listed if flop not in flops]
+    unchained = flops - set(listed)
     twice = len(listed) - len(set(listed))
     report.judge("chain_membership", listed and not missing and not unchained and not twice,
-                 f"{len(listed)} flops in chains{' and segments' if segments else ''}, {len(scan_flops)} scan flops "
-                 f"in the layout, {len(missing)} unknown, {len(unchained)} unchained, {twice} listed twice")
+                 f"{len(listed)} flops in chains{' and segments' if segments else ''}, {len(flops)} flip-flops "
+                 f"in the layout ({len(scan_cells)} scan cells), {len(missing)} unknown, {len(unchained)} unchained "
+                 f"{sorted(unchained)[:3]}, {twice} listed twice")
     lockups = [chain.get("lockup") for chain in chains + segments]
     bad_lockups = [name for name in lockups if name not in names or not names[name]["master"].startswith("DLL")]
     report.judge("lockup_latches", not bad_lockups,

@@ -36,6 +36,12 @@ def load_chains(path):
             raise CheckError(f"chain {chain['name']} has length {chain['length']!r}")
         # Every flop of the kit's scan cells has QN only, so a chain inverts once per flop unless told otherwise.
         chain.setdefault("inversions", chain["length"])
+        # A flop on the falling edge between rising-edge neighbours adds half a cycle to each side of it, so
+        # the chain delivers one cycle earlier for each one.
+        falling = chain.get("falling_edge", [])
+        if not isinstance(falling, list) or not all(name in chain.get("flops", []) for name in falling):
+            raise CheckError(f"chain {chain['name']} lists falling-edge flops that are not its own: {falling!r}")
+        chain["cycles"] = chain["length"] - len(falling)
     for key in ("scan_in", "scan_out"):
         names = [chain[key] for chain in chains]
         if len(set(names)) != len(names):
@@ -218,20 +224,20 @@ def main():
     for index, chain in enumerate(chains):
         trace = "".join(samples[cycle][index] for cycle in range(cycles))
         found = measure(stimulus[index], trace)
-        expected = (chain["length"], chain["inversions"] % 2)
+        expected = (chain["cycles"], chain["inversions"] % 2)
         if found == [expected]:
             verdict = "PASS"
-            measured = str(chain["length"])
+            measured = str(chain["cycles"])
         elif found:
             verdict = "FAIL"
             measured = ", ".join(f"{delay}{' inverted' if inversion else ''}" for delay, inversion in found)
-            failures.append(f"{chain['name']} delivers after {measured}, not {chain['length']}"
+            failures.append(f"{chain['name']} delivers after {measured}, not {chain['cycles']}"
                             f"{' inverted' if expected[1] else ''}")
         else:
             verdict = "FAIL"
             measured = "none"
-            failures.append(f"{chain['name']}: {describe(trace, chain['length'], size)}")
-        rows.append((chain["name"], chain["scan_in"], chain["scan_out"], chain["length"], measured,
+            failures.append(f"{chain['name']}: {describe(trace, chain['cycles'], size)}")
+        rows.append((chain["name"], chain["scan_in"], chain["scan_out"], chain["length"], chain["cycles"], measured,
                      "odd" if expected[1] else "even", verdict))
 
     wrong = len(failures)
@@ -243,7 +249,7 @@ def main():
         failures.append(f"chain balance: {min(lengths)} to {max(lengths)} flops, {100 * worst:.2f}% from the mean "
                         f"of {mean:.1f} (at most {100 * BALANCE_LIMIT:.0f}%)")
 
-    header = ("chain", "scan_in", "scan_out", "length", "measured", "inversions", "result")
+    header = ("chain", "scan_in", "scan_out", "length", "cycles", "measured", "inversions", "result")
     text = table([header] + rows)
     text += (f"\n\n{len(chains)} chains of {top}, {min(lengths)} to {max(lengths)} flops, mean {mean:.2f}, "
                f"worst {100 * worst:.2f}% from the mean (at most {100 * BALANCE_LIMIT:.0f}%)\n"
@@ -255,7 +261,8 @@ def main():
         print(f"SCAN SHIFT FAIL: {wrong} of {len(chains)} chains wrong, balance {'met' if balanced else 'missed'} "
               f"({failures[0]})")
         return 1
-    print(f"SCAN SHIFT PASS: {len(chains)} chains of {top} deliver after exactly their length, "
+    print(f"SCAN SHIFT PASS: {len(chains)} chains of {top} deliver after exactly their length "
+          f"(less {sum(len(chain.get('falling_edge', [])) for chain in chains)} falling-edge flops), "
           f"{min(lengths)} to {max(lengths)} flops, worst {100 * worst:.2f}% from the mean")
     return 0
 

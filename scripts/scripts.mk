@@ -16,6 +16,9 @@ SCRIPTS_SLICE_SIGNOFF ?= $(SCRIPTS_SIGNOFF)/peu_slice
 SCRIPTS_TOP_SIGNOFF ?= $(SCRIPTS_SIGNOFF)/peu
 SCRIPTS_SLICE_NETLIST ?= $(SCRIPTS_SLICE_SIGNOFF)/layout/final.v
 SCRIPTS_TOP_NETLIST ?= $(SCRIPTS_TOP_SIGNOFF)/layout/final.v
+# The top's fourth ECO round adds flops to the chains, so its chain file is
+# the hand-off's (flow/top.mk).
+SCRIPTS_TOP_CHAINS ?= $(TOP_HANDOFF)/scan_chains.json
 
 scripts_netlist = $(if $(filter %.odb,$(1)),--odb,--netlist) $(1)
 
@@ -30,7 +33,7 @@ scan-shift-slice:
 
 # The top's chains 4 to 67 run through the slice copies, so both netlists are simulated.
 scan-shift-top:
-	$(SCRIPTS_PYTHON) scripts/scan_shift.py --chains $(SCRIPTS_TOP_RESULTS)/scan_chains.json \
+	$(SCRIPTS_PYTHON) scripts/scan_shift.py --chains $(SCRIPTS_TOP_CHAINS) \
 	  $(call scripts_netlist,$(SCRIPTS_TOP_NETLIST)) $(call scripts_netlist,$(SCRIPTS_SLICE_NETLIST))
 
 xprop: xprop-rtl xprop-netlist

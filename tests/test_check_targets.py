@@ -8,7 +8,8 @@ unequal chains without lockup latches or scan flops, too low a utilization,
 a memory off the north edge and unpaired, unmirrored banks. The top has a
 signal wire on M1 and one on M8, an SDC that limits clock-path slew, and
 chain files (written here) whose segments follow a slice chain of the wrong
-length and whose 68 chains are far apart. A missing or garbled chain file and
+length and whose 68 chains are far apart. A flip-flop without a scan cell
+that no chain lists fails the chain membership. A missing or garbled chain file and
 a crashing OpenROAD must stop the check with their cause.
 """
 import json
@@ -88,6 +89,23 @@ def cannot_run(name, arguments, wanted, path=None):
     return good
 
 
+def membership(name, design, wanted):
+    """The chain membership line alone, for a design whose chain holds flop_a and flop_b."""
+    chains = os.path.join(WORK, "two_flops.json")
+    with open(chains, "w") as file:
+        json.dump({"design": "peu_slice", "chains": [chain("chain0", 0, ["flop_a", "flop_b"])]}, file)
+    result = subprocess.run([sys.executable, SCRIPT, "--level", "slice", "--design", os.path.join(CASES, design),
+                             "--config", os.path.join(CASES, "bad_config.mk"),
+                             "--limits", os.path.join(ROOT, "signoff", "peu_slice.limits.toml"), "--chains", chains],
+                            capture_output=True, text=True, timeout=900)
+    lines = [line for line in result.stdout.splitlines() if line.split()[1:2] == ["chain_membership:"]]
+    good = len(lines) == 1 and lines[0].startswith(wanted[0]) and wanted[1] in lines[0]
+    print(f"{'ok  ' if good else 'MISS'} {name}: {lines[0] if lines else 'no chain_membership line'}")
+    if not good:
+        print(f"     wanted {wanted!r}\n{result.stdout}{result.stderr}")
+    return good
+
+
 def main():
     slice_inputs = ["--design", os.path.join(CASES, "bad_slice.def"), "--config", os.path.join(CASES, "bad_config.mk"),
                     "--limits", os.path.join(ROOT, "signoff", "peu_slice.limits.toml")]
@@ -98,6 +116,11 @@ def main():
                         "--limits", os.path.join(ROOT, "signoff", "peu.limits.toml"),
                         "--sdc", os.path.join(CASES, "clock_slew.sdc"),
                         "--chains", top, "--chains", slice_chains], TOP_EXPECTED)
+
+    # a flip-flop without a scan cell, off every chain, against the same
+    # layout without it
+    good &= membership("flop without a scan cell", "unscanned_flop.def", ("FAIL", "1 unchained ['reset_flop']"))
+    good &= membership("every flop on the chain", "bad_top.def", ("PASS", "0 unchained"))
 
     # inputs that stop the check
     garbled = os.path.join(WORK, "garbled_chains.json")
@@ -112,7 +135,7 @@ def main():
     if not good:
         print("test_check_targets: FAIL")
         return 1
-    print(f"test_check_targets: PASS, all {len(SLICE_EXPECTED) + len(TOP_EXPECTED)} planted faults caught, "
+    print(f"test_check_targets: PASS, all {len(SLICE_EXPECTED) + len(TOP_EXPECTED) + 1} planted faults caught, "
           "and a missing, a garbled and a crashed input stop the check")
     return 0
 

@@ -24,6 +24,12 @@ def chains(**changes):
     return json.dumps(description)
 
 
+# b_reg_3 on the falling edge, as the TAP's TDO flop is at the top
+FALLING = (("wire mix, lock_0, lock_1;", "wire mix, lock_0, lock_1, clk_n;\n"
+            " INVx1_ASAP7_75t_L clock_inverter (.A(clk), .Y(clk_n));"),
+           ("b_reg_3 (.CLK(clk),", "b_reg_3 (.CLK(clk_n),"))
+
+
 def netlist(*edits):
     return edited(os.path.join(INPUTS, "scan_pair.v"), *edits)
 
@@ -52,6 +58,13 @@ def main():
          "chain1: scan_out stays unknown"),
         ("unbalanced chains", netlist((".SI(b3), .QN(b4)", ".SI(b2), .QN(b4)")),
          chains(chain1_length=5, chain1_inversions=5), [], 1, "chain balance: 5 to 6 flops"),
+        ("falling-edge flop listed", netlist(*FALLING), chains(chain1_falling_edge=["b_reg_3"]), [], 0,
+         "SCAN SHIFT PASS"),
+        ("falling-edge flop not listed", netlist(*FALLING), chains(), [], 1, "chain1 delivers after 5, not 6"),
+        ("rising-edge flop listed as falling", netlist(), chains(chain0_falling_edge=["a_reg_3"]), [], 1,
+         "chain0 delivers after 6, not 5"),
+        ("falling-edge flop of another chain", netlist(), chains(chain0_falling_edge=["b_reg_3"]), [], 1,
+         "could not run (chain chain0 lists falling-edge flops"),
         ("scan enable held off", netlist(), chains(shift_value=0), [], 1, "SCAN SHIFT FAIL"),
         ("missing netlist", None, chains(), [], 1, "could not run (no netlist or model"),
         ("unreadable chain file", netlist(), "{ not json", [], 1, "could not run (can't read"),
