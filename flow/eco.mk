@@ -213,10 +213,38 @@ TOP3_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP
   ECO_EDIT_TCL=$(abspath flow/top/eco_skew.tcl) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
   $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
 
+# The top's fourth round (top-eco4) starts from the third round's result
+# (top-23e) and puts the flops without a scan cell on the chains: the TAP's
+# flops and the reset synchronisers (DFFASRHQNx1, 95 at the top), each
+# behind an AO21 scan mux, in runs cut into chain links with lockup latches
+# at both ends (flow/top/eco_scan.tcl gives the reasons, and mends by
+# sizing the four TAP flops' D paths that the mux leaves short of setup in
+# the flow's superset mode). The rest of its repair is the third round's:
+# hold only, with a margin of 5 ps and 10 ps of setup kept clear (its setup
+# repair removed buffers inside the incremental route and stopped on
+# GRT-0703), the slices' scan_out nets held.
+TOP_ECO4_VARIANT ?= eco4
+TOP4_ECO_CORES ?= $(TOP_ECO_CORES)
+TOP4_ECO_AFTER ?= top-eco3
+TOP4_ECO_SDC ?= $(TOP3_ECO_SDC)
+TOP4_ECO_FINAL_SDC ?= $(TOP_ECO_FINAL_SDC)
+TOP4_ECO_HOLD_MARGIN ?= 5
+TOP4_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
+TOP4_ECO_KEEP_WIRES ?= 1
+TOP4_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
+TOP4_ECO_SPEF ?= slow $(abspath $(TOP3_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP3_ECO_RESULTS))/6_final.spef
+TOP4_ECO_ACCESS_PINS ?=
+TOP4_ECO_SCAN_FLOPS ?= 95
+TOP4_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_scan.tcl flow/top/eco_keep_scan_out.tcl
+TOP4_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
+  ECO_EDIT_TCL=$(abspath flow/top/eco_scan.tcl) ECO_SCAN_FLOPS=$(TOP4_ECO_SCAN_FLOPS) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
+  $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
+
 $(eval $(call eco_round,SLICE,slice-eco,SLICE,base,$(ECO_VARIANT)))
 $(eval $(call eco_round,TOP,top-eco,TOP,base,$(ECO_VARIANT)))
 $(eval $(call eco_round,TOP2,top-eco2,TOP,$(ECO_VARIANT),$(TOP_ECO2_VARIANT)))
 $(eval $(call eco_round,TOP3,top-eco3,TOP,$(TOP_ECO2_VARIANT),$(TOP_ECO3_VARIANT)))
+$(eval $(call eco_round,TOP4,top-eco4,TOP,$(TOP_ECO3_VARIANT),$(TOP_ECO4_VARIANT)))
 
 # The extra hold that the top's round asks of each scan input whose hold
 # flat timing reads under 10 ps (flow/top/scan_hold.py gives the reason and
