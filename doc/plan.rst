@@ -655,8 +655,18 @@ its second stage, so it feeds that flop alone.
 Test
 ----
 
-Every flip-flop is a scan flip-flop (SDFH, inverting), with eight chains in
-each partition and four at the top. Every clock gate is an ICG behind
+Every flip-flop is on a scan chain, with eight chains in each partition
+and four at the top. All but 95 of them are scan flip-flops (SDFH,
+inverting). The TAP's 89 flip-flops and the six stages of the three reset
+synchronisers need an asynchronous reset, which no ASAP7 scan flop has, so
+they are DFFASRHQNx1 behind ``peu_scan_async_flop``, whose reset is held off
+while ``test_mode`` is 1. The stitch takes only SDFH cells, so these 95 join
+the chains in the top's fourth ECO round (``flow/top/eco_scan.tcl``). An
+AO21 in front of each D forms the scan mux, D = (``scan_en`` and SI) or the
+old D, which is 0 while ``scan_en`` is 1. The flops go into chain links in
+runs of up to seven neighbours, each run with a lockup latch at both ends,
+and no chain grows past the longest one (795 flops), so the shift takes as
+many cycles as before. Every clock gate is an ICG behind
 ``peu_clock_gate``, with its test enable on ``scan_en`` and the pipelined
 reset ORed into its enable. The TAP's flip-flops take their clock from
 ``peu_clock_mux``, which selects ``clk`` when ``test_mode`` is 1.

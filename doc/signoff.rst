@@ -114,8 +114,12 @@ chain. A new bit is applied at each falling edge, and each scan output is
 sampled 1 ns before each rising edge. The script then searches each output
 for its pattern at every delay and in both polarities. The pattern must
 appear exactly once, after exactly the chain's length, and inverted when
-the chain has an odd number of inversions. Every scan flop has only an
-inverting output, so a chain inverts once for each flop. The lockup latches
+the chain has an odd number of inversions. A flop on the falling edge
+between rising-edge neighbours (the TAP's TDO flop, listed under
+``falling_edge`` in the chain file) takes half a cycle on each side, so
+its chain delivers one cycle earlier. Every flop on a chain has only
+an inverting output (SDFH, and DFFASRHQNx1 behind its AO21 scan mux at the
+top), so a chain inverts once for each flop. The lockup latches
 and port buffers neither invert nor add a cycle, so a chain of N flops
 delivers after N cycles. A chain at the top that passes through a
 partition is one chain from ``scan_in[4 + 8k + i]`` to
@@ -246,7 +250,7 @@ are these.
    * - ``signal_layers``
      - every signal wire segment between the flow's ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` (M2 to M6 in the partition, M2 to M7 at the top); via pads are not counted
    * - ``chain_membership``, ``lockup_latches``
-     - every scan flop in exactly one chain or top segment, and every chain and segment ends on a DLL lockup latch
+     - every flip-flop, a scan cell or not, in exactly one chain or top segment, and every chain and segment ends on a DLL lockup latch
    * - ``chain_segments``
      - the 64 top segments follow each of the eight chains of each of the eight copies once, each was stitched for the length that the partition's chain file gives now, and its stated length is that length plus its own flops
    * - ``chain_balance``

@@ -65,3 +65,6 @@ flat-23e,peu,716120b,flat-timing-stitched,8.9,0,4.6,,,,runs/peu/closure.rst
 top-22q-rerun,peu,117e28c,eco-route-rerun-identical,-5.9,,4.8,,0,,runs/peu/closure.rst
 top-23c-rerun,peu,117e28c,eco2-route-rerun-identical,3.9,,5.1,,0,,runs/peu/closure.rst
 top-23e-rerun,peu,117e28c,eco3-route-rerun-identical,9.3,,4.6,,0,,runs/peu/closure.rst
+top-24a,peu,4fe176f,eco4-edit-stopped-grt0703-setup-repair,-5.9,,,,,,runs/peu/closure.rst
+top-24b,peu,4fe176f,eco4-stopped-in-route-chain-file-falling-edge,9.3,,6.1,,,,runs/peu/closure.rst
+top-24c,peu,4fe176f,eco4-route-try2-at-end-of-pass,9.3,,6.1,,,,runs/peu/closure.rst

@@ -9,8 +9,10 @@ linear steps of the Chebyshev recurrence and of the giant-step tree. It is
 built in ASAP7 at 1.06 GHz (943.4 ps) as one top level (`peu`) holding eight
 copies of one hardened partition (`peu_slice`). Each partition has four RNS
 limbs of 28-bit residues, nine SRAMs behind BIST collars and one modular
-multiply-add unit. The block has full scan, memory BIST at the core clock
-and an IEEE 1149.1 TAP.
+multiply-add unit. The block has scan, memory BIST at the core clock and
+an IEEE 1149.1 TAP. Every flip-flop of the partition is on a chain; at the
+top, the hand-off (top-23e) leaves 95 flip-flops off the chains, which a
+fourth ECO round puts on (below).
 
 ![peu_slice routed, run slice-14-eco](runs/peu_slice/layout.png)
 
@@ -24,7 +26,10 @@ cells in grey, ports on the south edge.
 off as top-23e, the third ECO round on the routed top: its sign-off in
 one run with `--record` passes 28 checks and stays open on `goals` alone,
 the misstated throughput limit (SIGNOFF OPEN); flat timing across both
-levels passes.** Figures come from the runs named beside them
+levels passes. The target check now counts every flip-flop, not only
+the scan cells, and fails top-23e on 95 flip-flops on no chain; the fourth
+ECO round that puts them on, `make top-eco4`, was still routing when this
+pass ended.** Figures come from the runs named beside them
 (`runs/runs.csv`, with a record of each run under `runs/`); the README
 itself is current at the commit that last changed it.
 
@@ -102,6 +107,7 @@ pins in orange in the mouths of the channels.
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-23e | met |
 | static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-23e | met |
 | scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-23e, slice-14-eco | met |
+| every flop on scan | every flip-flop on a chain | partition: 5,574 of 5,574; top-23e: 9,017 of 9,112, the TAP's 89 and the reset synchronisers' 6 (DFFASRHQNx1) on no chain; in top-24c's database before its route all 95 are on the chains and all 68 chains shift (788 to 795 flops) | slice-14-eco, top-23e, top-24c | met in the partition, pending at the top (`top-targets-final`) |
 | March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-23e | met |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
 | cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
@@ -151,6 +157,16 @@ Open:
 
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
+- Every flop on scan, at the top (pending row `top-targets-final`): the
+  TAP's 89 flip-flops and the six reset synchroniser stages are
+  DFFASRHQNx1, since the kit has no scan flop with an asynchronous reset,
+  and the stitch takes only SDFH cells, so top-23e has them on no chain.
+  The target check had counted only SDFH cells and passed it. `make
+  top-eco4` (`flow/top/eco_scan.tcl`) puts each behind an AO21 scan mux
+  into a chain link next to it, with lockup latches, and no chain past 795
+  flops. Its third run (top-24c) shifted all 68 chains in simulation before
+  its route, which stopped once on DRT-1231 and was routing again when this
+  pass ended (`runs/peu/closure.rst`, "Top-24").
 - `make top-eco`, `top-eco2` and `top-eco3` have not run one after the
   other in one sequence from a clean build. The three rounds take about
   6.7 hours at 7 threads, more than a session allows for. Each round was
@@ -194,6 +210,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); its runs top-22j to top-22q were scratch copies, and the target itself, run on top-21 at commit 117e28c, gave top-22q's layout |
 | `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`); its command run again from top-22q at commit 117e28c gave top-23c's layout |
 | `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only; the route frees the nets of the pins in `flow/top/eco3_access_pins.txt` from its first try. Its result is the top's hand-off, top-23e, which its command run again from top-23c at commit 117e28c gave once more |
+| `make top-eco4` | the fourth ECO round, on `top-eco3`'s result: the flip-flops without a scan cell (the TAP's and the reset synchronisers') go on the chains behind an AO21 scan mux, in runs cut into chain links with lockup latches at both ends, and the chain file is written again (`flow/top/eco_scan.tcl`); the four TAP D paths that the mux leaves short in the flow's superset mode are sized; hold repair only |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
 | `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
