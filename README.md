@@ -189,8 +189,9 @@ f6de54d's and top-23c's from 6f76e14's (scratch copies, `runs/runs.csv`),
 top-23c's sign-off in one run from be941e8's, its flat timing with the
 stitch (flat-23c-stitched) from 9027910's scripts, and top-23e, its
 sign-off and flat timing (flat-23e) from 716120b's; the three rounds run
-again (top-22q-rerun to top-23e-rerun) from 117e28c's, and the bench
-runs `peu-tb` and `peu_slice-tb` on 362921f's bench.
+again (top-22q-rerun to top-23e-rerun) from 117e28c's, the bench
+runs `peu-tb` and `peu_slice-tb` on 362921f's bench, and the fourth
+round's runs (top-24a to top-24c) from 4fe176f's scripts.
 
 ## Using it
 
