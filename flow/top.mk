@@ -13,9 +13,9 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/peu/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/peu/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/peu/base
-# The top that is handed off and signed off: the third ECO round's result
-# (make top-eco3, flow/eco.mk)
-TOP_HANDOFF_VARIANT := eco3
+# The top that is handed off and signed off: the fourth ECO round's result
+# (make top-eco4, flow/eco.mk)
+TOP_HANDOFF_VARIANT := eco4
 TOP_HANDOFF := $(TOP_WORK)/results/asap7/peu/$(TOP_HANDOFF_VARIANT)
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
@@ -120,7 +120,7 @@ TOP_VIEWS = $(TOP_HANDOFF)/peu.lef $(TOP_HANDOFF)/peu_slow.lib $(TOP_HANDOFF)/pe
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
   VIEW_SDC=$(abspath constraints/peu.sdc) FLOW_VARIANT=$(TOP_HANDOFF_VARIANT) $(TOP2_ECO_VT)
 
-top-views: top-eco3
+top-views: top-eco4
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/$(TOP_HANDOFF_VARIANT) \
 	  --inputs $(TOP_BACKEND) flow/common/write_views.tcl constraints/peu.sdc constraints/peu_scan.sdc \
 	    $(TOP_HANDOFF)/6_final.odb $(TOP_HANDOFF)/6_final.spef \
@@ -160,7 +160,7 @@ top-targets: top-place
 	  --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
-top-targets-final: top-eco3
+top-targets-final: top-eco4
 	python3 scripts/check_targets.py --level top --design $(TOP_HANDOFF)/6_final.odb \
 	  --placement $(TOP_RESULTS)/3_place.odb --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_HANDOFF)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json

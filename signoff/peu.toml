@@ -5,8 +5,8 @@ design = "design.json"
 # of an earlier stage can stand in with -D slice=FOLDER.
 [vars]
 slice = "build/flow/peu_slice/results/asap7/peu_slice/eco"
-top = "build/flow/peu/results/asap7/peu/eco3"
-top_db = "build/flow/peu/results/asap7/peu/eco3/6_final.odb"
+top = "build/flow/peu/results/asap7/peu/eco4"
+top_db = "build/flow/peu/results/asap7/peu/eco4/6_final.odb"
 
 [files]
 synth = "$top/1_2_yosys.v"
@@ -122,6 +122,11 @@ reason = "a completion carries only its tag in bits 3:0, and bits 15:4 are ignor
 what = "latch"
 names = ["scan_chain_*_lockup_*"]
 reason = "negative-level lockup latches where a top scan chain changes clock branch and where each chain leaves the block"
+
+[[allow]]
+what = "latch"
+names = ["eco_scan_lockup_*"]
+reason = "negative-level lockup latches at both ends of each run of flops without a scan cell that the fourth ECO round puts on the chains (flow/top/eco_scan.tcl)"
 
 # Core reset and TAP reset. In scan test test_mode holds both off, so
 # neither reaches a flop there.
