@@ -273,7 +273,9 @@ the bench of commit 362921f, ``peu-tb`` on the top (gatesim on top-23e's
 synthesised and final netlists) and ``peu_slice-tb`` on the partition
 (gatesim on slice-14-eco's), each in its folder under ``build/signoff/``.
 The times are sign-off's ``rtl_simulation_s`` on a machine shared with
-two detailed routes. The workload run alone also passed gatesim on the
+two detailed routes. The hand-off top-24c's own sign-off run
+(``peu-24c``, same bench) gave the same top figures, with gatesim's 24
+items passing on top-24c's netlists and the bench at 29.8 s. The workload run alone also passed gatesim on the
 older partition build slice-3b2d87a (``v-gatesim-slice``), once the resets
 were held from time 0.
 
@@ -315,7 +317,8 @@ bit 4 and scale bits 1 to 5 equal the reset value. The completions run now
 ends with a sweep of 122 programs (``record_program`` in
 ``tests/gen_cases.py``): on each of tags 8 to 10 a RESCALE reads every slot
 into a copy and a write of the slot waits behind it, with complementary
-values, and every other tag gets two such programs. With it, all 9 field
+values, and every other tag gets two such programs, on one slot in both
+polarities. With it, all 9 field
 mutants, 60 single-bit mutants of the three records (every bit of
 destination, level and scale, and reader bits 0, 7, 16 and 31) and all 11
 single-bit mutants of slot 31's level and scale fail the run: level and
@@ -324,10 +327,50 @@ destination bits by the watchdog. The run's limit went from 40,000 to
 90,000 cycles. Collection stage 2 was already covered: every single-bit
 mutant of its registers fails a run except bits 2 and 7 of ``tuser``, which
 the result buffer ties to 0, so a register held at 0 there changes nothing.
-Not run: registers stuck at 1 from start-up, the other 28 reader bits of
-each of the three records (the sweep reads every slot on each, so the same
-check covers them, but they were not run as mutants), and the other tags'
-reader sets, which the sweep covers at two slots each.
+
+The sweep was then put to a larger draw of scheduler mutants on a scratch
+copy of the RTL (Verilator, seed 1, the completions run first, and every
+other run for a mutant that passed it): every reader bit of every tag held
+at 0, and every bit of every record's destination, level, scale and reader
+set and of every slot's level and scale held at 1 from start-up, 1,632 in
+all. The current bench kills 1,063 and misses 569, all in the records of
+tags other than 8 to 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants
+     - missed
+     - why no run fails
+   * - reader bit held at 0, tags other than 8 to 10 (416)
+     - 395
+     - the sweep reads one slot on each of these tags, so a write of any
+       other slot can overtake a reader of it unseen
+   * - reader bit held at 1, every tag (512)
+     - 157
+     - a write then waits for a tag that does not read its slot. The bench's
+       engine lets the tag complete once the next commands have arrived, so
+       the extra wait never stalls the stream. An engine may withhold a
+       completion without bound, and then the block deadlocks.
+   * - record level or scale bit held at 1 (176)
+     - 17
+     - the record holds the result's level and scale, one less than the
+       slot's, so the two polarities are not complements and some bits are
+       1 in both
+   * - destination bits, slot bits, and tags 8 to 10's reader bits (528)
+     - 0
+     -
+
+None of the 569 is equivalent. A scratch version of the bench kills all
+1,632 with the completions run alone, and it passes all 12 runs with seeds
+1, 2 and 3 on the RTL. In that version every tag reads every slot (512
+programs), each program also writes a second slot, a new engine step
+withholds the tag's completion until two more commands have arrived, and
+the program index is wider. The completions run grows from about 31,000
+to 101,000 cycles. That version has not run through sign-off's bench,
+coverage, mutant and gate-level checks, and it is not in the repository,
+so the 569 stand as known misses of this bench. Also not run: registers of
+collection stage 2 held at 1, and these mutants with other seeds.
 
 The bench checks its own timing in reset_sweep and bist: the edge at
 which the TAP model sees Update-DR or Capture-DR must be the one that the

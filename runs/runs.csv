@@ -67,4 +67,5 @@ top-23c-rerun,peu,117e28c,eco2-route-rerun-identical,3.9,,5.1,,0,,runs/peu/closu
 top-23e-rerun,peu,117e28c,eco3-route-rerun-identical,9.3,,4.6,,0,,runs/peu/closure.rst
 top-24a,peu,4fe176f,eco4-edit-stopped-grt0703-setup-repair,-5.9,,,,,,runs/peu/closure.rst
 top-24b,peu,4fe176f,eco4-stopped-in-route-chain-file-falling-edge,9.3,,6.1,,,,runs/peu/closure.rst
-top-24c,peu,4fe176f,eco4-route-try2-at-end-of-pass,9.3,,6.1,,,,runs/peu/closure.rst
+top-24c,peu,4fe176f,eco4-incr-signoff-one-run-record,6.0,0,4.8,,0,,runs/peu/signoff.rst
+flat-24c,peu,4fe176f,flat-timing-stitched,6.0,0,4.8,,,,runs/peu/closure.rst

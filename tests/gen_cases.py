@@ -316,7 +316,9 @@ def record_program(tag, slot, polarity):
     a write of `slot` that must wait for that tag while the engine holds every completion, and a
     RESCALE of x. The commands show the level and scale that `slot` and the tag's record hold,
     and the write shows the record's reader set. Polarity 1 sets the bitwise complements of
-    polarity 0's level, scale and x, so that each stored bit is seen at 0 and at 1."""
+    polarity 0's level, scale and x, so that each bit of the slot's level and scale is seen at 0
+    and at 1. The record holds the RESCALE's level and scale, one less, whose two polarities are
+    not complements, so some record bits are 1 in both."""
     i = ref.instruction
     level = 2 + slot * 11 % 28
     scale = (slot * 23 + 5) % 64
@@ -332,7 +334,7 @@ def record_program(tag, slot, polarity):
 
 
 def record_sweep():
-    """Every slot read on each of tags 8 to 10, and two slots on each other tag."""
+    """Every slot read on each of tags 8 to 10, and one slot, in both polarities, on each other tag."""
     sweep = []
     for tag in range(16):
         if 8 <= tag <= 10:

@@ -1,6 +1,64 @@
 Sign-off of the top
 ===================
 
+Top-24c
+-------
+
+Top-24c, the fourth ECO round on the routed top (``closure.rst``,
+"Top-24: the flops without a scan cell put on the chains"), is the
+hand-off: top-23e with its 95 flip-flops without a scan cell on the
+chains. Its sign-off ran in one run with ``--record`` (``signoff run
+signoff/peu.toml -j 14 --record --out build/signoff/peu-24c``, 38
+minutes, excerpt ``signoff_24c_excerpt.txt``): ``SIGNOFF OPEN peu (not
+signed off): 28 passed; open: goals``, the one miss again the pending
+``bench_tile_cycles``. A first run had been stopped after ``structure``
+failed on the 42 new lockup latches, which ``signoff/peu.toml`` did not
+yet list as allowed latches. The run wrote its 15 figures to
+``runs/signoff.csv`` in place of top-23e's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-24c
+     - top-23e
+   * - slack
+     - setup +6.0 ps at SS, +82.8 ps at TT, +100.4 ps at FF (func, bist,
+       tap), +731.2 ps at SS in shift; hold +23.6 ps at SS, +14.1 ps at TT
+       (+11.8 ps in shift), +4.8 ps at FF in every mode
+     - setup +9.0 / +82.3 / +99.1 ps, +745.2 ps in shift; hold +20.9 /
+       +13.4 / +4.6 ps
+   * - clocks
+     - every item passes; ``port_skew_ns`` 0.0611, ``clock_slew_ps`` 58.5
+     - 0.0613, 50.5
+   * - power, ir
+     - 216.2 mW; 1.89% on VDD and 1.79% on VSS (limit 1.9%, estimates)
+     - the same
+   * - drc, lvs, routing
+     - pass; 0 router violations, DRC on the tool's 422 windows
+     - pass
+   * - bench, coverage, mutants, gatesim
+     - 16 of 16, lines 100% and branches 99.6%, mutants 29 of 30 and 19
+       of 20, gatesim 24 of 24 on top-24c's netlists
+     - the same on top-23e's
+   * - cells, wire
+     - 59,022 placed cells, 7,601.6 um2, 735,765 um
+     - 58,876, 7,583.5 um2, 734,776 um
+
+Setup's worst path is now ``s_axis_tdata[22]`` to
+``u_stream_input.u_register/out_data[22]``, a port budget path whose wire
+the route moved (top-23e: +9.0 ps at the same stream input). The
+worst hold is at ``u_scheduler/program_select[3]``'s SI pin, as in
+top-23e.
+
+The project's scripts on top-24c's final netlist, with the partition's:
+``make flat-timing-top SCRIPTS_TOP_SIGNOFF=build/signoff/peu-24c``
+passes (setup +6.0 ps at SS, hold +4.8 ps at FF in every mode, the same
+worst paths as sign-off's, ``flat_timing.txt``); ``make scan-shift-top``
+shifts all 68 chains (788 to 795 flops, chain 54 one cycle short for the
+TDO flop, as its file states); ``make xprop-netlist`` and the target
+check pass, the latter with every one of 9,112 flip-flops on a chain.
+
 Top-23e
 -------
 

@@ -9,10 +9,8 @@ linear steps of the Chebyshev recurrence and of the giant-step tree. It is
 built in ASAP7 at 1.06 GHz (943.4 ps) as one top level (`peu`) holding eight
 copies of one hardened partition (`peu_slice`). Each partition has four RNS
 limbs of 28-bit residues, nine SRAMs behind BIST collars and one modular
-multiply-add unit. The block has scan, memory BIST at the core clock and
-an IEEE 1149.1 TAP. Every flip-flop of the partition is on a chain; at the
-top, the hand-off (top-23e) leaves 95 flip-flops off the chains, which a
-fourth ECO round puts on (below).
+multiply-add unit. The block has full scan (every flip-flop on a chain),
+memory BIST at the core clock and an IEEE 1149.1 TAP.
 
 ![peu_slice routed, run slice-14-eco](runs/peu_slice/layout.png)
 
@@ -23,13 +21,12 @@ cells in grey, ports on the south edge.
 ## Status
 
 **Partition signed off (SIGNOFF PASS, slice-14-eco). The top is handed
-off as top-23e, the third ECO round on the routed top: its sign-off in
-one run with `--record` passes 28 checks and stays open on `goals` alone,
-the misstated throughput limit (SIGNOFF OPEN); flat timing across both
-levels passes. The target check now counts every flip-flop, not only
-the scan cells, and fails top-23e on 95 flip-flops on no chain; the fourth
-ECO round that puts them on, `make top-eco4`, was still routing when this
-pass ended.** Figures come from the runs named beside them
+off as top-24c, the fourth ECO round on the routed top, which put the 95
+flip-flops without a scan cell on the chains: its sign-off in one run
+with `--record` passes 28 checks and stays open on `goals` alone, the
+misstated throughput limit (SIGNOFF OPEN); flat timing across both levels,
+the scan shift through all 68 chains and the target check, which now
+counts every flip-flop, pass.** Figures come from the runs named beside them
 (`runs/runs.csv`, with a record of each run under `runs/`); the README
 itself is current at the commit that last changed it.
 
@@ -43,15 +40,16 @@ own scripts pass on its final netlist: scan shift through all 8 chains
 (696 and 697 flops), the four-state run, flat timing equal to sign-off's
 (+63.6 / +11.3 ps) and the floorplan and scan targets.
 
-The top (top-23e, `runs/peu/signoff.rst`, excerpt
-`runs/peu/signoff_23e_excerpt.txt`): setup +9.0 ps at SS, +82.3 ps at TT
-and +99.1 ps at FF; hold +20.9 ps at SS, +13.4 ps at TT and +4.6 ps at
+The top (top-24c, `runs/peu/signoff.rst`, excerpt
+`runs/peu/signoff_24c_excerpt.txt`): setup +6.0 ps at SS, +82.8 ps at TT
+and +100.4 ps at FF; hold +23.6 ps at SS, +14.1 ps at TT and +4.8 ps at
 FF, in every mode; no slew, capacitance or clock miss; IR 1.89% at
 216.2 mW (limit 1.9%); LVS, gatesim, equivalence, routing and DRC pass;
-45 SLVT cells of 58,876 (0.1%). The project's scripts on its final
-netlist: flat timing passes (setup +8.9 ps, hold +4.6 ps,
+45 SLVT cells of 59,022 (0.1%). The project's scripts on its final
+netlist: flat timing passes (setup +6.0 ps, hold +4.8 ps,
 `runs/peu/flat_timing.txt`), scan shift through all 68 chains, the
-four-state run and the target check pass.
+four-state run and the target check pass, with all 9,112 flip-flops on a
+chain.
 
 How the top got there (`runs/peu/route.rst`, `runs/peu/closure.rst`):
 
@@ -85,30 +83,41 @@ How the top got there (`runs/peu/route.rst`, `runs/peu/closure.rst`):
   top-23d's first tries (`flow/top/eco3_access_pins.txt`), and routed to 0
   violations in 85 minutes at 7 threads. The nine pins went from -44.2 to
   +3.9 ps to +14.5 to +25.1 ps in flat timing.
+- `make top-eco4` (top-24c): the target check had counted only SDFH cells,
+  and the TAP's 89 flip-flops and the six reset synchroniser stages
+  (DFFASRHQNx1, as the kit has no scan flop with an asynchronous reset)
+  were on no chain. Each now sits behind an AO21 scan mux, in runs of up to
+  seven cut into the nearest chain links with lockup latches at both ends,
+  and no chain grew past 795 flops (`flow/top/eco_scan.tcl`). The TAP's
+  TDO flop takes the falling edge, so the chain file lists it and its chain
+  delivers one cycle early. Two runs were stopped first (top-24a on
+  GRT-0703 in the round's setup repair, top-24b on a chain file without
+  the falling edge); top-24c's route stopped once on DRT-1231 and then
+  routed to 0 violations.
 
-![peu routed, run top-23e](runs/peu/layout.png)
+![peu routed, run top-24c](runs/peu/layout.png)
 
-The top routed (top-23e): the eight slices in blue, the top's flip-flops in
+The top routed (top-24c): the eight slices in blue, the top's flip-flops in
 red in the spine, the west strip and the east column, and the south-edge
 pins in orange in the mouths of the channels.
 
 | target (the specification's) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: +9.0 ps routed and extracted, every mode and corner; flat timing across both levels +8.9 ps | slice-14-eco, top-23e | met at both levels |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: +20.9 ps at SS, +13.4 ps at TT, +4.6 ps at FF, every mode, the same in flat timing | slice-14-eco, top-23e | met at both levels |
+| core clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943.4 ps | partition: +63.6 ps routed and extracted, every mode and corner; top: +6.0 ps routed and extracted, every mode and corner; flat timing across both levels +6.0 ps | slice-14-eco, top-24c | met at both levels |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition: +11.3 ps at FF, extracted; top: +23.6 ps at SS, +14.1 ps at TT, +4.8 ps at FF, every mode, the same in flat timing | slice-14-eco, top-24c | met at both levels |
 | TCK | 50 MHz, asynchronous | constrained in every mode; crossing bounded by set_max_delay | early runs | constrained |
-| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; the top's sign-off run passes in all four | slice-14-eco, top-23e | met |
+| modes func, bist, shift, tap at both levels | all four | partition signed off in all four; the top's sign-off run passes in all four | slice-14-eco, top-24c | met |
 | operand and result port budgets | 470 ps | in the SDC by sign-off's mean clock arrival | early run | constrained |
 | command link budget | 380 ps | as above | early run | constrained |
 | TAP pin budget | 40% of TCK | as above | early run | constrained |
 | partition utilization | 52% | 51.9% placed, 54.6% routed after the ECO round | slice-14-eco | met |
 | channels between partitions | at most 12 um | 10.0 um | top-6 | met |
-| SLVT share | at most 25% of cells | partition 0% (LVT only); top 45 of 58,876 placed cells (0.1%, `make top-targets-final`'s count), from the second round's swaps (and one RVT clock buffer) | slice-14-eco, top-23e | met |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-23e | met |
-| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-23e | met |
-| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.84% at most over the mean, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-23e, slice-14-eco | met |
-| every flop on scan | every flip-flop on a chain | partition: 5,574 of 5,574; top-23e: 9,017 of 9,112, the TAP's 89 and the reset synchronisers' 6 (DFFASRHQNx1) on no chain; in top-24c's database before its route all 95 are on the chains and all 68 chains shift (788 to 795 flops) | slice-14-eco, top-23e, top-24c | met in the partition, pending at the top (`top-targets-final`) |
-| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-23e | met |
+| SLVT share | at most 25% of cells | partition 0% (LVT only); top 45 of 59,022 placed cells (0.1%, `make top-targets-final`'s count), from the second round's swaps (and one RVT clock buffer) | slice-14-eco, top-24c | met |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top routed on M2 to M7 (none on M8) | slice-14-eco, top-24c | met |
+| static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-24c | met |
+| scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.66% at most from the mean (789.8), chain 54 one cycle short for the falling-edge TDO flop as its file states, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-24c, slice-14-eco | met |
+| every flop on scan | every flip-flop on a chain | partition: 5,574 of 5,574; top: 9,112 of 9,112, the TAP's and the reset synchronisers' 95 DFFASRHQNx1 behind AO21 scan muxes since the fourth ECO round (top-23e had them on no chain) | slice-14-eco, top-24c | met |
+| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-24c | met |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
 | cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
 
@@ -147,29 +156,27 @@ the Murphi models of the scheduler protocol and the basis refill, the full
 RTL of both levels, the testbench and reference model, constraints of the
 four modes at both levels, the partition signed off (SIGNOFF PASS,
 slice-14-eco) with its views for the top, the top routed to GDS and put
-through three ECO rounds on the routed database; the hand-off (top-23e)
-passing every sign-off check but `goals` in one run with `--record`, flat
-timing across both levels, the scan shift through all 68 chains, the
-four-state run and the target check on its final netlist; and the same
-scripts on the partition's final results.
+through four ECO rounds on the routed database; the hand-off (top-24c)
+with every flip-flop on a chain, passing every sign-off check but `goals`
+in one run with `--record`, flat timing across both levels, the scan
+shift through all 68 chains, the four-state run and the target check on
+its final netlist; and the same scripts on the partition's final
+results.
 
 Open:
 
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
-- Every flop on scan, at the top (pending row `top-targets-final`): the
-  TAP's 89 flip-flops and the six reset synchroniser stages are
-  DFFASRHQNx1, since the kit has no scan flop with an asynchronous reset,
-  and the stitch takes only SDFH cells, so top-23e has them on no chain.
-  The target check had counted only SDFH cells and passed it. `make
-  top-eco4` (`flow/top/eco_scan.tcl`) puts each behind an AO21 scan mux
-  into a chain link next to it, with lockup latches, and no chain past 795
-  flops. Its third run (top-24c) shifted all 68 chains in simulation before
-  its route, which stopped once on DRT-1231 and was routing again when this
-  pass ended (`runs/peu/closure.rst`, "Top-24").
-- `make top-eco`, `top-eco2` and `top-eco3` have not run one after the
-  other in one sequence from a clean build. The three rounds take about
-  6.7 hours at 7 threads, more than a session allows for. Each round was
+- 569 scheduler mutants that a scratch draw of 1,632 found, which the
+  bench misses (reader bits of tags other than 8 to 10, and record bits
+  held at 1). A scratch version of the bench catches all 1,632 but has not
+  yet run through sign-off's checks, so it is not in the repository
+  (`doc/verification.rst`).
+- `make top-eco` to `top-eco4` have not run one after the other in one
+  sequence from a clean build. The first three rounds take about 6.7
+  hours at 7 threads, and the fourth 2.7 hours, more than a session
+  allows for. The fourth ran in the build folder from top-23e's
+  results (`make top-eco4 TOP4_ECO_AFTER=`). Each of the first three was
   run again in full at commit 117e28c from the recorded result of the
   round before (round 1 as `make top-eco TOP_ECO_AFTER=` in the build
   folder, rounds 2 and 3 with the commands that `make -n` prints, in a
@@ -180,7 +187,7 @@ Open:
   partition's ECO round, run again in full the same way at commit 194b968,
   gave the same layout as slice-14-eco. `make -n signoff` on a clean clone
   names the whole chain, the partition through its ECO round and views,
-  the top through its three rounds, and no path outside the checkout.
+  the top through its four rounds, and no path outside the checkout.
 
 The README's figures are at the commit that last changed it; top-22g's
 come from commit 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and
@@ -191,7 +198,8 @@ stitch (flat-23c-stitched) from 9027910's scripts, and top-23e, its
 sign-off and flat timing (flat-23e) from 716120b's; the three rounds run
 again (top-22q-rerun to top-23e-rerun) from 117e28c's, the bench
 runs `peu-tb` and `peu_slice-tb` on 362921f's bench, and the fourth
-round's runs (top-24a to top-24c) from 4fe176f's scripts.
+round's runs (top-24a to top-24c), top-24c's sign-off and its flat timing
+(flat-24c) from 4fe176f's scripts.
 
 ## Using it
 
@@ -210,8 +218,8 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
 | `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); its runs top-22j to top-22q were scratch copies, and the target itself, run on top-21 at commit 117e28c, gave top-22q's layout |
 | `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`); its command run again from top-22q at commit 117e28c gave top-23c's layout |
-| `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only; the route frees the nets of the pins in `flow/top/eco3_access_pins.txt` from its first try. Its result is the top's hand-off, top-23e, which its command run again from top-23c at commit 117e28c gave once more |
-| `make top-eco4` | the fourth ECO round, on `top-eco3`'s result: the flip-flops without a scan cell (the TAP's and the reset synchronisers') go on the chains behind an AO21 scan mux, in runs cut into chain links with lockup latches at both ends, and the chain file is written again (`flow/top/eco_scan.tcl`); the four TAP D paths that the mux leaves short in the flow's superset mode are sized; hold repair only |
+| `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only; the route frees the nets of the pins in `flow/top/eco3_access_pins.txt` from its first try. Its result, top-23e, which its command run again from top-23c at commit 117e28c gave once more, feeds the fourth round |
+| `make top-eco4` | the fourth ECO round, on `top-eco3`'s result: the flip-flops without a scan cell (the TAP's and the reset synchronisers') go on the chains behind an AO21 scan mux, in runs cut into chain links with lockup latches at both ends, and the chain file is written again (`flow/top/eco_scan.tcl`); the four TAP D paths that the mux leaves short in the flow's superset mode are sized; hold repair only. Its result is the top's hand-off, top-24c |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
 | `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
