@@ -114,7 +114,7 @@ Runs
      - a four-limb baby-step job with random ``m_axis`` stalls and source gaps, a 3,000-cycle stall with positions in flight, a 1,000-cycle stall in mid limb tile, a 2,600-cycle stall across a limb-tile boundary with the source always valid, and 8,000 cycles in which one result beat leaves every 200 cycles; then a linear job of two tiles and four limbs
      - R5, S1
    * - completions
-     - out-of-order and late completions with an engine that reads its operands when it completes; alignment that waits for outstanding readers; read-then-write pairs of one slot behind unrelated products on up to nine tags; a write of a slot whose reader holds tag 2, and one whose reader holds tag 13, while the engine holds every completion; SETs issued while a product is outstanding, with completion delays swept over eight cycles so that one lands in the cycle of a SET; a LIN whose source is a delayed product, and a MUL on a LIN's result while its last beats wait on ``m_axis``; 16 tags outstanding; an unmatched completion; scale wrap, levels 0 and 31; a one-beat program after a three-beat one; the SCALE, LEVEL and BAD_INSTR exits; a job after a program that stopped with a permit pending; a sweep of 122 short programs, each a RESCALE on one tag that reads one slot and a write of that slot behind it, which shows every slot's stored level and scale and tags 8 to 10's whole records at the ports, with each bit seen at 0 and at 1
+     - out-of-order and late completions with an engine that reads its operands when it completes; alignment that waits for outstanding readers; read-then-write pairs of one slot behind unrelated products on up to nine tags; a write of a slot whose reader holds tag 2, and one whose reader holds tag 13, while the engine holds every completion; SETs issued while a product is outstanding, with completion delays swept over eight cycles so that one lands in the cycle of a SET; a LIN whose source is a delayed product, and a MUL on a LIN's result while its last beats wait on ``m_axis``; 16 tags outstanding; an unmatched completion; scale wrap, levels 0 and 31; a one-beat program after a three-beat one; the SCALE, LEVEL and BAD_INSTR exits; a job after a program that stopped with a permit pending; a sweep of 512 short programs, one for each tag and slot, each a RESCALE on the tag that reads the slot, a write of another slot that must go ahead while the engine keeps the tag's completion, and a write of the slot that must wait, which shows every slot's stored level and scale and every tag's whole record at the ports, with each bit seen at 0 and at 1
      - R6, S3, S6
    * - resets
      - ``rst_n`` alone in a baby-step job with ``m_axis`` stalled and a command outstanding while a TAP scan runs, ``trst_n`` alone in a linear job and mid-scan, both together, each at its minimum length and at a random point; after each, an access in the first cycle (configuration beat, stale completion, stray beat, TAP scan); BAD_BEAT, an illegal opcode and STALE_SCALARS after reset
@@ -269,15 +269,16 @@ resets, bist, parity and faults. The partition's sign-off also runs
 ``tests/unit/slice/slice_tb.sv`` as an extra bench, which counts for its
 coverage and mutants but not at a release. The figures below come from
 two runs of ``signoff run ... --only bench,coverage,gatesim,mutants`` on
-the bench of commit 362921f, ``peu-tb`` on the top (gatesim on top-23e's
-synthesised and final netlists) and ``peu_slice-tb`` on the partition
-(gatesim on slice-14-eco's), each in its folder under ``build/signoff/``.
-The times are sign-off's ``rtl_simulation_s`` on a machine shared with
-two detailed routes. The hand-off top-24c's own sign-off run
-(``peu-24c``, same bench) gave the same top figures, with gatesim's 24
-items passing on top-24c's netlists and the bench at 29.8 s. The workload run alone also passed gatesim on the
-older partition build slice-3b2d87a (``v-gatesim-slice``), once the resets
-were held from time 0.
+the bench with the sweep of 512 programs, ``peu-tb2`` on the top (gatesim
+on top-24c's synthesised and final netlists) and ``peu_slice-tb2`` on the
+partition (gatesim on slice-14-eco's), each in its folder under
+``build/signoff/``. The times are sign-off's ``rtl_simulation_s`` on a
+machine shared with a detailed route and the other level's run. The earlier
+bench with the sweep of 122 programs gave the same coverage, mutant and
+gatesim results in ``peu-tb`` and ``peu_slice-tb``, at 32.7 s and 20.9 s,
+and in the hand-off top-24c's own sign-off run (``peu-24c``), at 29.8 s.
+The workload run alone also passed gatesim on the older partition build
+slice-3b2d87a (``v-gatesim-slice``), once the resets were held from time 0.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +287,8 @@ were held from time 0.
      - top (``signoff/peu.toml``)
      - partition (``signoff/peu_slice.toml``)
    * - bench, time of all runs
-     - 12 runs, 32.7 s (31.8 s in top-23e's sign-off, before the sweep)
-     - 9 runs and the partition bench, 20.9 s
+     - 12 runs, 38.2 s
+     - 9 runs and the partition bench, 26.5 s
    * - coverage, lines
      - 100.0%
      - 100.0%, also by the design's own bench alone
@@ -301,7 +302,7 @@ were held from time 0.
      - 19 of 20
      - 20 of 20
    * - gatesim
-     - every run passes on the synthesised and the final netlist of top-23e, from three random starts and from all ones (24 items); on top-19 the runs had passed although five registers sat behind unclocked gate clones (below)
+     - every run passes on the synthesised and the final netlist of top-24c, from three random starts and from all ones (24 items); on top-19 the runs had passed although five registers sat behind unclocked gate clones (below)
      - every run passes on the synthesised and the final netlist of slice-14-eco, from three random starts and from all ones (18 items)
 
 The top's gate-level runs passed on top-19 with five registers unclocked
@@ -314,63 +315,66 @@ reached tags 8 to 10, and nothing read their results, so a record's level,
 scale or reader set held at its reset value passed every run (9 field
 mutants). Slot 31 was read only by the evaluate run's tree, whose level
 bit 4 and scale bits 1 to 5 equal the reset value. The completions run now
-ends with a sweep of 122 programs (``record_program`` in
-``tests/gen_cases.py``): on each of tags 8 to 10 a RESCALE reads every slot
-into a copy and a write of the slot waits behind it, with complementary
-values, and every other tag gets two such programs, on one slot in both
-polarities. With it, all 9 field
-mutants, 60 single-bit mutants of the three records (every bit of
-destination, level and scale, and reader bits 0, 7, 16 and 31) and all 11
-single-bit mutants of slot 31's level and scale fail the run: level and
-scale by the command check, reader bits by the destination hazard check,
-destination bits by the watchdog. The run's limit went from 40,000 to
-90,000 cycles. Collection stage 2 was already covered: every single-bit
-mutant of its registers fails a run except bits 2 and 7 of ``tuser``, which
-the result buffer ties to 0, so a register held at 0 there changes nothing.
+ends with a sweep of 512 programs (``record_program`` in
+``tests/gen_cases.py``), one for each tag and slot. In each, products hold
+the tags below the tag under test, a RESCALE on that tag reads the slot
+into a copy, a write of a second slot (the slot plus 8) must go ahead, a
+write of the slot must wait, and a RESCALE reads the copy. The bench's
+engine keeps the tag's completion (the ``keep`` script step) until the
+program's next commands have arrived and 40 cycles more. A reader bit held
+at 0 lets the write of the slot overtake its reader, which the destination
+hazard check sees. A reader bit held at 1 makes the write of the second
+slot wait for a completion that the engine keeps back until that write has
+arrived, so the program deadlocks and the watchdog fails the run. Level and
+scale are set in polarities that alternate over slots and tags, so that
+every record bit takes both values on every tag and the command check sees
+a bit that is stuck. The run's limit went from 40,000 to 90,000 cycles
+with the first sweep of 122 programs, and to 250,000 with this one.
 
-The sweep was then put to a larger draw of scheduler mutants on a scratch
-copy of the RTL (Verilator, seed 1, the completions run first, and every
-other run for a mutant that passed it): every reader bit of every tag held
-at 0, and every bit of every record's destination, level, scale and reader
-set and of every slot's level and scale held at 1 from start-up, 1,632 in
-all. The current bench kills 1,063 and misses 569, all in the records of
-tags other than 8 to 10:
+On top-19, with the first sweep, all 9 field mutants, 60 single-bit
+mutants of the three records and all 11 single-bit mutants of slot 31's
+level and scale failed the run. Collection stage 2 was already covered:
+every single-bit mutant of its registers fails a run except bits 2 and 7 of
+``tuser``, which the result buffer ties to 0, so a register held at 0
+there changes nothing.
+
+The first sweep was then put to a larger draw of scheduler mutants on a
+scratch copy of the RTL (Verilator, seed 1, the completions run first, and
+every other run for a mutant that passed it): every reader bit of every
+tag held at 0, and every bit of every record's destination, level, scale
+and reader set and of every slot's level and scale held at 1 from
+start-up, 1,632 in all. The first sweep killed 1,063 and missed 569, all
+in the records of tags other than 8 to 10, and none of them equivalent:
 
 .. list-table::
    :header-rows: 1
 
    * - mutants
-     - missed
-     - why no run fails
+     - missed by the first sweep
+     - why no run failed
    * - reader bit held at 0, tags other than 8 to 10 (416)
      - 395
-     - the sweep reads one slot on each of these tags, so a write of any
-       other slot can overtake a reader of it unseen
+     - the sweep read one slot on each of these tags, so a write of any
+       other slot could overtake a reader of it unseen
    * - reader bit held at 1, every tag (512)
      - 157
-     - a write then waits for a tag that does not read its slot. The bench's
-       engine lets the tag complete once the next commands have arrived, so
-       the extra wait never stalls the stream. An engine may withhold a
-       completion without bound, and then the block deadlocks.
+     - a write then waited for a tag that did not read its slot, and the
+       engine let the tag complete once the next commands had arrived, so
+       the extra wait never stalled the stream
    * - record level or scale bit held at 1 (176)
      - 17
      - the record holds the result's level and scale, one less than the
-       slot's, so the two polarities are not complements and some bits are
-       1 in both
+       slot's, so the two polarities were not complements and some bits
+       were 1 in both
    * - destination bits, slot bits, and tags 8 to 10's reader bits (528)
      - 0
      -
 
-None of the 569 is equivalent. A scratch version of the bench kills all
-1,632 with the completions run alone, and it passes all 12 runs with seeds
-1, 2 and 3 on the RTL. In that version every tag reads every slot (512
-programs), each program also writes a second slot, a new engine step
-withholds the tag's completion until two more commands have arrived, and
-the program index is wider. The completions run grows from about 31,000
-to 101,000 cycles. That version has not run through sign-off's bench,
-coverage, mutant and gate-level checks, and it is not in the repository,
-so the 569 stand as known misses of this bench. Also not run: registers of
-collection stage 2 held at 1, and these mutants with other seeds.
+The present sweep kills all 1,632 with the completions run alone. That
+draw was run on a scratch copy with the same bench, model and case files,
+byte for byte, as the repository's. The mutants are not in the repository,
+and these runs used seed 1 only. Registers of collection stage 2 held at 1
+were not run.
 
 The bench checks its own timing in reset_sweep and bist: the edge at
 which the TAP model sees Update-DR or Capture-DR must be the one that the
@@ -384,9 +388,10 @@ program table is held at its old 32 entries. After both changes all 12
 runs pass with seeds 1, 2 and 3 on the RTL.
 
 The bench times are the sum of the runs' own wall times with Verilator at
-``-O1`` on a shared machine. The top's 32.7 s in ``peu-tb`` stay inside
-the 40 s that gatesim and mutants allow for, with the sweep's second or so
-added to the completions run.
+``-O1`` on a shared machine. The top's 38.2 s in ``peu-tb2`` stay inside
+the 40 s that gatesim and mutants allow for, but with little room. The
+sweep of 512 programs added about 5 s to the completions run, which now
+takes about 101,000 cycles.
 
 The top's coverage leaves out the scheduler's ``default`` state branch. The
 state register has three bits for seven states, reset gives ``IDLE`` and

@@ -612,7 +612,7 @@ class Machine:
                 self.errors |= CPL_TAG
             elif name == "bist_mark":
                 self.scalars_valid = False
-            elif name in ("delay", "event", "wait", "wait_job", "end", "drain", "hold", "engine"):
+            elif name in ("delay", "event", "wait", "wait_job", "end", "drain", "hold", "keep", "engine"):
                 pass
             else:
                 raise ValueError("unknown script operation " + name)

@@ -933,7 +933,7 @@ module peu_tb;
         engine_delay_max = 40;
         engine_slow_serial = 1;
         engine_slow_delay = 600;
-        cycle_limit = 90000;
+        cycle_limit = 250000;
         test_completions();
       end
       "resets": begin

@@ -78,6 +78,11 @@ module peu_tb_models
   bit cpl_stale;
   bit inject_request;
   longint unsigned hold_release;
+  int keep_tag;
+  int keep_until;
+  int keep_cycles;
+  bit keep_counting;
+  longint unsigned keep_release;
   logic [15:0] stale_tags;
 
   // snapshots of the previous edge
@@ -232,6 +237,7 @@ module peu_tb_models
     cpl_stale = 0;
     inject_request = 0;
     in_packet = 0;
+    keep_tag = -1;
   endfunction
 
   function automatic void start_segment(int number);
@@ -676,10 +682,18 @@ module peu_tb_models
             engine_hold_count = 0;
           end
         end
+        // a kept tag completes only after the given number of commands and then a delay
+        if (keep_tag >= 0 && keep_counting && command_pointer >= keep_until) begin
+          keep_release = cycle + longint'(keep_cycles);
+          keep_counting = 0;
+        end
+        if (keep_tag >= 0 && !keep_counting && cycle >= keep_release)
+          keep_tag = -1;
         if (!cpl_stale && engine_hold_count == 0 && cycle >= hold_release &&
             !(engine_job_end_window > 0 && job_active)) begin
           for (int t = 0; t < 16; t++)
-            if (engine_queued[t] && engine_due[t] <= cycle && (chosen < 0 || engine_due[t] < engine_due[chosen]))
+            if (engine_queued[t] && engine_due[t] <= cycle && t != keep_tag &&
+                (chosen < 0 || engine_due[t] < engine_due[chosen]))
               chosen = t;
           if (chosen >= 0) begin
             cpl_presenting = 1;
@@ -965,7 +979,7 @@ module peu_tb_models
         end
         SCR_CFG: send_config(op[53:48], int'(op[47:40]), int'(op[31:0]), 1);
         SCR_CFG_UNWRITTEN: send_config(op[53:48], int'(op[47:40]), int'(op[31:0]), 0);
-        SCR_PROGRAM: send_program(int'(op[47:40]), int'(op[31:0]));
+        SCR_PROGRAM: send_program(int'(op[55:40]), int'(op[31:0]));
         SCR_SETTINGS: begin
           beat = '0;
           beat.data = {14{$urandom()}};
@@ -1011,6 +1025,12 @@ module peu_tb_models
         SCR_HOLD: begin
           engine_hold_count = int'(op[47:40]);
           engine_hold_cycles = int'(op[31:0]);
+        end
+        SCR_KEEP: begin
+          keep_tag = int'(op[51:48]);
+          keep_until = command_pointer + int'(op[47:40]);
+          keep_cycles = int'(op[31:0]);
+          keep_counting = 1;
         end
         SCR_ENGINE: begin
           engine_ready_percent = int'(op[55:48]);

@@ -5,7 +5,7 @@ package peu_tb_pkg;
   localparam int SLOT_WORDS = UNITS * 256 * 8;
   localparam int CASE_WORDS = 1 << 16;
   localparam int MAX_CONFIGS = 8;
-  localparam int MAX_PROGRAMS = 256;
+  localparam int MAX_PROGRAMS = 640;
   localparam int MAX_SEGMENTS = 8;
   localparam int CONFIG_WORDS = 8 * (4 + 32 + 256 + 12);
 
@@ -40,6 +40,7 @@ package peu_tb_pkg;
   localparam logic [7:0] SCR_ENGINE = 8'h13;
   localparam logic [7:0] SCR_FAULT = 8'h14;
   localparam logic [7:0] SCR_CFG_UNWRITTEN = 8'h15;
+  localparam logic [7:0] SCR_KEEP = 8'h16;
 
   // stream kinds and packet types
   localparam logic [1:0] KIND_TILE = 2'b00;

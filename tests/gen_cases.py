@@ -24,7 +24,7 @@ SCRIPT_CODES = {"init": 0x01, "cfg": 0x02, "program": 0x03, "settings": 0x04, "c
                 "operands": 0x06, "perturb": 0x07, "raw": 0x08, "wait_status": 0x09, "delay": 0x0A,
                 "event": 0x0B, "wait": 0x0C, "cpl_inject": 0x0D, "bist_mark": 0x0E, "end": 0x0F,
                 "wait_job": 0x10, "drain": 0x11, "hold": 0x12, "engine": 0x13, "fault": 0x14,
-                "cfg_unwritten": 0x15}
+                "cfg_unwritten": 0x15, "keep": 0x16}
 
 PRIMES = ref.ntt_primes()
 
@@ -41,6 +41,7 @@ def encode(op):
     if name == "program":
         index = op[1]
         beats = op[2] if len(op) > 2 else 0
+        assert index < 1 << 16, "program index past the script field"
         return code | index << 40 | beats
     if name == "settings":
         limbs, tiles = op[1:]
@@ -54,6 +55,9 @@ def encode(op):
     if name == "hold":
         count, cycles = op[1:]
         return code | count << 40 | cycles
+    if name == "keep":
+        tag, commands, cycles = op[1:]
+        return code | tag << 48 | commands << 40 | cycles
     if name == "engine":
         ready, low, high, sweep = op[1:]
         return code | ready << 48 | low << 40 | high << 32 | sweep
@@ -313,34 +317,39 @@ def set_sweep_program(pairs=15):
 
 def record_program(tag, slot, polarity):
     """Products that hold tags 0 to tag - 1, a RESCALE on tag `tag` that reads `slot` into slot x,
-    a write of `slot` that must wait for that tag while the engine holds every completion, and a
-    RESCALE of x. The commands show the level and scale that `slot` and the tag's record hold,
-    and the write shows the record's reader set. Polarity 1 sets the bitwise complements of
-    polarity 0's level, scale and x, so that each bit of the slot's level and scale is seen at 0
-    and at 1. The record holds the RESCALE's level and scale, one less, whose two polarities are
-    not complements, so some record bits are 1 in both."""
+    a write of slot w = slot + 8 that must not wait for that tag, a write of `slot` that must wait
+    for it, and a RESCALE of x. The engine keeps the tag's completion until w is written, so a
+    reader set that holds w deadlocks the program, and one that lacks `slot` lets its write
+    through. The commands show the level and scale that `slot` and the tag's record hold.
+    Polarity 1 sets the bitwise complements of polarity 0's level, scale and x, so that each bit
+    of the slot's level and scale is seen at 0 and at 1. The record holds the RESCALE's level and
+    scale, one less, whose two polarities are not complements; the sweep's slots give each record
+    bit both values on every tag."""
     i = ref.instruction
     level = 2 + slot * 11 % 28
     scale = (slot * 23 + 5) % 64
     copy = (slot + 16) % 32
     if polarity:
         level, scale, copy = 31 - level, 63 - scale, 31 - copy
-    free = [s for s in range(32) if s not in (slot, copy)]
+    other = (slot + 8) % 32
+    free = [s for s in range(32) if s not in (slot, copy, other)]
     source, reader = free[0], free[1]
     words = [i(ref.OP_SET, slot, level=level, scale=scale), i(ref.OP_SET, source, level=3, scale=1)]
     words += [i(ref.OP_MUL, free[2 + n], source, source) for n in range(tag)]
-    words += [i(ref.OP_RESCALE, copy, slot), i(ref.OP_MUL, slot, source, source), i(ref.OP_RESCALE, reader, copy)]
+    words += [i(ref.OP_RESCALE, copy, slot), i(ref.OP_MUL, other, source, source),
+              i(ref.OP_MUL, slot, source, source), i(ref.OP_RESCALE, reader, copy)]
     return words
 
 
 def record_sweep():
-    """Every slot read on each of tags 8 to 10, and one slot, in both polarities, on each other tag."""
+    """Every slot read on every tag. The polarities give each record bit both values on every
+    tag, and each slot both values over the tags."""
     sweep = []
     for tag in range(16):
         if 8 <= tag <= 10:
             sweep += [(tag, slot, slot // 2 % 2 if tag == 10 else tag % 2) for slot in range(32)]
         else:
-            sweep += [(tag, (7 * tag + 3) % 32, 0), (tag, (7 * tag + 3) % 32, 1)]
+            sweep += [(tag, slot, (slot + slot // 4 + tag) % 2) for slot in range(32)]
     return sweep
 
 
@@ -373,7 +382,8 @@ def completions():
     set_sweep = case.program(set_sweep_program())
     records = []
     for tag, slot, polarity in record_sweep():
-        records += [("hold", tag + 1, 40), ("program", case.program(record_program(tag, slot, polarity))),
+        records += [("hold", tag + 1, 0), ("keep", tag, tag + 2, 40),
+                    ("program", case.program(record_program(tag, slot, polarity))),
                     ("wait_status", len(case.programs) - 1)]
     case.segment([("init", 0, 32, c, 66), ("settings", 1, 1), ("cfg", ref.PKT_MODULI, c, 0),
                   ("cfg", ref.PKT_STEP, c, 0), ("commit",), ("program", hazard), ("cpl_inject",),
