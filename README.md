@@ -133,13 +133,17 @@ are most of it. The clock tree then added 11,400 hold buffers and about
 The testbench passes all 12 runs of the top and 9 runs of the partition on
 the RTL, and the coverage and mutant figures of both levels are in
 `doc/verification.rst` (top: 100% of lines, 99.6% of branches, mutants 29
-of 30 and 19 of 20). Since commit 362921f the completions run ends with a
-sweep that shows every slot's stored level and scale and the whole records
-of tags 8 to 10 at the ports: a register there that never loads passed
-every run before (the weakness that top-19's five unclocked registers had
-shown). Bench, coverage, gatesim on the hand-off netlists and mutants of
-both levels were run again on it (`peu-tb` and `peu_slice-tb`,
-`runs/peu/signoff_tb_excerpt.txt`); all pass with the figures as before.
+of 30 and 19 of 20). The completions run ends with a sweep of 512
+programs, one for each tag and slot (commit fbb6ecd), that shows every
+slot's stored level and scale and every tag's whole record at the ports,
+and deadlocks if a reader set holds a slot that it should not. A scratch
+draw of 1,632 scheduler mutants (every reader bit held at 0, every record
+and slot bit held at 1) is killed in full by it; the sweep of 122 programs
+before it missed 569 of them. Bench, coverage, gatesim on the hand-off
+netlists and mutants of both levels pass on it (`peu-tb2` and
+`peu_slice-tb2`, `runs/peu/signoff_tb2_excerpt.txt`); the top's 12 runs
+take 38.2 s, inside the 40 s that sign-off's gate and mutant runs allow
+for.
 
 ### RTL freeze
 
@@ -167,11 +171,6 @@ Open:
 
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
-- 569 scheduler mutants that a scratch draw of 1,632 found, which the
-  bench misses (reader bits of tags other than 8 to 10, and record bits
-  held at 1). A scratch version of the bench catches all 1,632 but has not
-  yet run through sign-off's checks, so it is not in the repository
-  (`doc/verification.rst`).
 - `make top-eco` to `top-eco4` have not run one after the other in one
   sequence from a clean build. The first three rounds take about 6.7
   hours at 7 threads, and the fourth 2.7 hours, more than a session
@@ -197,7 +196,7 @@ top-23c's sign-off in one run from be941e8's, its flat timing with the
 stitch (flat-23c-stitched) from 9027910's scripts, and top-23e, its
 sign-off and flat timing (flat-23e) from 716120b's; the three rounds run
 again (top-22q-rerun to top-23e-rerun) from 117e28c's, the bench
-runs `peu-tb` and `peu_slice-tb` on 362921f's bench, and the fourth
+runs `peu-tb2` and `peu_slice-tb2` on fbb6ecd's bench, and the fourth
 round's runs (top-24a to top-24c), top-24c's sign-off and its flat timing
 (flat-24c) from 4fe176f's scripts.
 
