@@ -23,7 +23,8 @@ SCRIPTS_TOP_CHAINS ?= $(TOP_HANDOFF)/scan_chains.json
 scripts_netlist = $(if $(filter %.odb,$(1)),--odb,--netlist) $(1)
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
-  flat-timing flat-timing-slice flat-timing-top flat-timing-placed scripts-selftest
+  flat-timing flat-timing-slice flat-timing-top flat-timing-placed scripts-selftest \
+  atpg atpg-slice atpg-top atpg-engine
 
 scan-shift: scan-shift-slice scan-shift-top
 
@@ -69,11 +70,36 @@ flat-timing-placed:
 	  --odb $(SCRIPTS_TOP_RESULTS)/3_place.odb --odb $(SCRIPTS_SLICE_RESULTS)/3_place.odb \
 	  --sdc constraints/peu.sdc --work build/scripts/flat_timing/peu_placed
 
+# Stuck-at ATPG of both levels, reports under build/atpg. The top is judged with the slice's netlist
+# flattened into each copy, on the hand-off's netlist and chain file. The engine runs on one thread.
+ATPG_ENGINE ?= build/atpg/bin/atpg_engine
+ATPG_SEED ?= 1
+ATPG_TOP_NETLIST ?= $(TOP_HANDOFF)/6_final.v
+ATPG_ARGS ?= --seed $(ATPG_SEED) --engine $(ATPG_ENGINE)
+
+atpg: atpg-slice atpg-top
+
+atpg-engine: $(ATPG_ENGINE)
+
+$(ATPG_ENGINE): scripts/atpg/engine.cpp
+	mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -o $@ $<
+
+atpg-slice: $(ATPG_ENGINE)
+	$(SCRIPTS_PYTHON) scripts/atpg.py $(ATPG_ARGS) --chains $(SCRIPTS_SLICE_RESULTS)/scan_chains.json \
+	  --netlist $(SCRIPTS_SLICE_NETLIST) --validate 32 --work build/atpg/peu_slice
+
+atpg-top: $(ATPG_ENGINE)
+	$(SCRIPTS_PYTHON) scripts/atpg.py $(ATPG_ARGS) --chains $(SCRIPTS_TOP_CHAINS) \
+	  --netlist $(ATPG_TOP_NETLIST) --netlist $(SCRIPTS_SLICE_NETLIST) \
+	  --block-chains peu_slice=$(SCRIPTS_SLICE_RESULTS)/scan_chains.json --work build/atpg/peu
+
 # each script is seen to fail on bad inputs and settings
-scripts-selftest:
+scripts-selftest: $(ATPG_ENGINE)
 	$(SCRIPTS_PYTHON) tests/scan_shift/test_scan_shift.py
 	$(SCRIPTS_PYTHON) tests/xprop/test_xprop.py
 	$(SCRIPTS_PYTHON) tests/flat_timing/test_flat_timing.py
 	$(SCRIPTS_PYTHON) tests/scan_hold/test_scan_hold.py
 	$(SCRIPTS_PYTHON) tests/eco_route_held/test_eco_route_held.py
 	$(SCRIPTS_PYTHON) tests/eco_vt/test_eco_vt.py
+	$(SCRIPTS_PYTHON) tests/atpg/test_atpg.py --engine $(ATPG_ENGINE)
