@@ -1656,6 +1656,21 @@ def validate(builder, chains, patterns_file, work, arguments):
 
 # report
 
+def script_commit():
+    """The commit of this script and its engine, marked when either differs from it."""
+    import subprocess
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True,
+                                timeout=30).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "scripts/atpg.py", "scripts/atpg"], cwd=ROOT,
+                                 capture_output=True, text=True, timeout=30).stdout.strip()
+    except (OSError, subprocess.TimeoutExpired):
+        return "an unknown commit (no git)"
+    if not commit:
+        return "an unknown commit (not a checkout)"
+    return f"commit {commit}" + (" with local changes" if changed else "")
+
+
 def read_results(path, count):
     need_file(path, "engine results")
     lines = open(path).read().split("\n")
@@ -1784,7 +1799,7 @@ def main():
     for code, name, group in CLASSES:
         rows.append((name, counts[code], f"{100 * counts[code] / total:.3f}%" if total else "-"))
     rows.append(("total", total, "100%"))
-    text = (f"ATPG of {top}\n"
+    text = (f"ATPG of {top}, scripts at {script_commit()}\n"
             f"netlist: {', '.join(relative(path) for path in arguments.netlist)}\n"
             f"chains: {relative(arguments.chains)}"
             + "".join(f", {relative(path)}" for path in (item.partition('=')[2] for item in arguments.block_chains))
