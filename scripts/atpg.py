@@ -955,6 +955,7 @@ class Builder:
         self.mux_enable_pins = set()
         self.falling = set()
         flops = {index for index, kind in self.kind.items() if kind == "ff"}
+        self.flop_index = by_name
         for number, chain in enumerate(self.chains):
             previous = None
             parities = []
@@ -1239,6 +1240,26 @@ class Builder:
             enables[index] = own
             return own
 
+        # Scan cell states are loaded by the chains. A falling-edge flop takes its neighbour's bit half a cycle
+        # after the last shift edge, so its state follows that neighbour's instead of being loaded on its own.
+        states = {}
+        for index, kind in sorted(self.kind.items()):
+            if kind == "ff":
+                name = design.instances[index][0]
+                states[index] = virtual(f"{name}/{self.cells[design.instances[index][1]].state[0]}")
+        for index in sorted(states):
+            name = design.instances[index][0]
+            number, position = self.element[index]
+            chain = self.chains[number]
+            if index in self.falling and position > 0:
+                before = self.flop_index[chain["flops"][position - 1]]
+                tree = ("var", "a") if not chain["parities"][position] else NOT(("var", "a"))
+                gate(tree, ["a"], [states[before]], states[index])
+                self.notes.append(f"{name} takes the falling edge, so its loaded state follows {chain['flops'][position - 1]}")
+                continue
+            sources.append((states[index], "free", 0))
+            self.pattern_sources.append(("flop", name, index))
+
         # flops and latches
         for index, kind in sorted(self.kind.items()):
             name, cell_name, pins = design.instances[index]
@@ -1256,9 +1277,7 @@ class Builder:
                 continue
             cell = self.cells[cell_name]
             variable, inverse = cell.state
-            state = virtual(f"{name}/{variable}")
-            sources.append((state, "free", 0))
-            self.pattern_sources.append(("flop", name, index))
+            state = states[index]
             for pin in cell.outputs:
                 net = pins[pin]
                 tree = substitute(cell.functions[pin], {inverse: NOT(("var", variable))})
