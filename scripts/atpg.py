@@ -1679,8 +1679,8 @@ def script_commit():
     """The commit of this script and its engine, marked when either differs from it."""
     import subprocess
     try:
-        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True,
-                                timeout=30).stdout.strip()
+        commit = subprocess.run(["git", "log", "-1", "--format=%h", "--", "scripts/atpg.py", "scripts/atpg"],
+                                cwd=ROOT, capture_output=True, text=True, timeout=30).stdout.strip()
         changed = subprocess.run(["git", "status", "--porcelain", "scripts/atpg.py", "scripts/atpg"], cwd=ROOT,
                                  capture_output=True, text=True, timeout=30).stdout.strip()
     except (OSError, subprocess.TimeoutExpired):
@@ -1774,6 +1774,11 @@ def main():
         builder.faults_extra = []
         model = os.path.join(work, "model.txt")
         faults = builder.write(model) + builder.faults_extra
+        with open(os.path.join(work, "pattern_inputs.txt"), "w") as file:
+            file.write("# the columns of each pattern in patterns.txt: input ports, then scan cell states "
+                       "(the Liberty state variable, QN for the kit's flops)\n")
+            for kind, name, _ in builder.pattern_sources:
+                file.write(f"{kind} {name}\n")
         read_seconds = time.time() - started
 
         results_file = os.path.join(work, "results.txt")
