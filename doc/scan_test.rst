@@ -1,0 +1,308 @@
+PEU production test
+===================
+
+The PEU has full scan. Every flip-flop of both levels sits on one of 68
+chains: eight in each partition copy and four at the top, with chain
+4 + 8k + i running through chain i of ``u_slice k`` and on through a
+segment of top flops. The kit's scan flops (SDFH) have a scan mux in the
+cell. The 95 flops that need an asynchronous reset (the TAP's and the
+three reset synchronisers', DFFASRHQNx1) have an AO21 in front of D that
+acts as their scan mux. The 72 memories are not scanned. They are tested
+by the March C- BIST at the core clock, started and read through the TAP.
+
+This document covers the stuck-at test of the logic: the protocol that the
+patterns assume, how ``scripts/atpg.py`` models it, the fault classes and
+the coverage of both levels' final netlists.
+
+Test protocol
+-------------
+
+A pattern is applied in three steps. The chains are loaded with
+``scan_en`` at 1, one capture pulse is given on ``clk`` with ``scan_en``
+at 0, and the chains are unloaded with ``scan_en`` at 1 while the next
+pattern is loaded. The shift runs at 10 ns, as in the shift mode of the
+constraints. The inputs that the protocol holds are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - shift
+     - capture
+     - why
+   * - ``test_mode``
+     - 1
+     - 1
+     - static through a test session. It holds off the asynchronous resets of the 95 DFFASRHQNx1 (``peu_scan_async_flop``), makes the test clock mux (``peu_clock_mux``) pass ``clk`` to the TAP's flops, and holds every memory's chip enable low in its collar, so the memories neither read nor write during scan
+   * - ``scan_en``
+     - 1
+     - 0
+     - scan mux select of every scan cell, test enable of every clock gate (``peu_clock_gate``), and the term that zeroes the old D of the AO21 scan muxes
+   * - ``tck``
+     - 0
+     - 0
+     - with ``test_mode`` at 1 it clocks nothing
+   * - ``clk``
+     - pulses
+     - one pulse
+     - the scan and capture clock
+   * - ``scan_in``
+     - chain data
+     - free
+     - 
+   * - every other input
+     - free
+     - free
+     - ``rst_n``, ``trst_n``, ``tms``, ``tdi`` and the stream and command inputs are set by the pattern
+
+Every output is observed at the capture, before the pulse. We found no
+reason to mask one. The ``scan_out`` outputs only show the last flop of
+each chain at that time. Note that ``rst_n`` is a free input, so a pattern
+may capture with the core's reset asserted. The clock gates then open
+(their enable is ORed with the pipelined reset), and the ATPG models that
+like any other enable.
+
+In capture, a clock gate passes the pulse when ``ENA`` or ``SE`` is high,
+so a gated flop either takes its D or keeps the state that was loaded.
+The TAP's TDO flop takes the falling edge. After the last shift edge it
+holds the bit of its chain neighbour (``u_tap/g_flop[83]``), so the ATPG
+does not load it on its own, and its capture at the falling edge comes
+after the rising-edge flops have changed, so it is not observed.
+
+Capture model
+-------------
+
+The ATPG reads the final netlist as OpenROAD writes it, with the top
+flattened through the partition's netlist in each of the eight copies, and
+takes every cell's function from the kit's typical Liberty of its flavour
+at run time. The chain file is traced through the netlist: each scan
+input must lead back to the chain's previous flop or to its ``scan_in``
+through buffers, inverters and lockup latches alone, every flop must be on
+a chain, and ``scan_out`` must lead back to the last one. A netlist that
+does not match its chain file fails the run.
+
+The combinational model of one capture cycle has these parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist element
+     - model
+   * - scan cell (SDFH, or DFFASRHQNx1 behind its AO21)
+     - its state is an input set by the load; its next state (Liberty ``next_state`` with D, SE and SI) is observed after the unload, held at the loaded state when its clock gate is shut, and forced by an active clear or preset
+   * - clock gate (ICG)
+     - ``ENA`` or ``SE`` forms the capture enable of the flops below it, ANDed over gates in series
+   * - lockup latch (DLLx1)
+     - a buffer from D to Q, which is what it is around one pulse
+   * - clock network (buffers, inverters, the test clock mux, dummy loads)
+     - not in the logic model. A fault there is judged by whether it changes the pulse at a flop or latch clock pin, with ``clk`` low and high and the other inputs at their held values
+   * - memory macro
+     - its outputs are X in capture, and its inputs are not observed
+   * - tie cell
+     - a constant, with no faults
+
+The model is simulated in three values (0, 1, X). A fault counts as
+detected only where both the good and the faulty machine are known and
+differ at an observed point, so an X from a memory never detects. The
+asynchronous clear and preset pins of the DFFASRHQNx1 are checked to be
+held inactive in capture by ``test_mode``, and the run fails if one is not.
+
+Faults and classes
+------------------
+
+The fault list holds stuck-at 0 and stuck-at 1 on every input and output
+pin of every logic cell, flops, latches, clock gates, buffers and clock
+cells included. Tie cells, fill, tap and decap cells and the memory macros
+carry none. Figures are given on this uncollapsed list. The engine
+simulates each equivalence class once (a pin on a net without branches
+with its stem, a buffer's or inverter's input with its output) and gives
+every member the class's result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - counted as
+     - faults in it
+   * - detected by patterns
+     - detected
+     - seen at an observed point by at least one pattern
+   * - detected by the chain test
+     - detected
+     - scan inputs (SI, the data pin of the AO21 scan muxes), the lockup latches and the buffers of the scan path, the stems of scan-path nets that the patterns do not catch, the flops' clock pins, every fault that stops a clock pulse at a flop or latch, and a stuck-at at the capture value (0) on the scan enable pins of scan cells, clock gates and scan muxes and on the buffer tree that drives them. Each of these breaks the shift, which the flush test of the scan shift simulation shows passing on both netlists
+   * - unused
+     - untestable
+     - no path to any observed point or memory input: unconnected outputs, the clock tree's dummy loads, the TDO flop's capture
+   * - tied by tie cells
+     - untestable
+     - a test exists only with a tie cell's output free
+   * - blocked by the test-mode constants
+     - untestable
+     - a test exists only with ``test_mode``, ``scan_en`` or ``tck`` free, for example stuck-at 1 on the ``test_mode`` tree or the ``tck`` side of the test clock mux
+   * - blocked by the memories
+     - untestable
+     - a test exists only with the memory outputs set and their inputs observed: the address, data and enable logic of the memories, and logic fed only by their outputs
+   * - redundant
+     - untestable
+     - no test exists even with every input free
+   * - aborted
+     - not detected
+     - the search gave up at its backtrack limit
+   * - not targeted
+     - not detected
+     - left when the engine reached its time limit, which fails the run
+
+Fault coverage is detected faults over all faults. Test coverage is
+detected faults over all faults less the untestable ones.
+
+Pattern generation
+------------------
+
+``scripts/atpg.py`` writes the capture model and the fault list, and the
+engine (``scripts/atpg/engine.cpp``, built by ``make atpg-engine``) does
+the rest on one thread. Random patterns are simulated 64 to a word, each
+open fault propagated alone from its site through the patterns' good
+values, and a detected fault is dropped. The random phase stops after 128
+words, or after eight words in a row that each detect fewer than 0.1% of
+the open faults. Only patterns that are the first to detect some fault
+are kept. Every fault left then goes to PODEM, with a backtrack limit of
+256. Its tests are filled at random, simulated 64 at a time against all
+open faults, and kept on the same rule. A fault whose search ends without
+a test is proven untestable in the model, and three more searches find the
+reason: with the memory outputs free and their inputs observed, then with
+the test-mode inputs free as well, then with the tie cells free too. The
+seed is fixed (``ATPG_SEED``, 1 by default), so a run is repeatable.
+
+The patterns are written to ``build/atpg/NAME/patterns.txt``, one line per
+pattern, with the columns listed in ``pattern_inputs.txt``. A scan cell's
+column is the Liberty state of the flop (IQN, the value on QN) that the
+load must leave in it. The faults that are not detected are listed by pin
+with their class in ``faults_undetected.txt``.
+
+Results
+-------
+
+Both levels were run with ``make atpg`` at seed 1 on the hand-off's final
+netlists: the partition of slice-14-eco and the top of top-24c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition (``peu_slice``)
+     - top (``peu``, eight partitions flattened in)
+   * - faults
+     - 195,652
+     - 1,899,708
+   * - detected by patterns
+     - 131,389
+     - 1,247,898
+   * - detected by the chain test
+     - 51,633
+     - 547,596
+   * - unused
+     - 1,840
+     - 17,143
+   * - tied by tie cells
+     - 0
+     - 127
+   * - blocked by the test-mode constants
+     - 192
+     - 2,064
+   * - blocked by the memories
+     - 9,782
+     - 78,260
+   * - redundant
+     - 721
+     - 5,871
+   * - untestable, reason search aborted
+     - 0
+     - 3
+   * - aborted
+     - 95
+     - 746
+   * - fault coverage
+     - 93.54%
+     - 94.51%
+   * - test coverage
+     - 99.95%
+     - 99.96%
+   * - patterns (random kept, all)
+     - 1,074, 1,420
+     - 2,898, 6,958
+   * - run time
+     - 15 s with the Verilator check (its model built before, which takes about 85 s)
+     - 141 s
+
+The partition's figures come from commit 8174b7b's scripts and the top's
+from the same, in the runs kept in ``runs/peu_slice/atpg_excerpt.txt`` and
+``runs/peu/atpg_excerpt.txt``. The gap between fault and test coverage is
+mostly the memories' own logic (4 to 5% of all faults), which only the
+March BIST reaches, and the clock tree's dummy loads. The aborted faults
+sit in the partition's arithmetic and in the scheduler and decoder. We
+have not looked at them one by one.
+
+Check of the good machine
+-------------------------
+
+``make atpg-slice`` checks 32 of the partition's patterns against an
+independent simulation. Verilator runs the final netlist with the cell
+models that ``scripts/asap7_models.py`` writes from the Liberty and the
+memory models of the testbench. The bench loads each pattern through the
+eight chains at 10 ns, with the bits worked out from the inversions that
+the trace of each chain found, gives one capture pulse with ``scan_en``
+at 0, and unloads while it loads the next pattern. Every bit that the
+engine knows (not X) is compared: the captured state of each flop as it
+leaves ``scan_out``, and each output at the capture. In the run above all
+179,627 known bits agreed (176,779 flop bits and 2,848 output bits). The
+check is seen to fail when the simulation returns other values (the
+self-test's stand-in for Verilator). The top is not checked this way.
+
+Not covered
+-----------
+
+- Only stuck-at faults are modelled. There is no transition-delay or
+  path-delay test, and no launch-on-capture or launch-on-shift patterns,
+  so the 943.4 ps paths are not tested at speed by scan.
+- The memories are covered by the March C- BIST, not by these patterns.
+  Their address, data and enable logic is counted as blocked by the
+  memories unless other logic observes it.
+- Bridging, open and IDDQ faults are not modelled.
+- The patterns are not compacted beyond dropping those that detect no new
+  fault, and the top's patterns are not merged with the partition's for a
+  hierarchical flow.
+- The top's patterns have not been simulated in Verilator. The partition
+  check covers the slice logic, the scan cells and the chain trace, but
+  not the top's own constructs: the AO21 scan muxes, the test clock mux,
+  the asynchronous flops and the falling-edge TDO flop.
+- The clock network's faults rest on the argument that a stopped pulse
+  breaks the shift, which the passing scan shift simulation stands behind
+  for the fault-free netlist only.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - runs
+   * - ``atpg-engine``
+     - builds the engine into ``build/atpg/bin`` with ``-O2``
+   * - ``atpg-slice``
+     - the partition on ``SCRIPTS_SLICE_NETLIST`` and ``SCRIPTS_SLICE_RESULTS/scan_chains.json``, with the Verilator check of 32 patterns
+   * - ``atpg-top``
+     - the top on ``ATPG_TOP_NETLIST`` (the hand-off's netlist) and ``SCRIPTS_TOP_CHAINS``, with the partition's netlist and chain file
+   * - ``atpg``
+     - both
+
+Each run writes ``report.txt`` under ``build/atpg/NAME`` and ends on a line
+that starts with ``ATPG PASS`` or ``ATPG FAIL``. It fails when the check
+can't run: an unknown cell, an unparsed netlist statement, a cell output
+without a Liberty function, a netlist that does not match the chain file,
+an undriven net, an engine crash or time-out, or the engine's time limit
+(``--time-limit``, 3,000 s) reached before every fault was targeted. A
+mismatch in the Verilator check fails it too. ``make scripts-selftest``
+runs ``tests/atpg/test_atpg.py``, whose two small netlists were counted by
+hand (30 faults all detected, 14 of them by patterns; 36 faults with 6
+redundant) and whose bad inputs must each fail.
