@@ -1525,8 +1525,6 @@ def validate(builder, chains, patterns_file, work, arguments):
     """Loads sampled patterns through the chains of the netlist in Verilator, pulses the capture clock once,
     unloads, and compares every captured bit that the engine knows."""
     design = builder.design
-    if any(chain["falling"] for chain in chains):
-        raise CheckError("validation of chains with falling-edge flops is not modelled")
     patterns, expected = read_patterns(patterns_file, len(builder.pattern_sources))
     sample = sorted(expected)[:arguments.validate]
     if not sample:
@@ -1536,10 +1534,22 @@ def validate(builder, chains, patterns_file, work, arguments):
         observed_index[(kind, name)] = position
     free_ports = [name for kind, name, _ in builder.pattern_sources if kind == "port"]
     source_position = {(kind, name): position for position, (kind, name, _) in enumerate(builder.pattern_sources)}
-    longest = max(len(chain["flops"]) for chain in chains)
     scan_in_ports = [chain["scan_in"] for chain in chains]
     drive_ports = [name for name in free_ports if name not in scan_in_ports]
     enable = builder.scan_enable
+
+    # Shift positions of each chain with the parity from scan_in to each. A falling-edge flop holds no position
+    # of its own: it repeats its neighbour's bit half a cycle later.
+    positions = []
+    for chain in chains:
+        cumulative = 0
+        found = []
+        for k, flop in enumerate(chain["flops"]):
+            cumulative ^= chain["parities"][k]
+            if flop not in chain["falling"]:
+                found.append((flop, cumulative))
+        positions.append(found)
+    longest = max(len(found) for found in positions)
 
     # per-cycle stimulus: scan enable, scan inputs, other inputs
     rows = []
@@ -1549,34 +1559,24 @@ def validate(builder, chains, patterns_file, work, arguments):
         bits = patterns.get(number) if number is not None else None
         load = [[0] * longest for _ in chains]
         if bits is not None:
-            for c, chain in enumerate(chains):
-                length = len(chain["flops"])
-                cumulative = 0
-                for k, flop in enumerate(chain["flops"]):
-                    cumulative ^= chain["parities"][k]
-                    state = int(bits[source_position[("flop", flop)]])
-                    load[c][longest - 1 - k] = state ^ cumulative
-                chain["cumulative"] = cumulative
+            for c, found in enumerate(positions):
+                for k, (flop, cumulative) in enumerate(found):
+                    load[c][longest - 1 - k] = int(bits[source_position[("flop", flop)]]) ^ cumulative
         inputs = [int(bits[source_position[("port", name)]]) if bits is not None else 0 for name in drive_ports]
         start = len(rows)
         for j in range(longest):
             rows.append([1 - int(builder.fixed[enable])] + [load[c][j] for c in range(len(chains))] + inputs)
         if previous is not None:
             response = expected[previous]
-            for c, chain in enumerate(chains):
-                length = len(chain["flops"])
-                totals = []
-                cumulative = 0
-                for k in range(length):
-                    cumulative ^= chain["parities"][k]
-                    totals.append(cumulative)
-                for j in range(length):
-                    k = length - 1 - j
-                    value = response[observed_index[("flop", chain["flops"][k])]]
+            for c, found in enumerate(positions):
+                last = found[-1][1]
+                for j in range(len(found)):
+                    flop, cumulative = found[len(found) - 1 - j]
+                    value = response[observed_index[("flop", flop)]]
                     if value == "x":
                         continue
-                    out = int(value) ^ totals[length - 1] ^ totals[k] ^ chain["tail"]
-                    checks.append((start + j, "chain", c, out, f"pattern {previous} {chain['flops'][k]}"))
+                    out = int(value) ^ last ^ cumulative ^ chains[c]["tail"]
+                    checks.append((start + j, "chain", c, out, f"pattern {previous} {flop}"))
         if bits is None:
             break
         rows.append([int(builder.fixed[enable])] + [0] * len(chains) + inputs)
@@ -1620,10 +1620,13 @@ def validate(builder, chains, patterns_file, work, arguments):
               "  initial begin",
               f"    $readmemb(\"{stimulus}\", stimulus);",
               f"    for (int cycle = 0; cycle < {len(rows)}; cycle++) begin",
+              "      #1;",
               "      drive = stimulus[cycle];",
-              "      #4;",
+              "      #3;",
               "      $display(\"S %0d %b %b\", cycle, observe, outputs);",
-              "      #6;",
+              "      #3;",
+              f"      drive[0] = 1'b{1 - int(builder.fixed[enable])};",
+              "      #3;",
               "    end",
               "    $display(\"ATPG BENCH DONE\");",
               "    $finish;",
