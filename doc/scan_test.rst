@@ -21,7 +21,10 @@ A pattern is applied in three steps. The chains are loaded with
 ``scan_en`` at 1, one capture pulse is given on ``clk`` with ``scan_en``
 at 0, and the chains are unloaded with ``scan_en`` at 1 while the next
 pattern is loaded. The shift runs at 10 ns, as in the shift mode of the
-constraints. The inputs that the protocol holds are these.
+constraints. ``scan_en`` falls while ``clk`` is low after the last shift
+edge and rises again while ``clk`` is high after the capture edge, so the
+falling edge of the capture cycle already shifts (see the TDO flop below).
+The inputs that the protocol holds are these.
 
 .. list-table::
    :header-rows: 1
@@ -64,10 +67,14 @@ like any other enable.
 
 In capture, a clock gate passes the pulse when ``ENA`` or ``SE`` is high,
 so a gated flop either takes its D or keeps the state that was loaded.
-The TAP's TDO flop takes the falling edge. After the last shift edge it
-holds the bit of its chain neighbour (``u_tap/g_flop[83]``), so the ATPG
-does not load it on its own, and its capture at the falling edge comes
-after the rising-edge flops have changed, so it is not observed.
+The TAP's TDO flop takes the falling edge, in the middle of chain 54.
+Each falling edge of the shift copies its chain neighbour
+(``u_tap/g_flop[83]``) into it, which is why that chain delivers one cycle
+early. After the load it holds its neighbour's bit, so the ATPG does not
+load it on its own. Since ``scan_en`` is back at 1 at the falling edge of
+the capture cycle, it then takes its neighbour's captured bit and never
+captures its own D, so it is not observed. Its neighbour's capture is
+unloaded through it.
 
 Capture model
 -------------
@@ -176,8 +183,9 @@ seed is fixed (``ATPG_SEED``, 1 by default), so a run is repeatable.
 The patterns are written to ``build/atpg/NAME/patterns.txt``, one line per
 pattern, with the columns listed in ``pattern_inputs.txt``. A scan cell's
 column is the Liberty state of the flop (IQN, the value on QN) that the
-load must leave in it. The faults that are not detected are listed by pin
-with their class in ``faults_undetected.txt``.
+load must leave in it. Every fault is listed by pin with its class and the
+first pattern that detects it in ``faults.txt.gz``, and the faults that are
+not detected once more in ``faults_undetected.txt``.
 
 Results
 -------

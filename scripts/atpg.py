@@ -1849,7 +1849,11 @@ def main():
     if validation:
         text += validation["summary"] + "\n"
     text += f"run time {elapsed:.0f} s (reading and model {read_seconds:.0f} s)\n"
-    # the faults left undetected, by name
+    # every fault with its class and the first pattern that detects it, and the ones left undetected by name
+    with gzip.open(os.path.join(work, "faults.txt.gz"), "wt", compresslevel=1) as file:
+        file.write("# class pin stuck-at pattern (-1: none; classes as in report.txt)\n")
+        for fault, code, pattern in zip(faults, codes, pattern_of):
+            file.write(f"{code} {fault[0]}/{fault[1]} {fault[2]} {pattern}\n")
     listing = os.path.join(work, "faults_undetected.txt")
     with open(listing, "w") as file:
         for fault, code in zip(faults, codes):
