@@ -296,7 +296,7 @@ class Module:
         self.assigns = []           # (lhs bits, rhs bits)
 
 
-def tokens_of(text, path):
+def tokens_of(text):
     found = []
     for match in TOKEN.finditer(text):
         escaped, word, constant, number, symbol = match.groups()
@@ -331,7 +331,7 @@ def read_netlists(paths):
     for path in paths:
         need_file(path, "netlist")
         text = strip_comments(open(path, errors="replace").read())
-        tokens = tokens_of(text, path)
+        tokens = tokens_of(text)
         position = 0
         while position < len(tokens):
             kind, value = tokens[position]
@@ -351,8 +351,6 @@ def read_module(tokens, position, path):
     while tokens[position] != ("sym", ";"):
         position += 1
     position += 1
-    declared = {}
-    escaped_like_bits = set()
     while True:
         if position >= len(tokens):
             raise CheckError(f"{where}: no endmodule")
@@ -377,7 +375,6 @@ def read_module(tokens, position, path):
                 if kind == "id":
                     if msb is not None:
                         module.buses[value] = (msb, lsb)
-                    declared[value] = (msb, lsb)
                     if head != "wire":
                         module.ports.append((value, head, msb, lsb))
                 elif (kind, value) != ("sym", ","):
@@ -392,15 +389,6 @@ def read_module(tokens, position, path):
                                                                         statement[1][1])))
         else:
             raise CheckError(f"{where}: unparsed statement {' '.join(value for _, value in statement[:8])}")
-    for _, _, pins in module.instances:
-        for _, bits in pins:
-            for bit in bits:
-                if bit.endswith("]") and "[" in bit and bit.split("[")[0] not in module.buses:
-                    escaped_like_bits.add(bit)
-    for bit in escaped_like_bits:
-        base, index = bit[:-1].split("[", 1)
-        if base in module.buses and index.isdigit():
-            raise CheckError(f"{where}: net {bit} can't be told from a bit of bus {base}")
     return module, position
 
 

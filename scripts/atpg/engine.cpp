@@ -457,7 +457,6 @@ struct Podem {
   std::vector<int8_t> good, bad;
   std::vector<std::pair<int, int16_t>> trail;  // signal, old good | old bad << 8
   std::vector<char> assignable;
-  std::vector<char> controllable;  // some assignable source in the fan-in
   std::vector<uint32_t> mark;
   uint32_t epoch = 0;
   std::vector<std::vector<int>> buckets;
@@ -513,7 +512,7 @@ struct Podem {
 
   Podem(const Model& model, Settings s)
       : m(model), settings(s), good(model.signals, VX), bad(model.signals, VX), assignable(model.signals, 0),
-        controllable(model.signals, 0), mark(model.signals, 0), buckets(model.levels + 1),
+        mark(model.signals, 0), buckets(model.levels + 1),
         queued(model.gates(), 0), visit(model.signals, 0) {
     for (int machine = 0; machine < 2; ++machine) {
       open_stamp[machine].assign(model.signals, 0);
@@ -523,12 +522,6 @@ struct Podem {
       bool free = source.kind == kFree || (source.kind == kMemory && s.memory_free) ||
                   (source.kind == kFixed && s.mode_free) || (source.kind == kTie && s.tie_free);
       assignable[source.signal] = free;
-      controllable[source.signal] = free;
-    }
-    for (int g : m.order) {
-      bool any = false;
-      for (int k = 0; k < m.arity(g); ++k) any = any || controllable[m.gate_inputs(g)[k]];
-      controllable[m.gate_out[g]] = any;
     }
   }
 
