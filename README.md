@@ -241,5 +241,6 @@ for the top, `designs/peu_slice.json` for the partition).
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, flat timing |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, plan, design review, protocol models, verification and sign-off notes |
+| `doc/integration.rst` | integration notes for the chip team (hand-off files, placement, power, clocks and resets, port timing, test) |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 | `tests/` | test inputs (`tests/cases/`) and the self-tests of the scripts |
