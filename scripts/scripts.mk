@@ -71,7 +71,8 @@ flat-timing-placed:
 	  --sdc constraints/peu.sdc --work build/scripts/flat_timing/peu_placed
 
 # Stuck-at ATPG of both levels, reports under build/atpg. The top is judged with the slice's netlist
-# flattened into each copy, on the hand-off's netlist and chain file. The engine runs on one thread.
+# flattened into each copy, on the hand-off's netlist and chain file. The engine runs on one thread and
+# the Verilator check of the patterns builds with two; the top's build takes about ten minutes.
 ATPG_ENGINE ?= build/atpg/bin/atpg_engine
 ATPG_SEED ?= 1
 ATPG_TOP_NETLIST ?= $(TOP_HANDOFF)/6_final.v
@@ -92,7 +93,7 @@ atpg-slice: $(ATPG_ENGINE)
 atpg-top: $(ATPG_ENGINE)
 	$(SCRIPTS_PYTHON) scripts/atpg.py $(ATPG_ARGS) --chains $(SCRIPTS_TOP_CHAINS) \
 	  --netlist $(ATPG_TOP_NETLIST) --netlist $(SCRIPTS_SLICE_NETLIST) \
-	  --block-chains peu_slice=$(SCRIPTS_SLICE_RESULTS)/scan_chains.json --work build/atpg/peu
+	  --block-chains peu_slice=$(SCRIPTS_SLICE_RESULTS)/scan_chains.json --validate 8 --work build/atpg/peu
 
 # each script is seen to fail on bad inputs and settings
 scripts-selftest: $(ATPG_ENGINE)
