@@ -12,9 +12,9 @@ interface*, and this document does not repeat it.
 
 Every figure below comes from the hand-off layout, the top of run top-24c
 (the fourth ECO round on the routed top) with the partition of run
-slice-14-eco, or from their sign-off runs. The partition is signed off. The
-top is not: its sign-off passes 28 checks and stays open on the throughput
-goal alone (see "Open items").
+slice-14-eco, or from their sign-off runs. The partition is signed off.
+The top is not, because its sign-off passes 28 checks but stays open on
+the throughput goal (see "Open items and limits").
 
 Hand-off files
 --------------
@@ -32,11 +32,11 @@ Hand-off files
      - the whole layout, with the eight partitions merged in (cell ``peu_slice``, placed eight times)
      - tape-out, chip DRC and LVS
    * - ``peu.lef``
-     - abstract: outline, signal pins, supply pins on M9, obstructions
+     - abstract with the outline, the signal pins, the supply pins on M9 and the obstructions
      - chip floorplan and routing
    * - ``peu_slow.lib``, ``peu_fast.lib``, ``peu_typical.lib``
      - timing models of the routed top, one corner each
-     - chip timing with the block as one cell, and power at typical
+     - chip timing with the block as one cell (they carry no power data)
    * - ``peu.v``, ``peu_slice.v``
      - final netlists. ``peu.v`` instantiates ``peu_slice`` eight times, and ``peu_slice.v`` defines it
      - chip LVS, gate-level simulation, flat timing
@@ -55,7 +55,7 @@ The Liberty views are written one corner to an OpenROAD session
 extracted parasitics, with the constraints read in their view mode. That
 mode is the flow's superset mode (function clocks with ``scan_en`` and
 ``test_mode`` left free) without driving cells, since a driver on ``clk``
-would add its delay to every arc. The corners are those of the kit.
+would add its delay to every arc.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ M7. Its M8 and M9 supply straps cross it.
 
 Signals are routed on M2 to M7 at the top (M1 carries no signal wire) and
 on M2 to M6 inside the partitions. The top's sign-off counts 6,045 um of
-signal wire on M7 and none on M8 or M9. M8 and M9 carry the block's own
+routed wire on M7 and none on M8 or M9. M8 and M9 carry the block's own
 supply grid across the whole outline. The chip may route no signal over
 the block, and the LEF obstructs M1 to M9 over the whole outline to
 enforce it. Supply reaches the block through its M9 straps from the bumps
@@ -217,7 +217,7 @@ partition, since their drops add.
      - top-24c, slice-14-eco
    * - the same at 1.25 times
      - 270.2 mW
-     -
+     - derived
    * - memory power in it
      - 103.2 mW (64 basis memories at 1.5 mW and 8 scalar memories at 0.9 mW)
      - the specification's figures
@@ -229,7 +229,7 @@ partition, since their drops add.
      - slice-14-eco
    * - static drop, both levels
      - 2.31% at the workload, 2.89% at 1.25 times, against 3%
-     -
+     - derived
 
 All of these figures are estimates. The kit's memory Liberty puts its
 clock-pin energy on every edge, so the typical memory view used for power
@@ -423,16 +423,17 @@ passes through all 68 chains on top-24c's final netlist with the
 partition's.
 
 The stuck-at figures of both levels' final netlists (top 94.51% fault and
-99.96% test coverage in 6,958 patterns) and the protocol that the patterns
+99.96% test coverage in 6,958 patterns, partition 93.54% and 99.95% in
+1,420) and the protocol that the patterns
 assume, including when ``scan_en`` switches around the capture pulse, are
 in *PEU production test*. There are no at-speed scan patterns.
 
 The 72 memories are tested by the March C- BIST at the core clock, started
 and read through the TAP (*PEU interface*, "TAP and BIST registers"). A run
 is requested by writing START of BIST_CONTROL (IR 1000) from 0 to 1 while
-the core is idle, and a request at any other time only sets REFUSED. It takes 2,726 core
-cycles on the RTL, and both levels' final netlists pass the BIST run in
-gate-level simulation. BIST_STATUS (IR 1001, 74 bits) then gives DONE,
+the core is idle, and a request at any other time only sets REFUSED. A run
+takes 2,726 core cycles on the RTL, and both levels' final netlists pass
+the BIST run in gate-level simulation. BIST_STATUS (IR 1001, 74 bits) then gives DONE,
 REFUSED and one FAIL bit for each memory. The TAP has IDCODE and BYPASS
 but no boundary-scan register, and the manufacturer field of its IDCODE
 (0x10E70001) is 0, to be set at chip integration.
@@ -444,16 +445,16 @@ Open items and limits
   ``goals``, where ``tile_cycles`` is 32,768 against a locked limit of
   16,384. The partitions are built with one multiply-add unit each, which
   the requirements accept at half throughput, but the locked limit keeps
-  the two-unit figure. The chip sees one limb tile every 32,768 cycles, so
-  the operand source needs 2,048 beats and the result sink takes 2,048
-  beats in that time.
-- Power, IR drop and the memories' timing rest on the memory model: the
-  specification's 1.5 and 0.9 mW, and one nominal memory Liberty view for
-  every corner. These results are estimates.
+  the two-unit figure. The chip sees one limb tile every 32,768 cycles
+  (30.9 us), in which the operand source sends 2,048 beats and the result
+  sink takes 2,048 beats.
+- Power, IR drop and the memories' timing rest on the memory model, which
+  is the specification's 1.5 and 0.9 mW and one nominal memory Liberty
+  view for every corner. These results are estimates.
 - The top's four ECO rounds have not run one after the other from a clean
   build. The first three were each run again from the recorded result of
   the round before and gave the same layout, and the fourth has run once.
-- DRC ran on 422 of the 2,106 windows that the deck draws, and 312,227
+- DRC ran on 422 of the die's 2,106 windows, which the tool draws, and 312,227
   markers in 18 rules that stock blocks also break were not judged. The
   kit has no LVS deck, so LVS traced the metal and vias to the cells' pins
   and extracted no device.
