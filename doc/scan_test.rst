@@ -238,13 +238,12 @@ netlists: the partition of slice-14-eco and the top of top-24c.
    * - patterns (random kept, all)
      - 1,074, 1,420
      - 2,898, 6,958
-   * - run time
-     - 15 s with the Verilator check (its model built before, which takes about 85 s)
-     - 141 s
+   * - run time (ATPG, then with the Verilator check)
+     - 12 s, 101 s
+     - 155 s, 722 s
 
-The partition's figures come from commit 8174b7b's scripts and the top's
-from the same, in the runs kept in ``runs/peu_slice/atpg_excerpt.txt`` and
-``runs/peu/atpg_excerpt.txt``. The gap between fault and test coverage is
+Both levels' figures come from commit 00ba34d's scripts, in the runs kept
+in ``runs/peu_slice/atpg_excerpt.txt`` and ``runs/peu/atpg_excerpt.txt``. The gap between fault and test coverage is
 mostly the memories' own logic (4 to 5% of all faults), which only the
 March BIST reaches, and the clock tree's dummy loads. The aborted faults
 sit in the partition's arithmetic and in the scheduler and decoder. We
@@ -253,18 +252,43 @@ have not looked at them one by one.
 Check of the good machine
 -------------------------
 
-``make atpg-slice`` checks 32 of the partition's patterns against an
-independent simulation. Verilator runs the final netlist with the cell
-models that ``scripts/asap7_models.py`` writes from the Liberty and the
-memory models of the testbench. The bench loads each pattern through the
-eight chains at 10 ns, with the bits worked out from the inversions that
-the trace of each chain found, gives one capture pulse with ``scan_en``
-at 0, and unloads while it loads the next pattern. Every bit that the
-engine knows (not X) is compared: the captured state of each flop as it
-leaves ``scan_out``, and each output at the capture. In the run above all
-179,627 known bits agreed (176,779 flop bits and 2,848 output bits). The
-check is seen to fail when the simulation returns other values (the
-self-test's stand-in for Verilator). The top is not checked this way.
+``make atpg`` checks a sample of each level's patterns against an
+independent simulation: 32 of the partition's and 8 of the top's, spread
+evenly over the pattern set. Verilator runs the final netlist (at the top
+with the partition's netlist in each copy) with the cell models that
+``scripts/asap7_models.py`` writes from the Liberty and the memory models
+of the testbench. The bench loads each pattern through all chains at
+10 ns, with the bits worked out from the inversions that the trace of each
+chain found, gives one capture pulse with ``scan_en`` at 0, and unloads
+while it loads the next pattern. Every bit that the engine knows (not X)
+is compared: the captured state of each flop as it leaves ``scan_out``,
+and each output at the capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - patterns
+     - known bits compared
+     - of them flop bits
+     - agree
+   * - partition
+     - 32
+     - 179,627
+     - 176,779
+     - all
+   * - top
+     - 8
+     - 430,534
+     - 425,782
+     - all
+
+The top's check covers its own constructs as well: the AO21 scan muxes of
+the asynchronous flops, the test clock mux, the clock gates and chain 54
+with the falling-edge TDO flop. The check is seen to fail when the
+simulation returns other values (the self-test's stand-in for Verilator).
+It checks the good machine only. That a fault's effect reaches the
+observed point is the engine's own result.
 
 Not covered
 -----------
@@ -279,10 +303,8 @@ Not covered
 - The patterns are not compacted beyond dropping those that detect no new
   fault, and the top's patterns are not merged with the partition's for a
   hierarchical flow.
-- The top's patterns have not been simulated in Verilator. The partition
-  check covers the slice logic, the scan cells and the chain trace, but
-  not the top's own constructs: the AO21 scan muxes, the test clock mux,
-  the asynchronous flops and the falling-edge TDO flop.
+- Only a sample of the patterns (40 of 8,378) has been simulated in
+  Verilator, and no faulty machine has.
 - The clock network's faults rest on the argument that a stopped pulse
   breaks the shift, which the passing scan shift simulation stands behind
   for the fault-free netlist only.
@@ -300,7 +322,7 @@ Running it
    * - ``atpg-slice``
      - the partition on ``SCRIPTS_SLICE_NETLIST`` and ``SCRIPTS_SLICE_RESULTS/scan_chains.json``, with the Verilator check of 32 patterns
    * - ``atpg-top``
-     - the top on ``ATPG_TOP_NETLIST`` (the hand-off's netlist) and ``SCRIPTS_TOP_CHAINS``, with the partition's netlist and chain file
+     - the top on ``ATPG_TOP_NETLIST`` (the hand-off's netlist) and ``SCRIPTS_TOP_CHAINS``, with the partition's netlist and chain file, and the Verilator check of 8 patterns
    * - ``atpg``
      - both
 
