@@ -60,10 +60,11 @@ The inputs that the protocol holds are these.
 
 Every output is observed at the capture, before the pulse. We found no
 reason to mask one. The ``scan_out`` outputs only show the last flop of
-each chain at that time. Note that ``rst_n`` is a free input, so a pattern
-may capture with the core's reset asserted. The clock gates then open
-(their enable is ORed with the pipelined reset), and the ATPG models that
-like any other enable.
+each chain at that time. Note that ``rst_n`` is free but has no effect in
+capture: it reaches only the asynchronous resets of the reset
+synchronisers, which ``test_mode`` holds off, so its faults are blocked by
+the test-mode constants. The core's pipelined reset comes from scan flops
+and is set by the load like any other state.
 
 In capture, a clock gate passes the pulse when ``ENA`` or ``SE`` is high,
 so a gated flop either takes its D or keeps the state that was loaded.
@@ -152,6 +153,9 @@ every member the class's result.
    * - redundant
      - untestable
      - no test exists even with every input free
+   * - untestable, reason search aborted
+     - untestable
+     - proven untestable, but one of the searches for the reason gave up
    * - aborted
      - not detected
      - the search gave up at its backtrack limit
