@@ -53,18 +53,18 @@ signoff-top: top-eco4
 # Hand-off views of both levels, gathered under build/handoff
 HANDOFF = build/handoff
 
-views: slice-views-top top-views
+views: slice-views-top top-views slice-sdc top-sdc
 	@mkdir -p $(HANDOFF)/peu_slice $(HANDOFF)/peu
 	cp $(SLICE_HANDOFF)/6_final.gds $(HANDOFF)/peu_slice/peu_slice.gds
 	cp $(SLICE_HANDOFF)/6_final.v $(HANDOFF)/peu_slice/peu_slice.v
 	cp $(SLICE_HANDOFF)/6_final.spef $(HANDOFF)/peu_slice/peu_slice.spef
 	cp $(SLICE_TOP_VIEWS) $(HANDOFF)/peu_slice/
-	cp constraints/peu_slice.sdc $(HANDOFF)/peu_slice/
+	cp $(SLICE_MODE_SDCS) $(SLICE_HANDOFF)/scan_chains.json $(HANDOFF)/peu_slice/
 	cp $(TOP_HANDOFF)/6_final.gds $(HANDOFF)/peu/peu.gds
 	cp $(TOP_HANDOFF)/6_final.v $(HANDOFF)/peu/peu.v
 	cp $(TOP_HANDOFF)/6_final.spef $(HANDOFF)/peu/peu.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/peu/
-	cp constraints/peu.sdc constraints/peu_scan.sdc $(HANDOFF)/peu/
+	cp $(TOP_MODE_SDCS) $(TOP_HANDOFF)/scan_chains.json $(HANDOFF)/peu/
 	@ls -l $(HANDOFF)/peu_slice $(HANDOFF)/peu
 
 # CI: three groups side by side, then a closing count

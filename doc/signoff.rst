@@ -294,6 +294,14 @@ minute and a half.
      - none (the routed partition below passes)
      - a slice with one fault for each of 14 checks (``tests/cases/check_targets/bad_slice.def``), and a top with signal wires on M1 and M8, an SDC that limits clock-path slew, a segment stitched for a partition chain of the wrong length and 68 chains far apart (``bad_top.def``, ``clock_slew.sdc``), a missing and a garbled chain file, and an OpenROAD that crashes
 
+The read-back of the hand-off constraints (``flow/common/write_mode_sdc.tcl``
+with ``SDC_CHECK=1``) runs on the routed databases only, so it has no case
+here. It was seen to fail once, by hand on slice-14-eco's results, on a
+copy of ``peu_slice_func.sdc`` whose 89 output budgets were each lowered by
+10 ps: the worst setup slack to the outputs read 78.31 ps at SS against
+the 68.31 ps of the project's constraints, and the session stopped with
+an error.
+
 The flat timing test writes the SPEF of both levels from their netlists,
 one lumped capacitance and a star of resistors for each net, and the target
 test writes its top's chain files, so that neither is committed.

@@ -95,6 +95,21 @@ slice-views-top: slice-eco
 	    && $(SLICE_VIEW_RUN) FLOW_VARIANT=eco CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
 	      TYPICAL_LIB_FILES='\$$(TC_NLDM_LIB_FILES) \$$(ADDITIONAL_LIBS)'"
 
+# Hand-off constraints, one file a mode, with the port budgets resolved on
+# the routed tree, each read back and timed against the project's own
+SDC_MODES = func bist shift tap
+SLICE_MODE_SDCS = $(foreach mode,$(SDC_MODES),$(SLICE_HANDOFF)/peu_slice_$(mode).sdc)
+SLICE_SDC_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) \
+  VIEW_SDC=$(abspath constraints/peu_slice.sdc) FLOW_VARIANT=eco CORNERS='slow fast'
+
+slice-sdc: slice-eco
+	$(SLICE_STAGE) --stamp $(SLICE_STAMPS)/sdc --after $(SLICE_STAMPS)/eco \
+	  --inputs $(SLICE_BACKEND) flow/common/write_mode_sdc.tcl constraints/peu_slice.sdc \
+	  --outputs $(SLICE_MODE_SDCS) -- \
+	  bash -c "rm -f $(SLICE_MODE_SDCS) $(foreach mode,$(SDC_MODES), \
+	    && $(SLICE_SDC_RUN) SDC_MODE=$(mode) RUN_LOG_NAME_STEM=8_sdc_$(mode) \
+	    && $(SLICE_SDC_RUN) SDC_MODE=$(mode) SDC_CHECK=1 RUN_LOG_NAME_STEM=8_sdc_$(mode)_check)"
+
 # timing of the placed database at both corners, worst paths in full
 slice-timing: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/report_timing.tcl) REPORT_STAGE=3_place \

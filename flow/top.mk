@@ -120,16 +120,34 @@ TOP_VIEWS = $(TOP_HANDOFF)/peu.lef $(TOP_HANDOFF)/peu_slow.lib $(TOP_HANDOFF)/pe
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
   VIEW_SDC=$(abspath constraints/peu.sdc) FLOW_VARIANT=$(TOP_HANDOFF_VARIANT) $(TOP2_ECO_VT)
 
+# the keep-out's size, as the floorplan takes it
+TOP_KEEPOUT_UM := $(shell sed -n 's/^export TOP_KEEPOUT *= *//p' flow/top/config.mk)
+
 top-views: top-eco4
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/$(TOP_HANDOFF_VARIANT) \
 	  --inputs $(TOP_BACKEND) flow/common/write_views.tcl constraints/peu.sdc constraints/peu_scan.sdc \
-	    $(TOP_HANDOFF)/6_final.odb $(TOP_HANDOFF)/6_final.spef \
+	    flow/top/keepout_lef.py $(TOP_HANDOFF)/6_final.odb $(TOP_HANDOFF)/6_final.spef \
 	  --outputs $(TOP_VIEWS) -- \
 	  bash -c "rm -f $(TOP_VIEWS) \
 	    && $(TOP_VIEW_RUN) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=7_views_slow \
+	    && python3 flow/top/keepout_lef.py $(TOP_HANDOFF)/peu.lef $(TOP_KEEPOUT_UM) \
 	    && $(TOP_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
 	    && $(TOP_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
 	      TYPICAL_LIB_FILES='\$$(TC_NLDM_LIB_FILES) \$$(TOP_SLICE_VIEWS)/peu_slice_typical.lib \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib'"
+
+# Hand-off constraints of the top, as for the slice (slice-sdc)
+TOP_MODE_SDCS = $(foreach mode,$(SDC_MODES),$(TOP_HANDOFF)/peu_$(mode).sdc)
+TOP_SDC_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) \
+  VIEW_SDC=$(abspath constraints/peu.sdc) FLOW_VARIANT=$(TOP_HANDOFF_VARIANT) $(TOP2_ECO_VT) CORNERS='slow fast'
+
+top-sdc: top-eco4
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/sdc --after $(TOP_STAMPS)/$(TOP_HANDOFF_VARIANT) \
+	  --inputs $(TOP_BACKEND) flow/common/write_mode_sdc.tcl constraints/peu.sdc constraints/peu_scan.sdc \
+	    $(TOP_HANDOFF)/6_final.odb $(TOP_HANDOFF)/6_final.spef \
+	  --outputs $(TOP_MODE_SDCS) -- \
+	  bash -c "rm -f $(TOP_MODE_SDCS) $(foreach mode,$(SDC_MODES), \
+	    && $(TOP_SDC_RUN) SDC_MODE=$(mode) RUN_LOG_NAME_STEM=8_sdc_$(mode) \
+	    && $(TOP_SDC_RUN) SDC_MODE=$(mode) SDC_CHECK=1 RUN_LOG_NAME_STEM=8_sdc_$(mode)_check)"
 
 # global route of the placed top, for the congestion of the spine and the channels
 top-grt: top-place
