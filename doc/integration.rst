@@ -32,7 +32,7 @@ Hand-off files
      - the whole layout, with the eight partitions merged in (cell ``peu_slice``, placed eight times)
      - tape-out, chip DRC and LVS
    * - ``peu.lef``
-     - abstract with the outline, the signal pins, the supply pins on M9 and the obstructions
+     - abstract with the outline, the signal pins, the supply pins on M9 and the obstructions, open below M8 in the keep-out
      - chip floorplan and routing
    * - ``peu_slow.lib``, ``peu_fast.lib``, ``peu_typical.lib``
      - timing models of the routed top, one corner each
@@ -90,10 +90,8 @@ the partition's port net before it is timed, or its loads inside the
 partition get no wire delay. ``scripts/spef_stitch.py`` does that for our
 flat timing (*PEU sign-off*, "Flat timing").
 
-The scan chain definitions are ``scan_chains.json`` in the results of each
-level (``build/flow/peu/results/asap7/peu/eco4`` and
-``build/flow/peu_slice/results/asap7/peu_slice/eco``). ``make views`` does
-not copy them into ``build/handoff``, so they are taken from there. The
+The scan chain definitions are ``scan_chains.json`` in each level's folder
+under ``build/handoff``. The
 TAP and BIST register map is in *PEU interface*, "TAP and BIST registers".
 
 Placement
@@ -150,14 +148,17 @@ mouth west of that column, and column 3's in the east column.
 The keep-out for the chip's thermal sensor and process monitor is the 40 x
 40 um square at the block's north-east corner (x 732.47 to 772.47 um, y
 226.49 to 266.49 um). The block has no cells and no wires there on M1 to
-M7. Its M8 and M9 supply straps cross it.
+M7. Its M8 and M9 supply straps cross it. The LEF leaves the square open
+on every layer below M8 (``flow/top/keepout_lef.py`` cuts it out of the
+obstructions that ``write_abstract_lef`` draws over the whole outline), so
+the chip can place the sensor there and route to it.
 
 Signals are routed on M2 to M7 at the top (M1 carries no signal wire) and
 on M2 to M6 inside the partitions. The top's sign-off counts 6,045 um of
 routed wire on M7 and none on M8 or M9. M8 and M9 carry the block's own
 supply grid across the whole outline. The chip may route no signal over
-the block, and the LEF obstructs M1 to M9 over the whole outline to
-enforce it. Supply reaches the block through its M9 straps from the bumps
+the block, and the LEF obstructs M1 to M9 over the whole outline, but for
+the keep-out below M8, to enforce it. Supply reaches the block through its M9 straps from the bumps
 above it.
 
 Power
@@ -461,11 +462,5 @@ Open items and limits
 - Equivalence and the RTL comparison were run with ``scan_en`` and
   ``test_mode`` at 0 only. The scan paths are covered by the scan shift
   simulation.
-- The LEF obstructs M1 to M9 over the whole outline, the keep-out
-  included. A chip tool that respects the abstract will not place the
-  thermal sensor and process monitor there, so the keep-out must be cut
-  out of the obstructions, or the sensor placed as an overlapping macro.
-- ``make views`` does not gather the scan chain files, which stay in the
-  flow's results (see "Hand-off files").
 - The ATPG covers stuck-at faults only, and the top's patterns have not
   been simulated in Verilator (*PEU production test*, "Not covered").

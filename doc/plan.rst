@@ -591,7 +591,7 @@ The slices' supply pins are their M6 straps, which the top's M7 straps
 cross. The V6 and V7 cuts need 45 nm of space and V8 cuts 57 nm, so the via
 arrays between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um
 and those between M8 and M9 0.114 um. Supply enters from a 50 um array of
-bumps, 17 x 6, alternating VDD and VSS like a chessboard, each with a 16 um
+bumps, 15 x 5 on the final die, alternating VDD and VSS like a chessboard, each with a 16 um
 pad. Each pad lands on the two M9 straps of its own net that cross it, and
 sign-off feeds each net at points 4 um apart on those straps inside the pad
 (``flow/top/bumps.py`` writes them into ``signoff/peu.toml``).

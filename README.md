@@ -165,12 +165,30 @@ with every flip-flop on a chain, passing every sign-off check but `goals`
 in one run with `--record`, flat timing across both levels, the scan
 shift through all 68 chains, the four-state run and the target check on
 its final netlist; and the same scripts on the partition's final
-results.
+results. Stuck-at ATPG of both final netlists (`make atpg`,
+`doc/scan_test.rst`): 99.95% test coverage (93.54% fault coverage) in
+1,420 patterns on the partition and 99.96% (94.51%) in 6,958 on the top,
+with 32 partition and 8 top patterns checked in Verilator bit for bit.
+The hand-off (`make views`) carries one SDC a mode of each level with the
+port budgets resolved on the routed tree, each read back and timed alike,
+the chain files, and a top LEF open below M8 in the keep-out; the chip
+team's notes are in `doc/integration.rst`.
 
 Open:
 
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
+- The ATPG's class "detected by the chain test" (26% of the partition's
+  faults and 29% of the top's: scan paths, lockup latches, scan enables, clock pins) rests
+  on the argument that such a fault breaks the shift; the scan shift
+  simulation shows only that the fault-free netlists shift. 95 faults of
+  the partition and 746 of the top were aborted at the backtrack limit,
+  and only stuck-at faults are modelled (`doc/scan_test.rst`).
+- The Liberty views come from the flow's superset mode, so they hold arcs
+  of scan test (`clk` to `tdo`), and their `min_clock_tree_path` and
+  `max_clock_tree_path` attributes of `clk` disagree with each other and
+  with sign-off's mean arrival; `doc/integration.rst` gives the figure to
+  balance to.
 - `make top-eco` to `top-eco4` have not run one after the other in one
   sequence from a clean build. The first three rounds take about 6.7
   hours at 7 threads, and the fourth 2.7 hours, more than a session
@@ -211,7 +229,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 |---|---|
 | `make ci` | the test command: lock, function of both levels, mutants, the partition through placement with its early sign-off and target check, the top's early sign-off on its synthesised netlist, and the self-tests of the project's scripts |
 | `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's scripts |
-| `make views` | hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, and one SDC a mode with the port budgets resolved on the routed tree (`flow/common/write_mode_sdc.tcl`), each read back and timed against the project's constraints |
 | `make slice-final slice-views-top` | the partition from RTL to GDS and its views for the top |
 | `make top-final` | the top to GDS against the partition's views |
 | `make slice-eco` | the ECO stage on the routed partition (`flow/eco.mk`) |
@@ -223,6 +241,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
 | `make scan-shift xprop flat-timing` | the project's own sign-off scripts |
+| `make atpg` | stuck-at ATPG of both levels' final netlists under full scan (`scripts/atpg.py`, engine `scripts/atpg/engine.cpp`), with a sample of the patterns checked in Verilator (`doc/scan_test.rst`) |
 
 Each level's sign-off configuration (`signoff/peu.toml`,
 `signoff/peu_slice.toml`) includes its locked limits
@@ -238,9 +257,9 @@ for the top, `designs/peu_slice.json` for the partition).
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC of both levels, four modes each |
 | `flow/` | ORFS configuration and hook scripts of both levels |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, flat timing |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, flat timing; and the ATPG |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, plan, design review, protocol models, verification and sign-off notes |
+| `doc/` | specification, plan, design review, protocol models, verification, production test and sign-off notes |
 | `doc/integration.rst` | integration notes for the chip team (hand-off files, placement, power, clocks and resets, port timing, test) |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 | `tests/` | test inputs (`tests/cases/`) and the self-tests of the scripts |
