@@ -27,6 +27,7 @@ top-12,peu,14d1fdd,grt-stopped,-55.1,-15601,8.0,236,,,runs/peu/clock_tree.rst
 slice-12-eco,peu_slice,de40ac6,eco,61.0,0,9.8,,0,10327,runs/peu_slice/eco.rst
 slice-14,peu_slice,df6153d,final,60.2,0,3.8,0,0,10296,runs/peu_slice/eco.rst
 slice-14-eco,peu_slice,07809fb,eco,63.6,0,11.3,,0,10337,runs/peu_slice/signoff.rst
+slice-14-eco-rerun,peu_slice,4fe176f,eco-rerun-identical,63.6,,11.3,,0,,runs/peu_slice/eco.rst
 top-13,peu,d6c65ad,grt,-84.3,-550,8.0,0,,,runs/peu/route.rst
 top-14,peu,d6c65ad,place-stopped,,,,,,,runs/peu/route.rst
 top-15,peu,299b326,grt,-41.7,-804,8.0,0,,,runs/peu/route.rst

@@ -202,3 +202,19 @@ equal to slice-14-eco's. The SPEF differs only in its date line, the GDS in
 664 bytes of the same length (its time stamps), and ``6_final.sdc`` in the
 order of two lines. The round used no delay cell, so the new names do not
 arise in the slice.
+
+The round again in the build folder
+-----------------------------------
+
+The build folder's stamp of the round still held the older ``eco.tcl``, so
+the first ``make`` of a target below the partition's views (``slice-sdc``)
+started the round there. That run was stopped in its route, which had
+already emptied the round's results folder. The folder was filled again
+from the scratch rerun above, and the round was then run in full by ``make
+slice-views-top`` with the flow of commit 4fe176f (unchanged since), at 8
+threads beside the top's fourth round (2,449 s, views 45 s). Its results
+equal slice-14-eco's: ``6_final.def``, ``6_final.v``, ``6_final.sdc``,
+``6_final.odb``, ``1_2_yosys.v``, ``scan_chains.json``, the LEF and the three
+Liberty views byte for byte, the SPEF but for its date line and the GDS
+record for record with the dates zeroed. The top's stages that read the
+partition's LEF and Liberty views found their stamps valid afterwards.
