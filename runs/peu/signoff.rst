@@ -59,6 +59,30 @@ shifts all 68 chains (788 to 795 flops, chain 54 one cycle short for the
 TDO flop, as its file states); ``make xprop-netlist`` and the target
 check pass, the latter with every one of 9,112 flip-flops on a chain.
 
+Top-24c with the 512-program bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-24c was signed off once more in one run at commit d32d90a, with the
+bench's record sweep of 512 programs and after the partition's ECO round
+had been run again in the build folder (``signoff run signoff/peu.toml -j
+7 --record --out build/signoff/peu-25``, 69 minutes beside a detailed
+route, excerpt ``signoff_25_excerpt.txt``). Every figure equals
+peu-24c's, and ``runs/signoff.csv`` did not change. The verdict was
+``SIGNOFF FAIL peu (not signed off): 27 passed; failed: levels; open:
+goals``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail peu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's GDS had been written again by the rerun of its round,
+equal record for record to slice-14-eco's but for its dates, and no
+sign-off of the partition had read the new file. The partition's whole
+sign-off was then run on it (``signoff run signoff/peu_slice.toml -j 8
+--record``, ``SIGNOFF PASS peu_slice``, excerpt
+``../peu_slice/signoff_25_excerpt.txt``), and the top's ``levels`` check
+alone passed after it (``build/signoff/peu-25-levels``). With the other 27
+checks of peu-25, the top again stands open on ``goals`` alone.
+
 Top-23e
 -------
 

@@ -144,3 +144,13 @@ router markers, 100% of lines and branches, mutants 28 of 30. The excerpt is
 ``runs/peu_slice/signoff_excerpt.txt``. The antenna check is not applicable,
 since the kit has no antenna rules, and the survivors of the mutant run are
 listed in ``doc/verification.rst``.
+
+The same layout was signed off again at commit d32d90a, after the round
+had been run again in the build folder and had written the GDS anew (equal
+but for its dates, ``runs/peu_slice/eco.rst``), and with the bench's
+record sweep of 512 programs. ``signoff run signoff/peu_slice.toml -j 8
+--record`` gave ``SIGNOFF PASS peu_slice: 27 passed`` with the same
+figures, so ``runs/signoff.csv`` did not change (excerpt
+``runs/peu_slice/signoff_25_excerpt.txt``). The top's ``levels`` check,
+which had failed in the top's run peu-25 because no partition run had yet
+read the new GDS, passed after it.

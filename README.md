@@ -202,7 +202,8 @@ Open:
   byte, SPEF but for its date and GDS but for its dates
   (`runs/peu/closure.rst`, `runs/peu/eco_rerun_excerpt.txt`). The
   partition's ECO round, run again in full the same way at commit 194b968,
-  gave the same layout as slice-14-eco. `make -n signoff` on a clean clone
+  and once more in the build folder with the flow of 4fe176f, gave the
+  same layout as slice-14-eco, and its views byte for byte. `make -n signoff` on a clean clone
   names the whole chain, the partition through its ECO round and views,
   the top through its four rounds, and no path outside the checkout.
 
@@ -216,7 +217,12 @@ sign-off and flat timing (flat-23e) from 716120b's; the three rounds run
 again (top-22q-rerun to top-23e-rerun) from 117e28c's, the bench
 runs `peu-tb2` and `peu_slice-tb2` on fbb6ecd's bench, and the fourth
 round's runs (top-24a to top-24c), top-24c's sign-off and its flat timing
-(flat-24c) from 4fe176f's scripts.
+(flat-24c) from 4fe176f's scripts. Both levels were signed off once more
+at commit d32d90a with the 512-program bench (`peu-25` on the top, 27
+checks passing and `levels` failing until the partition's run read its
+rewritten GDS, then passing alone in `peu-25-levels`; `peu_slice`, SIGNOFF
+PASS), with the same figures (`runs/peu/signoff.rst`,
+`runs/peu_slice/signoff.rst`).
 
 ## Using it
 
