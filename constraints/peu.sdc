@@ -105,8 +105,10 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period
   # The synchroniser takes the crossing, so no hold relation exists.
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-  # DONE reaches the TAP through a two-stage synchroniser, and the fail and refused bits are captured only
-  # once it reads 1, two TCK periods after they settled. The bound of one core period covers both.
+  # DONE reaches the TAP through a two-stage synchroniser, and FAIL and REFUSED are captured as they are.
+  # They change only at a request, at a run's end and at a core reset. After a request the first Capture-DR
+  # of BIST_STATUS follows an IR scan, which outlasts DONE's synchroniser, at a run's end they settle before
+  # DONE rises, and under a reset FAIL only rises. The bound of one core period keeps all of them in step.
   set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $clk_period
   # The synchroniser and the qualification take the crossing, so no hold relation exists.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

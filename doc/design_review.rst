@@ -57,7 +57,7 @@ counterexample for the fault.
    * - R8
      - a core reset clears DONE and FAIL while the TCK side still sees DONE = 1, so Capture-DR reads a false pass
      - high
-     - the FAIL bits reset to 1 and are cleared when a run starts (*PEU interface*, TAP and BIST registers, Where requests meet)
+     - the FAIL bits reset to 1 on the fourth rising ``clk`` edge after ``rst_n`` falls, keep the last run's result until then, and are cleared when a run starts (*PEU interface*, TAP and BIST registers, Where requests meet)
      - reset_sweep, ``rst_n`` in each core cycle of the two TCK periods before a Capture-DR of BIST_STATUS
    * - R9
      - START left at 1 and a later core reset start a March run that overwrites the tiles being loaded

@@ -649,7 +649,8 @@ is in reset, so a START that stays 1 across a core reset does not start a
 run. A request is taken only when no program is running, no partition job
 is active, no permit is pending, no configuration packet is partly
 accepted and no command is outstanding. Otherwise REFUSED is set and
-nothing else changes. A run that is taken clears DONE, REFUSED and every
+nothing else changes. A request that meets a beat on ``s_axis`` may be
+refused, whatever the beat. The beat is handled as usual. A run that is taken clears DONE, REFUSED and every
 FAIL bit, runs March C- on all 72 memories at once at the core clock, sets
 the FAIL bit of each memory that miscompared, and then sets DONE.
 ``bist_cycles``, the time from the request to DONE, is under 3,000 cycles.
@@ -658,8 +659,11 @@ scheduler starts no job.
 
 DONE is passed to the TCK domain through a synchroniser and the other bits
 are captured as they are, so FAIL and REFUSED are meaningful only when DONE
-reads 1. After a core reset the FAIL bits read 1, so a read that races the
-reset can show a failure but never a false pass.
+reads 1. The core reset reaches the BIST sequencer through the reset
+pipeline on the fourth rising ``clk`` edge after ``rst_n`` falls. Until
+then the bits keep the last run's result, and from then on every FAIL bit
+reads 1, so a read that races the reset shows a true result or a failure,
+never a false pass.
 
 Where requests meet
 -------------------
@@ -684,7 +688,9 @@ Where requests meet
    * - data beat and configuration at the decoder
      - strictly in stream order
    * - ``rst_n`` during a TAP access
-     - the TAP continues; BIST_STATUS reads DONE = 0 or FAIL = 1
+     - the TAP continues; BIST_STATUS shows the last run's result until the fourth rising ``clk`` edge after ``rst_n`` falls, and DONE = 0 or every FAIL bit 1 after it
+   * - BIST request and a beat on ``s_axis``
+     - either the beat is taken and the request may be refused, or the request is taken and the beat is held until the run ends
    * - ``trst_n`` during a BIST run
      - the run continues
 

@@ -140,7 +140,7 @@ reason = "asynchronous core reset, released through the two-stage reset synchron
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "bist", "tap"]
-reason = "IEEE 1149.1 TAP reset: it clears every TAP flip-flop at once and is released while tms is held at 1, so the controller stays in Test-Logic-Reset whichever flop sees the release first"
+reason = "IEEE 1149.1 TAP reset: it clears every TAP flip-flop but the two stages of DONE's synchroniser, which have no reset and follow DONE, and is released while tms is held at 1, so the controller stays in Test-Logic-Reset whichever flop sees the release first"
 
 # TAP and core clock
 [[crossing]]
@@ -156,7 +156,7 @@ reason = "BIST_STATUS.DONE, taken into the TCK domain by u_tap.u_done_sync"
 [[crossing]]
 scheme = "other"
 from = ["u_bist_sequencer.fail", "u_bist_sequencer.refused"]
-reason = "BIST_STATUS.FAIL and REFUSED are captured as they are and read only when DONE, through its synchroniser, shows 1, two TCK periods after they settled"
+reason = "BIST_STATUS.FAIL and REFUSED are captured as they are. They change only at a request, at a run's end and at a core reset. After a request the earliest Capture-DR of BIST_STATUS follows an IR scan, which takes longer than DONE's synchroniser; at a run's end they settle before DONE rises and reaches the TAP through that synchroniser; under a core reset FAIL only rises, so no read shows a false pass"
 
 # unreachable code
 [[coverage.exclude]]
