@@ -62,7 +62,7 @@ counterexample for the fault.
    * - R9
      - START left at 1 and a later core reset start a March run that overwrites the tiles being loaded
      - high
-     - a run starts only on a 0-to-1 change of START seen after reset, and only when the core is idle, else REFUSED is set; no job starts during a run (*PEU interface*, TAP and BIST registers)
+     - START changes on the falling ``tck`` edge in Update-DR, a run starts only on a 0-to-1 change of START seen after reset, and only when the core is idle, else REFUSED is set; a START written while ``rst_n`` is low is ignored; no job starts during a run (*PEU interface*, TAP and BIST registers)
      - bist, with a core reset while START is held, a request during a job and ``trst_n`` during a run
    * - R10
      - all 68 chains shift together, and top chains of about 1,000 flops are near twice the slice chains of 550
@@ -97,7 +97,7 @@ counterexample for the fault.
    * - S2
      - the next job's slots are ready before its configuration arrives, the job starts, the decoder holds the packet behind busy partitions, and the stream deadlocks (or the job uses old scalars)
      - high
-     - a COMMIT packet ends each job's configuration and permits one job; LIN and BABY wait for a pending permit, and configuration is held while a permit is pending (*PEU interface*, Configuration packets, Holding rules, Scheduler program)
+     - a COMMIT packet ends each job's configuration and permits one job; LIN and BABY wait for a pending permit, configuration is held while a permit is pending, and a status beat clears a pending permit only after a program that stopped on an error (*PEU interface*, Configuration packets, Holding rules, Scheduler program)
      - two_jobs, configuration held back 300 cycles after the previous job; scheduler model, variant ``no_permit``
    * - S3
      - the source cannot see when an engine product is in the scratchpad, prefetches a LIN's operands after the configuration, and the first positions of T_2 use stale data

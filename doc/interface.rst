@@ -275,14 +275,24 @@ with ``s_axis_tready`` low, while the packet may not yet take effect:
      - a program is running, or a BIST run is active
 
 A permit is pending from the acceptance of a COMMIT packet until the
-scheduler starts the job that uses it. Each COMMIT permits one job, so the
+scheduler starts the job that uses it, or until a status beat clears it as
+described below. Each COMMIT permits one job, so the
 configuration of a job is always complete before the job starts and never
 changes while it runs. A job is active from its FETCH command until its last
 result beat has left on ``m_axis``. Once the first beat is accepted, the
 rest of the packet is taken as fast as the partitions accept it. Data beats
-are never held by these rules. The status beat
-clears a pending permit, so a job never starts on a COMMIT that was sent
-for an earlier program.
+are never held by these rules.
+
+A program that reaches END has used one COMMIT for each of its jobs, so its
+status beat leaves a pending permit in place for the next program. A
+program that stops on an error may leave its permit unused. Its status beat
+clears a permit whose COMMIT was accepted on ``s_axis`` in or before the
+cycle in which the status beat is transferred on ``m_axis``, so no job
+starts on a COMMIT sent for a failed program. A COMMIT accepted after that
+cycle stands. The source cannot see the status beat, so after an error stop
+the host cannot tell from the ports whether a COMMIT sent ahead for the next
+program stands. It recovers with a core reset, which also clears the sticky
+error bits.
 
 The source must therefore send, for each job in program order: the job's
 configuration packets ending with COMMIT, then, after the job's FETCH
@@ -625,7 +635,9 @@ field (bits 11:1) is 0 and is set at chip integration.
      - reserved
      - reads back as written
 
-BIST_CONTROL is written in Update-DR and captures its own value.
+BIST_CONTROL takes its new value on the falling edge of ``tck`` in
+Update-DR and keeps it while ``tck`` is stopped. It is cleared in
+Test-Logic-Reset and by ``trst_n``, and captures its own value.
 
 .. list-table:: BIST_STATUS (read only)
    :header-rows: 1
@@ -646,7 +658,11 @@ BIST_CONTROL is written in Update-DR and captures its own value.
 A run is requested by a change of START from 0 to 1 as seen by the core
 after the synchroniser. The core ignores the value that START has while it
 is in reset, so a START that stays 1 across a core reset does not start a
-run. A request is taken only when no program is running, no partition job
+run, and a START written while ``rst_n`` is low is ignored. A START written
+once ``cpl_ready`` has risen after the reset is a request. The core sees the
+request by the fifth rising ``clk`` edge after the falling ``tck`` edge in
+Update-DR (the crossing's bound of one ``clk`` period, two synchroniser
+stages with one edge for metastability, and the request register). A request is taken only when no program is running, no partition job
 is active, no permit is pending, no configuration packet is partly
 accepted and no command is outstanding. Otherwise REFUSED is set and
 nothing else changes. A request that meets a beat on ``s_axis`` may be
@@ -685,6 +701,8 @@ Where requests meet
      - the freed tag is not reissued before the next cycle
    * - BIST request during a program or a job
      - refused, REFUSED set
+   * - COMMIT for the next program and the status beat of the running one
+     - the permit stands if the program reached END; if it stopped on an error, the permit is cleared when the COMMIT was accepted in or before the status beat's cycle
    * - data beat and configuration at the decoder
      - strictly in stream order
    * - ``rst_n`` during a TAP access

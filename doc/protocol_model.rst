@@ -311,11 +311,10 @@ specification, and we propose the exact wording.
    the model and is not checked by it, because the model runs one program. A
    program that stops on an error while a COMMIT is pending leaves the
    permit pending, and the first job of the next program would start on it
-   with the old configuration. In *PEU interface*, section Holding rules, add
-   after the paragraph on permits:
-
-       The status beat clears a pending permit, so a job never starts on a
-       COMMIT that was sent for an earlier program.
+   with the old configuration. In *PEU interface*, section Holding rules, the
+   status beat of a program that stopped on an error clears a pending permit.
+   A program that reaches END has used a COMMIT for each of its jobs, so its
+   status beat leaves a permit that the next program's source sent ahead.
 
 What the writer had to decide
 -----------------------------
