@@ -136,9 +136,15 @@ module peu_decoder
   // local packets and flags
   logic write_program;
   logic write_settings;
+  logic program_stopped;
 
   assign write_program = take && is_config && type_program && in_size;
   assign write_settings = take && is_config && type_settings && in_size;
+
+  // A program that reaches END has used a COMMIT for each of its jobs, so a permit still pending
+  // at its status beat belongs to the next program. At program_done the scheduler still selects
+  // the instruction that ended the program, and any opcode but END means it stopped on an error.
+  assign program_stopped = program_done && program_instruction[31:28] != OP_END;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,7 +163,7 @@ module peu_decoder
       end
       if (take && is_config && first && type_commit) begin
         permit_pending <= 1'b1;
-      end else if (job_start || program_done) begin
+      end else if (job_start || program_stopped) begin
         permit_pending <= 1'b0;
       end
       if (bist_run_start) begin
