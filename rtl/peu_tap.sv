@@ -1,7 +1,7 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the BIST control and status registers.
 // Every flop sits on the TCK clock from the test clock mux and has an asynchronous reset on
 // trst_n behind a scan mux. The data registers share one 74-bit shift register whose length
-// follows the instruction, and tdo changes on the falling edge of the clock.
+// follows the instruction. BIST_CONTROL updates and tdo changes on the falling edge of the clock.
 module peu_tap
   import peu_pkg::*;
 (
@@ -158,14 +158,14 @@ module peu_tap
   end
 
   // flops
-  localparam int FLOPS = 4 + 4 + 4 + STATUS_BITS + 2;
-  localparam logic [FLOPS-1:0] RESET_VALUES = {TEST_LOGIC_RESET, IR_IDCODE, 4'b0000, {STATUS_BITS{1'b0}}, 2'b00};
+  localparam int FLOPS = 4 + 4 + 4 + STATUS_BITS;
+  localparam logic [FLOPS-1:0] RESET_VALUES = {TEST_LOGIC_RESET, IR_IDCODE, 4'b0000, {STATUS_BITS{1'b0}}};
 
   logic [FLOPS-1:0] flop_d;
   logic [FLOPS-1:0] flop_q;
 
-  assign flop_d = {state_next, instruction_next, instruction_shift_next, data_shift_next, control_next};
-  assign {state, instruction, instruction_shift, data_shift, control} = flop_q;
+  assign flop_d = {state_next, instruction_next, instruction_shift_next, data_shift_next};
+  assign {state, instruction, instruction_shift, data_shift} = flop_q;
 
   for (genvar i = 0; i < FLOPS; i++) begin : g_flop
     peu_scan_async_flop #(.RESET_VALUE(RESET_VALUES[i])) u_flop (
@@ -176,6 +176,20 @@ module peu_tap
       .scan_in(1'b0),
       .d(flop_d[i]),
       .q(flop_q[i])
+    );
+  end
+
+  // BIST_CONTROL is an update register on the falling edge in Update-DR, so START changes while the
+  // TAP stands in Update-DR and holds with TCK stopped low there.
+  for (genvar i = 0; i < 2; i++) begin : g_control
+    peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_flop (
+      .clk(!tap_clock),
+      .reset_n(trst_n),
+      .test_mode(test_mode),
+      .scan_en(scan_en),
+      .scan_in(1'b0),
+      .d(control_next[i]),
+      .q(control[i])
     );
   end
 
