@@ -1,7 +1,7 @@
 // Core reset: synchroniser and an equal-depth pipeline to the partitions and the top's units.
 // rst_n clears the synchroniser at once, and sync_n closes the handshake outputs from that
-// moment. Every partition leaves reset on the same cycle, and the top's units one cycle later,
-// so no handshake opens before the partitions are out of reset.
+// moment. partition_rst_n is one stage shorter than unit_rst_n because each partition registers
+// it once more, so the partitions and the top's units leave reset on the same edge.
 module peu_reset #(
   parameter int COLUMNS = 4,
   parameter int UNITS = 8
