@@ -158,38 +158,27 @@ module peu_tap
   end
 
   // flops
-  localparam int FLOPS = 4 + 4 + 4 + STATUS_BITS;
-  localparam logic [FLOPS-1:0] RESET_VALUES = {TEST_LOGIC_RESET, IR_IDCODE, 4'b0000, {STATUS_BITS{1'b0}}};
+  localparam int FLOPS = 4 + 4 + 4 + STATUS_BITS + 2;
+  localparam logic [FLOPS-1:0] RESET_VALUES = {TEST_LOGIC_RESET, IR_IDCODE, 4'b0000, {STATUS_BITS{1'b0}}, 2'b00};
 
   logic [FLOPS-1:0] flop_d;
   logic [FLOPS-1:0] flop_q;
 
-  assign flop_d = {state_next, instruction_next, instruction_shift_next, data_shift_next};
-  assign {state, instruction, instruction_shift, data_shift} = flop_q;
+  assign flop_d = {state_next, instruction_next, instruction_shift_next, data_shift_next, control_next};
+  assign {state, instruction, instruction_shift, data_shift, control} = flop_q;
 
+  // BIST_CONTROL (flops 1:0) is an update register on the falling edge in Update-DR, so START
+  // changes while the TAP stands in Update-DR and holds with TCK stopped low there. It keeps its
+  // place in the array, so the flop names stay those of the laid-out netlist.
   for (genvar i = 0; i < FLOPS; i++) begin : g_flop
     peu_scan_async_flop #(.RESET_VALUE(RESET_VALUES[i])) u_flop (
-      .clk(tap_clock),
+      .clk(i < 2 ? !tap_clock : tap_clock),
       .reset_n(trst_n),
       .test_mode(test_mode),
       .scan_en(scan_en),
       .scan_in(1'b0),
       .d(flop_d[i]),
       .q(flop_q[i])
-    );
-  end
-
-  // BIST_CONTROL is an update register on the falling edge in Update-DR, so START changes while the
-  // TAP stands in Update-DR and holds with TCK stopped low there.
-  for (genvar i = 0; i < 2; i++) begin : g_control
-    peu_scan_async_flop #(.RESET_VALUE(1'b0)) u_flop (
-      .clk(!tap_clock),
-      .reset_n(trst_n),
-      .test_mode(test_mode),
-      .scan_en(scan_en),
-      .scan_in(1'b0),
-      .d(control_next[i]),
-      .q(control[i])
     );
   end
 
