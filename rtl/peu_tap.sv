@@ -1,7 +1,7 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the BIST control and status registers.
 // Every flop sits on the TCK clock from the test clock mux and has an asynchronous reset on
 // trst_n behind a scan mux. The data registers share one 74-bit shift register whose length
-// follows the instruction, and tdo changes on the falling edge of the clock.
+// follows the instruction. BIST_CONTROL updates and tdo changes on the falling edge of the clock.
 module peu_tap
   import peu_pkg::*;
 (
@@ -167,9 +167,12 @@ module peu_tap
   assign flop_d = {state_next, instruction_next, instruction_shift_next, data_shift_next, control_next};
   assign {state, instruction, instruction_shift, data_shift, control} = flop_q;
 
+  // BIST_CONTROL (flops 1:0) is an update register on the falling edge in Update-DR, so START
+  // changes while the TAP stands in Update-DR and holds with TCK stopped low there. It keeps its
+  // place in the array, so the flop names stay those of the laid-out netlist.
   for (genvar i = 0; i < FLOPS; i++) begin : g_flop
     peu_scan_async_flop #(.RESET_VALUE(RESET_VALUES[i])) u_flop (
-      .clk(tap_clock),
+      .clk(i < 2 ? !tap_clock : tap_clock),
       .reset_n(trst_n),
       .test_mode(test_mode),
       .scan_en(scan_en),
