@@ -82,7 +82,7 @@
       "+test=stalls",
       "+test=completions",
       "+test=resets",
-      "+test=reset_sweep",
+      "+test=reset_sweep +fault_mem=u_mem.g_ram.u_ram +fault_bit=9 +fault_kind=stuck1",
       "+test=bist",
       "+test=parity",
       "+test=tap",

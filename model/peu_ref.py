@@ -294,17 +294,20 @@ class Scheduler:
         self.program = [0] * 32
         self.pc = 0
         self.running = False
+        self.stopped = False
 
     def reset(self):
         self.slots = [Slot() for _ in range(SLOTS)]
         self.program = [0] * 32
         self.pc = 0
         self.running = False
+        self.stopped = False
 
     def load(self, words):
         self.program = list(words) + [0] * (32 - len(words))
         self.pc = 0
         self.running = True
+        self.stopped = False
 
     def align(self, sources, commands):
         unique = sorted(set(sources))
@@ -347,6 +350,7 @@ class Scheduler:
                 if source.level == 0:
                     m.errors |= LEVEL
                     self.running = False
+                    self.stopped = True
                     break
                 level = source.level - 1
                 scale = (source.scale - 1) & 63
@@ -366,10 +370,12 @@ class Scheduler:
                 if a + 7 > 31 or dst + 7 > 31:
                     m.errors |= BAD_INSTR
                     self.running = False
+                    self.stopped = True
                     break
                 if not m.scalars_valid:
                     m.errors |= STALE_SCALARS
                     self.running = False
+                    self.stopped = True
                     break
                 level = self.align(list(range(a, a + 8)), commands)
                 scale = self.slots[a].scale
@@ -381,6 +387,7 @@ class Scheduler:
             else:
                 m.errors |= BAD_INSTR
                 self.running = False
+                self.stopped = True
         return commands, None
 
     def set_slot(self, index, level, scale):
@@ -407,6 +414,7 @@ class Machine:
         self.program_index = None
         self.program_commands = {}
         self.program_status = {}
+        self.program_stopped = {}
         self.jobs = []
         self.pending_jobs = []
         self.perturbations = []
@@ -455,6 +463,7 @@ class Machine:
             if job is not None:
                 raise ValueError("program %d has a job with no operands in the script" % self.program_index)
         self.program_status[self.program_index] = self.errors
+        self.program_stopped[self.program_index] = self.scheduler.stopped
         self.program_index = None
 
     def next_job(self):

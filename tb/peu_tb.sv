@@ -11,9 +11,13 @@ module peu_tb;
   localparam int MARCH_CYCLES = 2560;
   // A COMMIT held by a run is accepted within this many cycles after the run's 2,560 March
   // operations: the START crossing, the pipeline to the partitions and back, and the input
-  // register. A run measures 25.
+  // register. A run measures 14.
   localparam int RUN_MARGIN = 64;
   localparam int BIST_LIMIT = 3000;
+  localparam int STREAM_LIMIT = 6000;
+  // cycles from the falling TCK edge in Update-DR to a run that has stopped s_axis
+  localparam int START_CYCLES = 8;
+  localparam int COMMIT_FIRST = -8;
 
   // Both resets are asserted from time 0 and nothing changes at time 0, so a random start
   // state gives no edge before the first clock.
@@ -22,6 +26,7 @@ module peu_tb;
   logic tck;
   logic tck_free = 1'b0;
   bit tck_held = 1'b0;
+  bit tck_stopped = 1'b0;
   logic trst_n = 1'b0;
 
   logic [447:0] s_axis_tdata;
@@ -51,6 +56,7 @@ module peu_tb;
   string test;
   string fault_path;
   string fault_kind_name;
+  logic [71:0] march_failures = '0;
   int seed;
   real period_ns;
   int period_ps;
@@ -59,9 +65,12 @@ module peu_tb;
   longint unsigned cycle_limit = 400000;
   longint unsigned tile;
   longint unsigned gap_limit;
+  longint unsigned program_fetch_cycles = 64'(STREAM_LIMIT);
   real trst_fall_ps = -1.0;
   real tck_fall_ps = -1.0;
   real clk_fall_ps = -1.0;
+  real release_ps = -1.0;
+  real cpl_rise_ps = -1.0;
   bit tap_checking = 1'b0;
   bit tap_check_enabled = 1'b0;
   logic [3:0] ir_codes [6] = '{IR_BYPASS, 4'b0000, 4'b0010, 4'b0101, 4'b0111, 4'b1110};
@@ -132,7 +141,7 @@ module peu_tb;
   end
 
   // tck is held high in scan test mode, so a TAP that still followed it would stop
-  assign tck = tck_free || tck_held;
+  assign tck = (tck_free && !tck_stopped) || tck_held;
 
   // TDO changes only on the falling edge of TCK, or when trst_n resets the TAP
   always @(negedge tck)
@@ -143,6 +152,12 @@ module peu_tb;
 
   always @(negedge clk)
     clk_fall_ps = $realtime / 1ps;
+
+  always @(posedge rst_n)
+    release_ps = $realtime / 1ps;
+
+  always @(posedge cpl_ready)
+    cpl_rise_ps = $realtime / 1ps;
 
   // with test_mode = 1 the TAP runs from clk
   always @(tdo) begin
@@ -283,6 +298,19 @@ module peu_tb;
     return actual_ps - predicted_ps < 0.01 && predicted_ps - actual_ps < 0.01;
   endfunction
 
+  // rising clk edges strictly between two times; the clock never stops, so they are on a fixed grid
+  function automatic int clk_rises(real from_ps, real to_ps);
+    real first;
+    first = period_ps - high_ps;
+    return int'($floor((to_ps - first - 0.5) / period_ps)) - int'($floor((from_ps - first) / period_ps));
+  endfunction
+
+  function automatic real last_clk_rise(real at_ps);
+    real first;
+    first = period_ps - high_ps;
+    return first + $floor((at_ps - first + 0.5) / period_ps) * period_ps;
+  endfunction
+
   function automatic string status_text(logic [73:0] status);
     return $sformatf("DONE %b REFUSED %b FAIL %018x", status[0], status[1], status[73:2]);
   endfunction
@@ -291,6 +319,13 @@ module peu_tb;
     if (status[0] != done || status[1] != refused || status[73:2] != {72{failed}})
       fail($sformatf("[cycle %0d] %s: BIST_STATUS %s, expected DONE %b REFUSED %b FAIL all %b", cycle, situation,
                      status_text(status), done, refused, failed));
+  endtask
+
+  // a finished run: DONE, and FAIL for each macro that the fault plusargs make faulty
+  task automatic expect_result(logic [73:0] status, string situation);
+    if (status != {march_failures, 2'b01})
+      fail($sformatf("[cycle %0d] %s: BIST_STATUS %s, expected DONE 1 REFUSED 0 FAIL %018x", cycle, situation,
+                     status_text(status), march_failures));
   endtask
 
   task automatic start_bist();
@@ -313,7 +348,7 @@ module peu_tb;
     logic [73:0] status;
     wait_done(situation);
     read_status(status);
-    expect_status(status, 1'b1, 1'b0, 1'b0, situation);
+    expect_result(status, situation);
   endtask
 
   // a full March run through the TAP; returns the cycles from the START update to DONE seen at Capture-DR
@@ -325,7 +360,7 @@ module peu_tb;
     wait_done(situation);
     cycles = int'((u_tap.capture_ps - update_ps) / period_ps + 0.999);
     read_status(status);
-    expect_status(status, 1'b1, 1'b0, 1'b0, situation);
+    expect_result(status, situation);
   endtask
 
   // BIST_CONTROL: shifts in a value and checks the one that it held before
@@ -372,6 +407,60 @@ module peu_tb;
     $display("FIGURE tile_cycles %0d", worst);
     if (worst > 64'(32768 / peu_pkg::MACS))
       fail($sformatf("tile_cycles %0d exceeds %0d", worst, 32768 / peu_pkg::MACS));
+  endtask
+
+  task automatic test_evaluate();
+    power_up();
+    run_segment(0);
+    while (!segment_finished) begin
+      clocks(500 + $urandom_range(1500));
+      sink_stall = 1;
+      clocks(50 + $urandom_range(250));
+      sink_stall = 0;
+    end
+
+    // the next program's COMMIT against the status beat of the program before it
+    engine_ready_percent = 100;
+    engine_job_end_window = 0;
+    sink_ready_percent = 100;
+    source_gap_percent = 0;
+    for (int number = 1; number < segment_count; number++)
+      next_program_stream(number, number == segment_count - 1);
+  endtask
+
+  // The second program's COMMIT comes before its PROGRAM, so its FETCH waits only for the program
+  // to reach the LIN. Segment 1, whose COMMIT follows the status beat, sets that time, and every
+  // later stream must be as quick. A stall holds the first program's status beat on m_axis for
+  // 100 cycles while the next COMMIT is taken.
+  task automatic next_program_stream(int number, bit stall);
+    longint unsigned start;
+    core_reset(16);
+    start = cycle;
+    run_segment(number);
+    if (stall) begin
+      while (job_ends < 1 && cycle - start < STREAM_LIMIT)
+        @(negedge clk);
+      sink_stall = 1;
+      clocks(100);
+      sink_stall = 0;
+    end
+    while (!segment_finished && cycle - start < STREAM_LIMIT)
+      @(negedge clk);
+    if (!segment_finished) begin
+      fail($sformatf("[cycle %0d] segment %0d hangs: %0d FETCH, %0d status beats, last COMMIT at cycle %0d, last PROGRAM at cycle %0d",
+                     cycle, number, fetches, statuses, commit_cycle, program_cycle));
+      return;
+    end
+    if (commit_cycle > program_cycle || fetch_cycle < program_cycle)
+      fail($sformatf("[cycle %0d] segment %0d: COMMIT at cycle %0d, PROGRAM at %0d, FETCH at %0d; expected in that order",
+                     cycle, number, commit_cycle, program_cycle, fetch_cycle));
+    else if (number == 1)
+      program_fetch_cycles = fetch_cycle - program_cycle;
+    else if (fetch_cycle - program_cycle > program_fetch_cycles)
+      fail($sformatf("[cycle %0d] segment %0d: FETCH %0d cycles after the PROGRAM, %0d in segment 1", cycle, number,
+                     fetch_cycle - program_cycle, program_fetch_cycles));
+    note($sformatf("[cycle %0d] segment %0d: FETCH %0d cycles after the PROGRAM", cycle, number,
+                   fetch_cycle - program_cycle));
   endtask
 
   // long stalls of m_axis with positions in flight, across limb-tile boundaries, and random gaps
@@ -504,10 +593,20 @@ module peu_tb;
 
   task automatic test_reset_sweep();
     logic [73:0] status;
+    logic [73:0] result;
+    logic [127:0] captured;
     real first_fall_ps;
     real update_ps;
     real capture_ps;
+    real fall_ps;
+    real rise_ps;
     int cycles;
+    int edges;
+    int cpl_edges;
+    bit held;
+    bit cleared;
+    string result_text = "the last run's result";
+    string reset_text = "DONE 0 or every FAIL bit 1";
     power_up();
     u_tap.move(1'b0);
 
@@ -537,7 +636,64 @@ module peu_tb;
     bist_run("run after the START sweep", cycles);
     note($sformatf("[cycle %0d] START crossing sweep done", cycle));
 
-    // rst_n in each core cycle of the two TCK periods before a Capture-DR of BIST_STATUS
+    // START written in each cycle of the last half TCK period of a core reset is ignored; a beat
+    // offered 40 cycles after the release must go through
+    for (int offset = 5; offset < 16; offset++) begin
+      select(IR_CONTROL);
+      write_control(2'b00);
+      @(posedge tck);
+      update_ps = $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+      fork
+        write_control(2'b01);
+        begin
+          #((update_ps - (offset + 0.5) * period_ps - $realtime / 1ps) * 1ps);
+          hold_reset(16);
+        end
+      join
+      if (!same_edge(u_tap.update_ps, update_ps))
+        fail($sformatf("bench: START update at %0.3f ps, predicted %0.3f ps", u_tap.update_ps, update_ps));
+      clocks(40 - clk_rises(release_ps, $realtime / 1ps));
+      run_segment(1);
+      clocks(40);
+      if (!segment_finished)
+        fail($sformatf("[cycle %0d] START written %0d cycles into a core reset: a beat waited 40 cycles, so a run started",
+                       cycle, offset));
+      select(IR_STATUS);
+      u_tap.scan_dr('0, 2, captured);
+      if (captured[1:0] != 2'b00)
+        fail($sformatf("[cycle %0d] START written %0d cycles into a core reset: DONE %b REFUSED %b, expected 0 and 0",
+                       cycle, offset, captured[0], captured[1]));
+    end
+    note($sformatf("[cycle %0d] START in reset sweep done", cycle));
+
+    // START written in the first cycle after cpl_ready rises is a request. The Update-DR edge
+    // is placed in the middle of that cycle, by the distance from release to cpl_ready measured
+    // at the last reset.
+    cpl_edges = clk_rises(release_ps, cpl_rise_ps + 1.0);
+    select(IR_CONTROL);
+    write_control(2'b00);
+    do begin
+      @(posedge tck);
+      update_ps = $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+      rise_ps = last_clk_rise(update_ps);
+    end while (update_ps - rise_ps < period_ps / 4 || update_ps - rise_ps > 3 * period_ps / 4);
+    fall_ps = rise_ps - (cpl_edges - 1 + 16) * period_ps - period_ps / 2;
+    fork
+      write_control(2'b01);
+      begin
+        #((fall_ps - $realtime / 1ps) * 1ps);
+        hold_reset(16);
+      end
+    join
+    if (!same_edge(u_tap.update_ps, update_ps) || !same_edge(cpl_rise_ps, rise_ps))
+      fail($sformatf("bench: START update at %0.3f ps and cpl_ready at %0.3f ps, predicted %0.3f ps and %0.3f ps",
+                     u_tap.update_ps, cpl_rise_ps, update_ps, rise_ps));
+    expect_pass("START written in the first cycle after cpl_ready rose");
+
+    // rst_n in each core cycle of the two TCK periods before a Capture-DR of BIST_STATUS. The
+    // runs fail on the faulty macros, so a FAIL bit of 0 under DONE = 1 from the fourth clk edge
+    // on is a false pass.
+    result = {march_failures, 2'b01};
     for (int offset = 0; offset < 2 * TCK_PS / period_ps + 1; offset++) begin
       if (offset > 0) begin
         start_bist();
@@ -545,20 +701,26 @@ module peu_tb;
       end
       @(posedge tck);
       capture_ps = $realtime / 1ps + 3 * TCK_PS;
+      fall_ps = capture_ps - (offset + 0.5) * period_ps;
       fork
         read_status(status);
         begin
-          #((capture_ps - (offset + 0.5) * period_ps - $realtime / 1ps) * 1ps);
+          #((fall_ps - $realtime / 1ps) * 1ps);
           hold_reset(16);
         end
       join
       if (!same_edge(u_tap.capture_ps, capture_ps))
         fail($sformatf("bench: capture at %0.3f ps, predicted %0.3f ps", u_tap.capture_ps, capture_ps));
+
+      // an edge that coincides with the capture may land on either side of it
+      edges = clk_rises(fall_ps, capture_ps);
+      held = edges < 4;
+      cleared = edges >= 4 || (edges == 3 && same_edge(last_clk_rise(capture_ps), capture_ps));
       if (status[1] != 1'b0)
         fail($sformatf("[cycle %0d] REFUSED read 1 with rst_n falling %0d cycles before Capture-DR", cycle, offset));
-      if (offset >= 16 && status[73:2] != {72{1'b1}})
-        fail($sformatf("[cycle %0d] rst_n fell %0d cycles before Capture-DR and BIST_STATUS read %s", cycle, offset,
-                       status_text(status)));
+      else if (!(held && status == result) && !(cleared && (!status[0] || status[73:2] == {72{1'b1}})))
+        fail($sformatf("[cycle %0d] rst_n fell %0d cycles (%0d clk edges) before Capture-DR and BIST_STATUS read %s, expected %s",
+                       cycle, offset, edges, status_text(status), held ? result_text : reset_text));
       if (offset % 8 == 0) begin
         clocks(40);
         read_status(status);
@@ -648,11 +810,13 @@ module peu_tb;
 
     // A COMMIT at each cycle around the START crossing: a run is taken only if it ends before
     // the COMMIT is accepted, and refused only if the COMMIT came before the request. START
-    // reaches the core about 14 cycles after the Update-DR edge, and the COMMIT is accepted 4
-    // cycles after its event, so offsets 4 to 15 put it 8 to 19 cycles after the edge.
+    // reaches the core about 3 cycles after the Update-DR edge, and the COMMIT is accepted 4
+    // cycles after its event, so offsets -8 to 3 put it 4 cycles before to 7 cycles after the
+    // edge. Each COMMIT is followed by a program that stops on an illegal opcode, so that its
+    // status beat drops the permit.
     runs = 0;
     refusals = 0;
-    for (int offset = 4; offset <= 15; offset++) begin
+    for (int offset = COMMIT_FIRST; offset < COMMIT_FIRST + 12; offset++) begin
       serial = commit_serial;
       select(IR_CONTROL);
       write_control(2'b00);
@@ -692,7 +856,7 @@ module peu_tb;
       else
         runs++;
       control_events[4] = 1;
-      while (statuses < offset - 2)
+      while (statuses < offset - COMMIT_FIRST + 2)
         @(negedge clk);
     end
     if (runs == 0 || refusals == 0)
@@ -754,6 +918,7 @@ module peu_tb;
   task automatic test_tap();
     logic [127:0] captured;
     logic [7:0] ir;
+    real update_ps;
     power_up();
     run_segment(0);
     wait_source(1);
@@ -813,7 +978,30 @@ module peu_tb;
     // START written with the reserved bit, then read back while the run goes on
     expect_control(2'b11, 2'b11, "with START and the reserved bit written");
     expect_pass("run started with the reserved bit set");
-    control_events[2] = 1;
+
+    // START with tck stopped at 0 after the falling edge in Update-DR; the PROGRAM sent meanwhile
+    // must wait for the run
+    select(IR_CONTROL);
+    expect_control(2'b00, 2'b11, "before the stopped clock");
+    @(posedge tck);
+    update_ps = $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+    fork
+      write_control(2'b01);
+      begin
+        #((update_ps + 1000 - $realtime / 1ps) * 1ps);
+        tck_stopped = 1;
+        clocks(START_CYCLES);
+        bist_window = 1;
+        control_events[2] = 1;
+        clocks(2000);
+        bist_window = 0;
+        @(negedge tck_free);
+        tck_stopped = 0;
+      end
+    join
+    if (!same_edge(u_tap.update_ps, update_ps))
+      fail($sformatf("bench: START update at %0.3f ps, predicted %0.3f ps", u_tap.update_ps, update_ps));
+    expect_pass("run started with tck stopped in Update-DR");
     wait_segment(0);
   endtask
 
@@ -852,16 +1040,24 @@ module peu_tb;
     fault_memory = -1;
     fault_bit = -1;
     fault_kind = -1;
+    // u_mem.g_ram.u_ram matches the eight basis macros of every partition and no scalar macro
     if ($value$plusargs("fault_mem=%s", fault_path)) begin
-      if ($sscanf(fault_path, "u_slice%d.g_bank[%d]", fault_lane, fault_memory) != 2) begin
-        fault_memory = 8;
-        if ($sscanf(fault_path, "u_slice%d.u_mem_scalar", fault_lane) != 1)
+      if (fault_path == "u_mem.g_ram.u_ram") begin
+        for (int k = 0; k < 8; k++)
+          march_failures[9 * k +: 8] = '1;
+      end else begin
+        if ($sscanf(fault_path, "u_slice%d.g_bank[%d]", fault_lane, fault_memory) != 2) begin
+          fault_memory = 8;
+          if ($sscanf(fault_path, "u_slice%d.u_mem_scalar", fault_lane) != 1)
+            fault_lane = -1;
+        end
+        if (fault_lane < 0 || fault_lane > 7 || fault_memory < 0 || fault_memory > 8) begin
+          fail($sformatf("+fault_mem=%s names no memory of a partition", fault_path));
           fault_lane = -1;
-      end
-      if (fault_lane < 0 || fault_lane > 7 || fault_memory < 0 || fault_memory > 8) begin
-        fail($sformatf("+fault_mem=%s names no memory of a partition", fault_path));
-        fault_lane = -1;
-        fault_memory = -1;
+          fault_memory = -1;
+        end else begin
+          march_failures[9 * fault_lane + fault_memory] = 1'b1;
+        end
       end
       fault_bit = 0;
       fault_kind_name = "stuck1";
@@ -885,15 +1081,8 @@ module peu_tb;
         source_gap_percent = 10;
         source_gap_max = 3;
         engine_job_end_window = 9;
-        cycle_limit = tile + 60000;
-        power_up();
-        run_segment(0);
-        while (!segment_finished) begin
-          clocks(500 + $urandom_range(1500));
-          sink_stall = 1;
-          clocks(50 + $urandom_range(250));
-          sink_stall = 0;
-        end
+        cycle_limit = tile + 60000 + STREAM_LIMIT * segment_count;
+        test_evaluate();
       end
       "two_jobs": begin
         cycle_limit = 2 * tile + 30000;

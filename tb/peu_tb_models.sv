@@ -541,7 +541,12 @@ module peu_tb_models
     if (job_active)
       fail($sformatf("%s status of program %0d while job %0d is active", where(), program_number, job_index));
     statuses_presented++;
-    commits = fetches;
+
+    // A program that stopped on an error may leave a permit unused, and its status beat discards
+    // it. One that reached END has used a COMMIT for each of its jobs, so a COMMIT taken since
+    // then belongs to the next program and stays.
+    if (program_stopped[program_number])
+      commits = fetches;
   endfunction
 
   // the first beat of a configuration packet must wait while its packet may not take effect
@@ -570,8 +575,10 @@ module peu_tb_models
       commit_serial++;
       commit_cycle = cycle;
     end
-    if (beat.program_end)
+    if (beat.program_end) begin
       programs_sent++;
+      program_cycle = cycle;
+    end
   endfunction
 
   // no handshake completes while the block is in reset

@@ -6,7 +6,7 @@ package peu_tb_pkg;
   localparam int CASE_WORDS = 1 << 16;
   localparam int MAX_CONFIGS = 8;
   localparam int MAX_PROGRAMS = 640;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_SEGMENTS = 32;
   localparam int CONFIG_WORDS = 8 * (4 + 32 + 256 + 12);
 
   // case file records, as tests/gen_cases.py writes them
@@ -90,6 +90,7 @@ package peu_tb_pkg;
   int command_length [MAX_PROGRAMS];
   int program_count;
   logic [15:0] status_expected [MAX_PROGRAMS];
+  bit program_stopped [MAX_PROGRAMS];
   int job_base;
   int job_count;
   int segment_base [MAX_SEGMENTS];
@@ -155,8 +156,10 @@ package peu_tb_pkg;
           command_length[number] = length;
         end
         int'(REC_STATUS): begin
-          for (int n = 0; n < length; n++)
+          for (int n = 0; n < length; n++) begin
             status_expected[n] = case_words[index + 1 + n][15:0];
+            program_stopped[n] = case_words[index + 1 + n][16];
+          end
         end
         int'(REC_JOBS): begin
           job_base = index + 1;
@@ -323,6 +326,7 @@ package peu_tb_pkg;
   longint unsigned commit_cycle;
   int commit_serial;
   longint unsigned fetch_cycle;
+  longint unsigned program_cycle;
   longint unsigned tlast_cycles [$];
   longint unsigned job_first_cycles [$];
   longint unsigned job_last_cycles [$];

@@ -132,7 +132,8 @@ class Case:
             record(REC_PROGRAM, n, program)
         for n in range(len(self.programs)):
             record(REC_COMMANDS, n, machine.program_commands.get(n, []))
-        record(REC_STATUS, 0, [machine.program_status.get(n, 0) for n in range(len(self.programs))])
+        record(REC_STATUS, 0, [machine.program_status.get(n, 0) | machine.program_stopped.get(n, False) << 16
+                               for n in range(len(self.programs))])
         jobs = []
         for job in machine.jobs:
             jobs += [job.kind << 56 | job.dst << 48 | job.a << 40 | job.b << 32 | job.limbs << 24 | job.tiles << 16,
@@ -202,9 +203,48 @@ def evaluate():
             script += [("operands",)]
     script += [("wait_status", indices[-1]), ("end",)]
     case.segment(script)
-    machine = case.build()
-    check_evaluation(machine, plain)
+    check_evaluation(case.build(), plain)
+    next_program_streams(case, sets[2])
+    case.build()
     return case
+
+
+def next_program_streams(case, config):
+    """The next program's COMMIT sent before the status beat of the program that runs: after a
+    program with a product alone, at a sweep of delays from one that sends it after the status
+    beat down to none, then straight after a linear job's last operand, and last with the status
+    beat held on m_axis (the bench stalls the sink after the first job)."""
+    i = ref.instruction
+
+    def first_linear():
+        return case.program([i(ref.OP_SET, 0, level=5, scale=20), i(ref.OP_SET, 1, level=5, scale=20),
+                             i(ref.OP_LIN, 8, 0, 1)])
+
+    def second_linear():
+        return case.program([i(ref.OP_SET, 3, level=5, scale=20), i(ref.OP_SET, 4, level=5, scale=20),
+                             i(ref.OP_LIN, 9, 3, 4)])
+
+    step = [("cfg", ref.PKT_MODULI, config, 0), ("cfg", ref.PKT_STEP, config, 0)]
+    for delay in NEXT_PROGRAM_DELAYS:
+        product = case.program([i(ref.OP_SET, 0, level=2, scale=2), i(ref.OP_SET, 1, level=2, scale=2),
+                                i(ref.OP_MUL, 2, 0, 1)])
+        case.segment([("init", 0, 5, config, 25), ("settings", 1, 1), ("engine", 100, 60, 60, 0),
+                      ("program", product), ("delay", delay)] + step +
+                     [("commit",), ("program", second_linear()), ("operands",),
+                      ("wait_status", len(case.programs) - 1), ("engine", 100, 4, 40, 0), ("end",)])
+    first = first_linear()
+    case.segment([("init", 0, 5, config, 23), ("settings", 1, 1), ("program", first)] + step +
+                 [("commit",), ("operands",), ("commit",), ("program", second_linear()), ("operands",),
+                  ("wait_status", len(case.programs) - 1), ("end",)])
+    first = first_linear()
+    case.segment([("init", 0, 5, config, 24), ("settings", 1, 1), ("program", first)] + step +
+                 [("commit",), ("operands",)] + step +
+                 [("commit",), ("program", second_linear()), ("operands",),
+                  ("wait_status", len(case.programs) - 1), ("end",)])
+
+
+# cycles from the product program to the next program's packets; the first is past the status beat
+NEXT_PROGRAM_DELAYS = range(120, -1, -8)
 
 
 def check_evaluation(machine, plain):
@@ -439,6 +479,7 @@ def reset_sweep():
     p = case.program([i(ref.OP_SET, 0, level=2, scale=3), i(ref.OP_MUL, 1, 0, 0), i(ref.OP_RESCALE, 2, 1)])
     case.segment([("init", 0, 4, c, 88), ("cfg", ref.PKT_MODULI, c, 0), ("program", p), ("wait_status", p),
                   ("end",)])
+    case.segment([("settings", 1, 1), ("drain",), ("end",)])
     return case
 
 
@@ -447,9 +488,9 @@ def bist():
     c = case.config(random_config(case.rng))
     stale = case.program(baby_program())
     linear = case.program(linear_program())
-    empty = [case.program([ref.instruction(ref.OP_END)]) for _ in range(12)]
+    stopped = [case.program([0xF << 28]) for _ in range(12)]
     sweep = []
-    for index in empty:
+    for index in stopped:
         sweep += [("wait", 3), ("commit",), ("wait", 4), ("program", index), ("wait_status", index)]
     case.segment([("init", 0, 32, c, 99), ("settings", 1, 1)] + full_config(c) +
                  [("cfg", ref.PKT_STEP, c, 0), ("event", 1), ("wait", 2), ("bist_mark",), ("program", stale),
