@@ -102,7 +102,7 @@ Runs
      - a baby-step job of two tiles and two limbs, with basis slots at three levels and eight scales, ``s_axis`` always valid and ``m_axis_tready`` at 1; prints ``FIGURE tile_cycles``, the longest interval between ``tlast`` beats after the first
      - R4
    * - evaluate
-     - the degree-63 Paterson-Stockmeyer evaluation: nine powers by MUL, RESCALE and LIN, the eight baby-step sums with seven-source alignment, and the tree in two more programs (17 jobs, four programs), with random engine delays and stream gaps
+     - the degree-63 Paterson-Stockmeyer evaluation: nine powers by MUL, RESCALE and LIN, the eight baby-step sums with seven-source alignment, and the tree in two more programs (17 jobs, four programs), with random engine delays and stream gaps; then 18 streams of two programs, each after a core reset, in which the second program's COMMIT comes before its PROGRAM and may be taken before the first program's status beat: a first program with one MUL that completes 60 cycles after it is issued, with the second program's packets sent 120 down to 0 cycles after the first PROGRAM in steps of 8 (at 120 they follow the status beat), and a first program with a linear job, with the next COMMIT straight after its last operand, once with ``m_axis_tready`` low for 100 cycles after its last result beat. Every stream must finish, and the second job's FETCH must follow its PROGRAM no later than in the first stream. The bench keeps a COMMIT taken while a program that reaches END still runs for the next program, and drops a pending permit at the status beat of a program that stopped on an error
      - R2
    * - two_jobs
      - two baby-step jobs with different moduli, constants and scalars, the second job's configuration offered right after the first job's last operand, a partial CONSTANTS packet and an over-long STEP packet, the gap between the two jobs against the interface's budget, then a linear job whose COMMIT comes 200 cycles after its sources are ready (FETCH at most 8 cycles later)
@@ -120,10 +120,10 @@ Runs
      - ``rst_n`` alone in a baby-step job with ``m_axis`` stalled and a command outstanding while a TAP scan runs, ``trst_n`` alone in a linear job and mid-scan, both together, each at its minimum length and at a random point; after each, an access in the first cycle (configuration beat, stale completion, stray beat, TAP scan); BAD_BEAT, an illegal opcode and STALE_SCALARS after reset
      - R6, R7
    * - reset_sweep
-     - ``rst_n`` in each clk cycle from two before to six after the Update-DR that sets START, and in each of the 43 core cycles before a Capture-DR of BIST_STATUS after a passing run; never a false pass, no run after reset
+     - ``rst_n`` in each clk cycle from two before to six after the Update-DR that sets START, with no run after the reset; START written in Update-DR in each of cycles 5 to 15 of a 16-cycle core reset (the last half TCK period), which must start no run, leave REFUSED at 0 and let a beat through 40 cycles after release; START written in the first cycle after ``cpl_ready`` rises, which the idle core must take; ``rst_n`` in each of the 43 core cycles before a Capture-DR of BIST_STATUS, which must read the last run's result while fewer than four rising clk edges lie between the fall of ``rst_n`` and the capture, and DONE = 0 or every FAIL bit 1 from the fourth on (either, where the fourth edge falls on the capture edge), with REFUSED at 0. The run sets bit 9 of every basis macro stuck at 1 (``+fault_mem=u_mem.g_ram.u_ram +fault_bit=9 +fault_kind=stuck1``), so each run fails on the 64 basis macros and passes on the eight scalar macros. A FAIL bit of 0 under DONE = 1 is then a false pass on a basis macro, and on a scalar macro it tells the last run's result from the reset value
      - R8
    * - bist
-     - March C- through the TAP on all 72 memories with ``FIGURE bist_cycles``; PROGRAM and configuration held during the run, and a COMMIT held by a run taken at most 64 cycles after the run's 2,560 operations; STALE_SCALARS when the permit arrives after the run with only a 127-beat SCALARS packet; a core reset with START held; a start during a job (REFUSED); ``trst_n`` during a run; a COMMIT in each of 12 consecutive cycles around the START crossing, where a run may be taken only if the COMMIT is accepted after it, and REFUSED may be set only if the COMMIT came before the request
+     - March C- through the TAP on all 72 memories with ``FIGURE bist_cycles``; PROGRAM and configuration held during the run, and a COMMIT held by a run taken at most 64 cycles after the run's 2,560 operations; STALE_SCALARS when the permit arrives after the run with only a 127-beat SCALARS packet; a core reset with START held; a start during a job (REFUSED); ``trst_n`` during a run; a COMMIT accepted in each of 12 consecutive cycles from 4 before to 7 after the Update-DR edge that sets START, each followed by a program that stops on an illegal opcode so that its status beat drops the permit, where a run may be taken only if the COMMIT is accepted after it, and REFUSED may be set only if the COMMIT came before the request
      - R9, S4
    * - parity
      - a run that leaves every memory word at zero, then a scalar reload and a baby-step job: no PARITY error and correct results; between reload and job, an interval with ``test_mode`` = 1 and ``tck`` held high, in which the TAP reads IDCODE on ``clk``, ignores ``trst_n``, and a SCALARS packet with other values reaches no memory
@@ -132,7 +132,7 @@ Runs
      - with bit 9 of T6 in partition 3 stuck at 1 (``+fault_mem=u_slice3.g_bank[5] +fault_bit=9 +fault_kind=stuck1``), March C- through the TAP sets FAIL bit 34 and no other, and a baby-step job that reads the macro gives PARITY in its status beat, with every other lane checked
      - S4
    * - tap
-     - IDCODE, Capture-IR, BYPASS under every unused code, register lengths, Pause-DR and Pause-IR, Capture-DR without shift, Update-IR straight after Capture-IR (IDCODE selected), BIST_CONTROL read-back with the reserved bit, TMS reset, a run started with the reserved bit set
+     - IDCODE, Capture-IR, BYPASS under every unused code, register lengths, Pause-DR and Pause-IR, Capture-DR without shift, Update-IR straight after Capture-IR (IDCODE selected), BIST_CONTROL read-back with the reserved bit, TMS reset, a run started with the reserved bit set, and a run started with ``tck`` stopped at 0 for 2,000 cycles after the falling edge in Update-DR, in which a PROGRAM offered 8 cycles after that edge must wait for the run
      -
 
 Every run starts from power-up. ``rst_n`` and ``trst_n`` are low from
@@ -148,7 +148,7 @@ are declared, so the runs are cycle for cycle the same from a zero, an
 all-ones and a random start.
 
 A March C- run is 2,560 operations at one a cycle. In the bist run's
-COMMIT sweep the COMMIT that a run holds is accepted 25 cycles after the
+COMMIT sweep the COMMIT that a run holds is accepted 14 cycles after the
 run's operations (START crossing, pipeline to the partitions and back,
 input register), and the bench allows 64, so a run that repeats an element
 fails.
@@ -391,7 +391,13 @@ The bench times are the sum of the runs' own wall times with Verilator at
 ``-O1`` on a shared machine. The top's 38.2 s in ``peu-tb2`` stay inside
 the 40 s that gatesim and mutants allow for, but with little room. The
 sweep of 512 programs added about 5 s to the completions run, which now
-takes about 101,000 cycles.
+takes about 101,000 cycles. The 18 program streams of the evaluate run,
+the START tests of the reset_sweep and tap runs and the shorter COMMIT
+sweep of the bist run take the top's simulated time from 888 us to 921 us
+(3.7%), which scales 38.2 s to about 39.6 s. On a machine that a place
+and route run was loading, the twelve runs took 74 s, and 75 s without
+these additions, so the load set that figure. All 12 runs pass with seed 1,
+and the four that these additions change pass with seeds 2 and 3.
 
 The top's coverage leaves out the scheduler's ``default`` state branch. The
 state register has three bits for seven states, reset gives ``IDLE`` and
