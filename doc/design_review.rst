@@ -58,12 +58,12 @@ counterexample for the fault.
      - a core reset clears DONE and FAIL while the TCK side still sees DONE = 1, so Capture-DR reads a false pass
      - high
      - the FAIL bits reset to 1 on the fourth rising ``clk`` edge after ``rst_n`` falls, keep the last run's result until then, and are cleared when a run starts (*PEU interface*, TAP and BIST registers, Where requests meet)
-     - reset_sweep, ``rst_n`` in each core cycle of the two TCK periods before a Capture-DR of BIST_STATUS
+     - reset_sweep, ``rst_n`` in each of the 43 core cycles of the two TCK periods before a Capture-DR of BIST_STATUS, with every basis macro faulty so that each run fails: the last run's result before the fourth rising ``clk`` edge after ``rst_n`` falls, DONE = 0 or every FAIL bit 1 from then on, REFUSED 0
    * - R9
      - START left at 1 and a later core reset start a March run that overwrites the tiles being loaded
      - high
      - START changes on the falling ``tck`` edge in Update-DR, a run starts only on a 0-to-1 change of START seen after reset, and only when the core is idle, else REFUSED is set; a START written while ``rst_n`` is low is ignored; no job starts during a run (*PEU interface*, TAP and BIST registers)
-     - bist, with a core reset while START is held, a request during a job and ``trst_n`` during a run
+     - bist, with a core reset while START is held, a request during a job and ``trst_n`` during a run; reset_sweep, START written in Update-DR in each cycle of the last half TCK period of a core reset and in the first cycle after ``cpl_ready`` rises; tap, a run started with ``tck`` stopped in Update-DR
    * - R10
      - all 68 chains shift together, and top chains of about 1,000 flops are near twice the slice chains of 550
      - medium
@@ -98,7 +98,7 @@ counterexample for the fault.
      - the next job's slots are ready before its configuration arrives, the job starts, the decoder holds the packet behind busy partitions, and the stream deadlocks (or the job uses old scalars)
      - high
      - a COMMIT packet ends each job's configuration and permits one job; LIN and BABY wait for a pending permit, configuration is held while a permit is pending, and a status beat clears a pending permit only after a program that stopped on an error (*PEU interface*, Configuration packets, Holding rules, Scheduler program)
-     - two_jobs, configuration held back 300 cycles after the previous job; scheduler model, variant ``no_permit``
+     - two_jobs, configuration held back 300 cycles after the previous job; evaluate, 18 streams with the next program's COMMIT before its PROGRAM and around the status beat; completions, a permit left by a stopped program; scheduler model, variant ``no_permit``
    * - S3
      - the source cannot see when an engine product is in the scratchpad, prefetches a LIN's operands after the configuration, and the first positions of T_2 use stale data
      - high

@@ -34,8 +34,8 @@ checked twice.
 
 Each run is chosen with ``+test=NAME`` and reads ``tests/cases/NAME.hex``.
 A case holds the configuration sets, the programs, the expected command
-sequence of each program, the expected status beat of each program, a
-digest of the results of every job, and a script for the operand source.
+sequence of each program, the expected status beat of each program and
+whether it stopped on an error, a digest of the results of every job, and a script for the operand source.
 The source plays the script: configuration packets, PROGRAM packets, and,
 after each FETCH, the job's operands read from the bench's scratchpad in the
 tile order of the specification. The generator is run with
