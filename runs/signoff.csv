@@ -1,5 +1,5 @@
 name,figure,value
-peu,bench_bist_cycles,2726
+peu,bench_bist_cycles,2620
 peu,bench_tile_cycles,32768
 peu,cell_area_um2,7601.62
 peu,core_area_um2,205295
@@ -14,7 +14,7 @@ peu,setup_slack_ns,0.005972
 peu,synth_cells,27297
 peu,timed_endpoints,89251
 peu,wire_length_um,735765
-peu_slice,bench_bist_cycles,2726
+peu_slice,bench_bist_cycles,2620
 peu_slice,bench_tile_cycles,32768
 peu_slice,cell_area_um2,4368.1
 peu_slice,core_area_um2,18935.3
