@@ -287,6 +287,16 @@ module peu_tb;
     u_tap.scan_dr({126'h0, value}, 2, captured);
   endtask
 
+  task automatic clear_start();
+    select(IR_CONTROL);
+    write_control(2'b00);
+  endtask
+
+  // falling edge in Update-DR of a BIST_CONTROL scan that starts at this rising tck edge
+  function automatic real update_after_scan();
+    return $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+  endfunction
+
   task automatic read_status(output logic [73:0] status);
     logic [127:0] captured;
     u_tap.scan_dr('0, 74, captured);
@@ -639,10 +649,9 @@ module peu_tb;
     // START written in each cycle of the last half TCK period of a core reset is ignored; a beat
     // offered 40 cycles after the release must go through
     for (int offset = 5; offset < 16; offset++) begin
-      select(IR_CONTROL);
-      write_control(2'b00);
+      clear_start();
       @(posedge tck);
-      update_ps = $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+      update_ps = update_after_scan();
       fork
         write_control(2'b01);
         begin
@@ -670,11 +679,10 @@ module peu_tb;
     // is placed in the middle of that cycle, by the distance from release to cpl_ready measured
     // at the last reset.
     cpl_edges = clk_rises(release_ps, cpl_rise_ps + 1.0);
-    select(IR_CONTROL);
-    write_control(2'b00);
+    clear_start();
     do begin
       @(posedge tck);
-      update_ps = $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+      update_ps = update_after_scan();
       rise_ps = last_clk_rise(update_ps);
     end while (update_ps - rise_ps < period_ps / 4 || update_ps - rise_ps > 3 * period_ps / 4);
     fall_ps = rise_ps - (cpl_edges - 1 + 16) * period_ps - period_ps / 2;
@@ -818,10 +826,9 @@ module peu_tb;
     refusals = 0;
     for (int offset = COMMIT_FIRST; offset < COMMIT_FIRST + 12; offset++) begin
       serial = commit_serial;
-      select(IR_CONTROL);
-      write_control(2'b00);
+      clear_start();
       @(posedge tck);
-      update_ps = $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+      update_ps = update_after_scan();
       fork
         write_control(2'b01);
         begin
@@ -984,7 +991,7 @@ module peu_tb;
     select(IR_CONTROL);
     expect_control(2'b00, 2'b11, "before the stopped clock");
     @(posedge tck);
-    update_ps = $realtime / 1ps + TCK_PS / 2 + 6 * TCK_PS;
+    update_ps = update_after_scan();
     fork
       write_control(2'b01);
       begin
