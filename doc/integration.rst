@@ -276,8 +276,10 @@ setup times at the inputs are negative and the hold times large (at SS
 
 ``tck`` is asynchronous to ``clk``. Two bits cross between them, each
 through a two-stage synchroniser: START of BIST_CONTROL into the core and
-DONE of BIST_STATUS back to the TAP. The other status bits are read only
-once DONE shows 1. The chip needs no relation between the two clocks.
+DONE of BIST_STATUS back to the TAP. The other status bits change only at
+a request, at a run's end and at a core reset, and are captured as they
+are (*PEU interface*, "TAP and BIST registers"). The chip needs no relation
+between the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +434,13 @@ in *PEU production test*. There are no at-speed scan patterns.
 The 72 memories are tested by the March C- BIST at the core clock, started
 and read through the TAP (*PEU interface*, "TAP and BIST registers"). A run
 is requested by writing START of BIST_CONTROL (IR 1000) from 0 to 1 while
-the core is idle, and a request at any other time only sets REFUSED. A run
-takes 2,726 core cycles on the RTL, and both levels' final netlists pass
-the BIST run in gate-level simulation. BIST_STATUS (IR 1001, 74 bits) then gives DONE,
+the core is idle, and a request at any other time only sets REFUSED.
+BIST_CONTROL takes its value on the falling ``tck`` edge in Update-DR. A run
+takes 2,620 core cycles on the RTL as the bench measures it, from that edge
+to the Capture-DR that reads DONE (run peu-26-rtl). The partition's final
+netlist passes the BIST run in gate-level simulation. The top's laid-out
+netlist (top-24c) holds the TAP from before BIST_CONTROL moved to the
+falling edge. BIST_STATUS (IR 1001, 74 bits) then gives DONE,
 REFUSED and one FAIL bit for each memory. The TAP has IDCODE and BYPASS
 but no boundary-scan register, and the manufacturer field of its IDCODE
 (0x10E70001) is 0, to be set at chip integration.

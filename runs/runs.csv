@@ -70,3 +70,5 @@ top-24a,peu,4fe176f,eco4-edit-stopped-grt0703-setup-repair,-5.9,,,,,,runs/peu/cl
 top-24b,peu,4fe176f,eco4-stopped-in-route-chain-file-falling-edge,9.3,,6.1,,,,runs/peu/closure.rst
 top-24c,peu,4fe176f,eco4-incr-signoff-one-run-record,6.0,0,4.8,,0,,runs/peu/signoff.rst
 flat-24c,peu,4fe176f,flat-timing-stitched,6.0,0,4.8,,,,runs/peu/closure.rst
+slice-26,peu_slice,d18d335,rebuild-new-machine-signoff-pass,63.6,0,11.3,,0,,runs/peu_slice/signoff.rst
+peu-26-rtl,peu,64b9205,rtl-mend-bench-coverage-mutants,,,,,,,runs/peu/rtl_mend.rst

@@ -154,3 +154,19 @@ figures, so ``runs/signoff.csv`` did not change (excerpt
 ``runs/peu_slice/signoff_25_excerpt.txt``). The top's ``levels`` check,
 which had failed in the top's run peu-25 because no partition run had yet
 read the new GDS, passed after it.
+
+Rebuilt on a new machine (slice-26)
+-----------------------------------
+
+The build folder of a new machine started empty, and ``make
+slice-views-top`` rebuilt the partition from RTL at 8 threads in 1 hour 42
+minutes (route 2,574 s, ECO round 2,399 s). The round reported the same
+figures as slice-14-eco (1,709 cells inserted, routed hold +3.8 ps at FF
+before repair). Sign-off of the rebuild at commit d18d335, with the bench
+of the top's RTL mend (``signoff run signoff/peu_slice.toml -j 4 --out
+build/signoff/peu_slice-26``), gave ``SIGNOFF PASS peu_slice: 28 passed``:
+setup +63.6 ps, hold +11.3 ps, 25.5 mW, 157,241 um of wire, the same as
+slice-14-eco. A first run had failed ``record`` alone, on ``bist_cycles``
+(2,620 against 2,726), which the mended START crossing moves. That figure
+was recorded again with ``--only lock,design,bench,record --record``
+before this run. Excerpt: ``runs/peu_slice/signoff_26_excerpt.txt``.

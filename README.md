@@ -26,9 +26,25 @@ flip-flops without a scan cell on the chains: its sign-off in one run
 with `--record` passes 28 checks and stays open on `goals` alone, the
 misstated throughput limit (SIGNOFF OPEN); flat timing across both levels,
 the scan shift through all 68 chains and the target check, which now
-counts every flip-flop, pass.** Figures come from the runs named beside them
+counts every flip-flop, pass. The top's RTL has changed since top-24c was
+laid out: two faults, a COMMIT for the next program cleared by the running
+program's status beat and BIST_CONTROL loaded on the wrong TCK edge, are
+mended in its decoder and TAP (merge 306dfda). The mend passes the bench,
+coverage and mutants (peu-26-rtl) but is not yet in a layout, so the top is
+not signed off at the current RTL.** Figures come from the runs named beside them
 (`runs/runs.csv`, with a record of each run under `runs/`); the README
 itself is current at the commit that last changed it.
+
+The mend (`runs/peu/rtl_mend.rst`): the decoder clears a pending permit
+at the status beat only after a program that stopped on an error, and
+BIST_CONTROL's two flops take the inverted TCK, as the TDO flop does,
+under the names they had (`u_tap.g_flop[1:0]`). The bench's new tests (18
+program streams with the next COMMIT before the status beat, START with
+TCK stopped in Update-DR, START written in each cycle of the last half TCK
+period of a core reset and just after `cpl_ready` rises) fail on the RTL
+before the mend and pass on it, and the reset_sweep run now checks DONE
+and FAIL at all 43 offsets of its Capture-DR sweep with every basis macro
+faulty. The partition's RTL is unchanged, and its layout stands.
 
 The partition (slice-14-eco, `runs/peu_slice/signoff.rst`): slice-14
 routed to GDS and then put through the scripted ECO round on the routed
@@ -117,7 +133,7 @@ pins in orange in the mouths of the channels.
 | static IR drop at 1.25 times the workload's power | 3% per rail (0.5% in the partition at the workload's power); the top's limit 1.9% at the workload's power | partition: 0.42% at 25.5 mW; top: 1.89% at 216.2 mW from the 50 um bump array, each slice as a 25.5 mW macro (both estimates, resting on the specification's memory power) | slice-14-eco, top-24c | met |
 | scan chains | 8 per partition, 4 at the top, all within 3% of the mean | 68 chains of 788 to 795 flops, 0.66% at most from the mean (789.8), chain 54 one cycle short for the falling-edge TDO flop as its file states, all 68 shifted in simulation on the top's final netlist with the partition's; the partition's 8 chains (696, 697) shifted on its final netlist | top-24c, slice-14-eco | met |
 | every flop on scan | every flip-flop on a chain | partition: 5,574 of 5,574; top: 9,112 of 9,112, the TAP's and the reset synchronisers' 95 DFFASRHQNx1 behind AO21 scan muxes since the fourth ECO round (top-23e had them on no chain) | slice-14-eco, top-24c | met |
-| March C- on all 72 macros | within 20,000 cycles | 2,726 cycles on RTL (`bist_cycles`); both levels' final netlists pass the bist run in gatesim | bench, slice-14-eco, top-24c | met |
+| March C- on all 72 macros | within 20,000 cycles | 2,620 cycles on the mended RTL (`bist_cycles`, from the falling TCK edge in Update-DR); the partition's final netlist passes the bist run in gatesim; top-24c's passed it before the mend | peu-26-rtl, slice-26, top-24c | met on RTL |
 | throughput (`tile_cycles`) | 16,384 (locked) | 32,768 with one MAC | bench | pending, see below |
 | cells | 8 x 25,000 + 14,000 = 214,000 | 8 x 22,582 + 27,305 = 207,961 after synthesis | slice-14, top-19 | near plan |
 
@@ -132,8 +148,8 @@ are most of it. The clock tree then added 11,400 hold buffers and about
 
 The testbench passes all 12 runs of the top and 9 runs of the partition on
 the RTL, and the coverage and mutant figures of both levels are in
-`doc/verification.rst` (top: 100% of lines, 99.6% of branches, mutants 29
-of 30 and 19 of 20). The completions run ends with a sweep of 512
+`doc/verification.rst` (top: 100% of lines, 99.6% of branches, mutants 30
+of 30 and 19 of 20 on the mended RTL, run peu-26-rtl). The completions run ends with a sweep of 512
 programs, one for each tag and slot (commit fbb6ecd), that shows every
 slot's stored level and scale and every tag's whole record at the ports,
 and deadlocks if a reader set holds a slot that it should not. A scratch
@@ -142,8 +158,11 @@ and slot bit held at 1) is killed in full by it; the sweep of 122 programs
 before it missed 569 of them. Bench, coverage, gatesim on the hand-off
 netlists and mutants of both levels pass on it (`peu-tb2` and
 `peu_slice-tb2`, `runs/peu/signoff_tb2_excerpt.txt`); the top's 12 runs
-take 38.2 s, inside the 40 s that sign-off's gate and mutant runs allow
-for.
+took 38.2 s there, inside the 40 s that sign-off's gate and mutant runs
+allow for. With the mend's tests they took 48 to 51 s in peu-26-rtl and
+peu-26-record, on a machine that a place and route run was loading, and
+their simulated time grew by 3.7%, so whether they stay within 40 s on an
+idle machine is not measured.
 
 ### RTL freeze
 
@@ -152,7 +171,9 @@ widths, one reset synchroniser module). The runs since then (slice-13 to
 slice-14-eco and top-12 to top-21) called for no RTL change; the misses
 were physical and were fixed in the flow. From here an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit.
+commit. The top's decoder and TAP changed once since, at 306dfda, for the
+two faults above, which failing tests showed; the partition's RTL is as
+frozen.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design
 review table with the second review's six cases (`doc/design_review.rst`),
@@ -176,6 +197,23 @@ team's notes are in `doc/integration.rst`.
 
 Open:
 
+- The mend in the top's layout. top-24c holds the top's RTL of commit
+  13785d1, so its netlist would fail sign-off's equivalence and the new
+  gate-level tests against the current RTL, and `make signoff` at this
+  commit would synthesise the mended RTL, to which the four ECO rounds'
+  scripts, written for top-21's netlist, do not apply. The planned route
+  is a fifth ECO round on top-24c: move the clock pins of
+  `u_tap.g_flop[0]` and `[1]` to the inverted TCK that clocks `u_tap.u_tdo`,
+  add the status beat's condition to the permit's clear term, list the two
+  flops as falling-edge flops in the chain file, and check where the
+  fourth round placed them, since two falling-edge flops next to each other
+  on a chain shift one cycle later than the chain file's count says. It
+  needs top-24c rebuilt first: this machine's build folder started empty,
+  so the chain was started again in a checkout of commit 13785d1 (the
+  partition's results shared, `make top-eco4`), and had reached the base top's detailed routing
+  when this commit landed. The rounds took about 9.4 hours at 7 threads
+  before, more than a session allows. Until that round runs, top-24c's
+  figures below are those of the RTL before the mend.
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
 - The ATPG's class "detected by the chain test" (26% of the partition's
@@ -234,7 +272,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, function of both levels, mutants, the partition through placement with its early sign-off and target check, the top's early sign-off on its synthesised netlist, and the self-tests of the project's scripts |
-| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's scripts |
+| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's scripts; top-24c, the top's hand-off, is rebuilt by it at commit 13785d1, whose top RTL it holds (see Open) |
 | `make views` | hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, and one SDC a mode with the port budgets resolved on the routed tree (`flow/common/write_mode_sdc.tcl`), each read back and timed against the project's constraints |
 | `make slice-final slice-views-top` | the partition from RTL to GDS and its views for the top |
 | `make top-final` | the top to GDS against the partition's views |
