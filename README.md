@@ -260,7 +260,10 @@ at commit d32d90a with the 512-program bench (`peu-25` on the top, 27
 checks passing and `levels` failing until the partition's run read its
 rewritten GDS, then passing alone in `peu-25-levels`; `peu_slice`, SIGNOFF
 PASS), with the same figures (`runs/peu/signoff.rst`,
-`runs/peu_slice/signoff.rst`).
+`runs/peu_slice/signoff.rst`). The top's RTL checks after the mend (peu-26-rtl)
+ran at commit 64b9205, and the partition, rebuilt from RTL on a new
+machine, was signed off again at d18d335 (slice-26, SIGNOFF PASS, 28
+checks, the same figures).
 
 ## Using it
 
