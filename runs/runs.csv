@@ -72,3 +72,4 @@ top-24c,peu,4fe176f,eco4-incr-signoff-one-run-record,6.0,0,4.8,,0,,runs/peu/sign
 flat-24c,peu,4fe176f,flat-timing-stitched,6.0,0,4.8,,,,runs/peu/closure.rst
 slice-26,peu_slice,d18d335,rebuild-new-machine-signoff-pass,63.6,0,11.3,,0,,runs/peu_slice/signoff.rst
 peu-26-rtl,peu,64b9205,rtl-mend-bench-coverage-mutants,,,,,,,runs/peu/rtl_mend.rst
+top-21-rebuild,peu,13785d1,base-rebuilt-new-machine-eco1-report-equal,-0.0,,-29.9,,,,runs/peu/closure.rst

@@ -210,7 +210,8 @@ Open:
   on a chain shift one cycle later than the chain file's count says. It
   needs top-24c rebuilt first: this machine's build folder started empty,
   so the chain was started again in a checkout of commit 13785d1 (the
-  partition's results shared, `make top-eco4`), and had reached the base top's detailed routing
+  partition's results shared, `make top-eco4`), and had rebuilt top-21, whose first ECO round then reported the
+  same figures as before (`runs/peu/closure.rst`), and was routing that round
   when this commit landed. The rounds took about 9.4 hours at 7 threads
   before, more than a session allows. Until that round runs, top-24c's
   figures below are those of the RTL before the mend.
