@@ -112,7 +112,11 @@ TOP_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_
 # (its folders, ORFS command and stamps), $(4) the variant that the round
 # starts from, $(5) its own variant
 define eco_round
-$(1)_ECO_FROM_RESULTS = $$(patsubst %/base,%/$(4),$$($(3)_RESULTS))
+$(1)_ECO_FROM_RESULTS ?= $$(patsubst %/base,%/$(4),$$($(3)_RESULTS))
+# the synthesis netlist that goes beside the result (files.synth): the
+# source's, unless the round names one (a functional change's resynthesis)
+$(1)_ECO_SYNTH ?=
+$(1)_ECO_COPY = $$(if $$($(1)_ECO_SYNTH),cp $$($(1)_ECO_SYNTH) $$($(1)_ECO_RESULTS)/1_2_yosys.v && cp $$($(1)_ECO_FROM_RESULTS)/scan_chains.json $$($(1)_ECO_RESULTS)/,cp $$($(1)_ECO_FROM_RESULTS)/1_2_yosys.v $$($(1)_ECO_FROM_RESULTS)/scan_chains.json $$($(1)_ECO_RESULTS)/)
 $(1)_ECO_RESULTS = $$(patsubst %/base,%/$(5),$$($(3)_RESULTS))
 $(1)_ECO_REPORTS = $$(patsubst %/base,%/$(5),$$($(3)_REPORTS))
 $(1)_ECO_LOGS = $$(patsubst %/base,%/$(5),$$($(3)_LOGS))
@@ -127,13 +131,13 @@ $(2): $$($(1)_ECO_AFTER)
 	@test -n "$(5)" -a "$(5)" != base -a "$(5)" != "$(4)" || { echo "$(2): its variant must differ from base and from $(4)"; exit 1; }
 	$$($(3)_STAGE) --stamp $$($(3)_STAMPS)/$(5) \
 	  --inputs $$($(1)_ECO_INPUTS) $$(ECO_SCRIPTS) $$($(1)_ECO_SDC) $$(filter %.spef,$$($(1)_ECO_SPEF)) \
-	    $$($(1)_ECO_FROM_RESULTS)/$$(ECO_FROM).odb $$($(1)_ECO_FROM_RESULTS)/1_2_yosys.v \
+	    $$($(1)_ECO_FROM_RESULTS)/$$(ECO_FROM).odb $$(or $$($(1)_ECO_SYNTH),$$($(1)_ECO_FROM_RESULTS)/1_2_yosys.v) \
 	    $$($(1)_ECO_FROM_RESULTS)/scan_chains.json \
 	  --outputs $$(addprefix $$($(1)_ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc \
 	    1_2_yosys.v scan_chains.json) $$($(1)_ECO_REPORTS)/eco.rpt -- \
 	  bash -c "rm -rf $$($(1)_ECO_RESULTS) $$($(1)_ECO_REPORTS) $$($(1)_ECO_LOGS) \
 	    && mkdir -p $$($(1)_ECO_RESULTS) \
-	    && cp $$($(1)_ECO_FROM_RESULTS)/1_2_yosys.v $$($(1)_ECO_FROM_RESULTS)/scan_chains.json $$($(1)_ECO_RESULTS)/ \
+	    && $$($(1)_ECO_COPY) \
 	    && $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	    $$(if $$(filter 1,$$($(1)_ECO_KEEP_WIRES)),&& $$(if $$(filter incremental,$$($(1)_ECO_ROUTE)), \
 	      $$(if $$($(1)_ECO_ACCESS_PINS),ECO_INCR_ACCESS_PINS=$$(abspath $$($(1)_ECO_ACCESS_PINS))) \
@@ -213,31 +217,64 @@ TOP3_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP
   ECO_EDIT_TCL=$(abspath flow/top/eco_skew.tcl) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
   $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
 
+# The top's layout is built from the top RTL as it stood at commit
+# TOP_FROZEN_COMMIT, before the mend of its decoder and TAP: the base flow
+# and the first three rounds run in a checkout of that commit
+# (TOP_FROZEN_TREE, made by git archive, whose build folder shares this
+# one's partition), so that their results are those of the rounds as they
+# were recorded (the later rounds' scripts name cells of the earlier ones'
+# results). The fourth round here takes the third round's result from that
+# checkout, and makes the mend as a functional ECO (flow/top/eco_mend.tcl)
+# against the current RTL synthesised anew (make top-synth), which is its
+# files.synth. The second round's first try frees the net of the pin that
+# stopped it on DRT-1231 in top-23c's and in the rerun's first tries
+# (flow/top/eco3_access_pins.txt names the same pin), which saves that try
+# and routes as the second try did.
+TOP_FROZEN_COMMIT ?= 13785d1
+TOP_FROZEN_TREE ?= build/frozen-$(TOP_FROZEN_COMMIT)
+TOP_FROZEN_RESULTS = $(TOP_FROZEN_TREE)/build/flow/peu/results/asap7/peu
+.PHONY: top-frozen
+$(TOP_FROZEN_TREE)/Makefile:
+	rm -rf $(TOP_FROZEN_TREE) && mkdir -p $(TOP_FROZEN_TREE)/build/flow $(SLICE_WORK)
+	git archive $(TOP_FROZEN_COMMIT) | tar -x -C $(TOP_FROZEN_TREE)
+	ln -sfn $(abspath $(SLICE_WORK)) $(TOP_FROZEN_TREE)/build/flow/peu_slice
+top-frozen: $(TOP_FROZEN_TREE)/Makefile
+	$(MAKE) -C $(TOP_FROZEN_TREE) top-eco3 SIGNOFF=$(SIGNOFF) \
+	  TOP2_ECO_ACCESS_PINS=$(abspath $(TOP_FROZEN_TREE))/flow/top/eco3_access_pins.txt
+
 # The top's fourth round (top-eco4) starts from the third round's result
-# (top-23e) and puts the flops without a scan cell on the chains: the TAP's
-# flops and the reset synchronisers (DFFASRHQNx1, 95 at the top), each
-# behind an AO21 scan mux, in runs cut into chain links with lockup latches
-# at both ends (flow/top/eco_scan.tcl gives the reasons, and mends by
-# sizing the four TAP flops' D paths that the mux leaves short of setup in
-# the flow's superset mode). The rest of its repair is the third round's:
-# hold only, with a margin of 5 ps and 10 ps of setup kept clear (its setup
-# repair removed buffers inside the incremental route and stopped on
-# GRT-0703), the slices' scan_out nets held.
+# (top-23e's layout, in the frozen checkout) and makes two kinds of edit
+# (flow/top/eco4_edits.tcl). First the mend of the top RTL, as a
+# functional ECO (flow/top/eco_mend.tcl): the decoder's permit clear and
+# BIST_CONTROL's two flops on the inverted TCK. Then it puts the flops
+# without a scan cell on the chains: the TAP's flops and the reset
+# synchronisers (DFFASRHQNx1, 95 at the top), each behind an AO21 scan
+# mux, in runs cut into chain links with lockup latches at both ends
+# (flow/top/eco_scan.tcl gives the reasons, and mends by sizing the TAP
+# flops' D paths that the mux leaves short of setup in the flow's superset
+# mode). The rest of its repair is the third round's: hold only, with a
+# margin of 5 ps and 10 ps of setup kept clear (its setup repair removed
+# buffers inside the incremental route and stopped on GRT-0703), the
+# slices' scan_out nets held. Its route's first try frees the net of the
+# pin that stopped top-24c's first try (flow/top/eco4_access_pins.txt).
 TOP_ECO4_VARIANT ?= eco4
 TOP4_ECO_CORES ?= $(TOP_ECO_CORES)
-TOP4_ECO_AFTER ?= top-eco3
+TOP4_ECO_AFTER ?= top-frozen top-synth
+TOP4_ECO_FROM_RESULTS ?= $(TOP_FROZEN_RESULTS)/$(TOP_ECO3_VARIANT)
+TOP4_ECO_SYNTH ?= $(TOP_RESULTS)/1_2_yosys.v
 TOP4_ECO_SDC ?= $(TOP3_ECO_SDC)
 TOP4_ECO_FINAL_SDC ?= $(TOP_ECO_FINAL_SDC)
 TOP4_ECO_HOLD_MARGIN ?= 5
 TOP4_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 TOP4_ECO_KEEP_WIRES ?= 1
 TOP4_ECO_ROUTE ?= $(TOP_ECO_ROUTE)
-TOP4_ECO_SPEF ?= slow $(abspath $(TOP3_ECO_RESULTS))/6_final.spef fast $(abspath $(TOP3_ECO_RESULTS))/6_final.spef
-TOP4_ECO_ACCESS_PINS ?=
+TOP4_ECO_SPEF ?= slow $(abspath $(TOP4_ECO_FROM_RESULTS))/6_final.spef fast $(abspath $(TOP4_ECO_FROM_RESULTS))/6_final.spef
+TOP4_ECO_ACCESS_PINS ?= flow/top/eco4_access_pins.txt
 TOP4_ECO_SCAN_FLOPS ?= 95
-TOP4_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco_scan.tcl flow/top/eco_keep_scan_out.tcl
+TOP4_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco4_edits.tcl flow/top/eco_mend.tcl \
+  flow/top/eco_scan.tcl flow/top/eco_keep_scan_out.tcl $(TOP4_ECO_ACCESS_PINS)
 TOP4_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
-  ECO_EDIT_TCL=$(abspath flow/top/eco_scan.tcl) ECO_SCAN_FLOPS=$(TOP4_ECO_SCAN_FLOPS) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
+  ECO_EDIT_TCL=$(abspath flow/top/eco4_edits.tcl) ECO_SCAN_FLOPS=$(TOP4_ECO_SCAN_FLOPS) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
   $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
 
 $(eval $(call eco_round,SLICE,slice-eco,SLICE,base,$(ECO_VARIANT)))

@@ -15,12 +15,13 @@
 # the flop before it: the TAP's flops sit behind the test clock mux, and
 # the synchronisers on leaves of their own.
 #
-# The TAP's TDO flop takes the falling edge of the TAP's clock, as IEEE
-# 1149.1 asks, so it adds half a cycle, not a whole one, between its
-# neighbours. It never ends a run, where a lockup latch would open on the
-# edge that it launches on, and the chain file lists it under
-# "falling_edge", so that a chain of N flops with one such flop delivers
-# after N - 1 cycles.
+# The TAP's TDO flop and BIST_CONTROL's two flops (once the functional
+# ECO, flow/top/eco_mend.tcl, has moved them) take the falling edge of the
+# TAP's clock, as IEEE 1149.1 asks, so each adds half a cycle, not a whole
+# one, between its neighbours. None of them starts or ends a run, where a
+# lockup latch would open on the edge that it launches on, and no two of
+# them stand side by side. The chain file lists them under "falling_edge",
+# so that a chain of N flops with k such flops delivers after N - k cycles.
 #
 # The chain file that the round copied from its source is written again
 # with the new order. What was done goes to eco.rpt ($report).
@@ -211,12 +212,29 @@ foreach run $eco_scan_runs {
       return [expr {[string match *u_first* $a] ? -1 : 1}]
     }}} $names] {$::eco_scan_block findInst $name}]
   }
+  # Falling-edge flops go second, fourth and so on, each between two
+  # rising-edge ones: two of them side by side would shift as one pair
+  # and save one cycle, not two, against the chain file's count.
+  set falling {}
+  set rising {}
   foreach inst $run {
-    if {![eco_scan_falling $inst]} continue
-    if {[llength $run] < 3} {
-      error "eco_scan.tcl: [$inst getName] takes the falling edge in a run of [llength $run]"
+    if {[eco_scan_falling $inst]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
     }
-    set run [linsert [lsearch -all -inline -exact -not $run $inst] 1 $inst]
+  }
+  if {[llength $falling] && [llength $rising] < [llength $falling] + 1} {
+    error "eco_scan.tcl: [llength $falling] flops on the falling edge in a run of [llength $run]:\
+      [lmap inst $run {$inst getName}]"
+  }
+  set run {}
+  foreach inst $rising {
+    lappend run $inst
+    if {[llength $falling]} {
+      set falling [lassign $falling next]
+      lappend run $next
+    }
   }
   lappend eco_scan_ordered $run
 }

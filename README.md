@@ -30,8 +30,12 @@ counts every flip-flop, pass. The top's RTL has changed since top-24c was
 laid out: two faults, a COMMIT for the next program cleared by the running
 program's status beat and BIST_CONTROL loaded on the wrong TCK edge, are
 mended in its decoder and TAP (merge 306dfda). The mend passes the bench,
-coverage and mutants (peu-26-rtl) but is not yet in a layout, so the top is
-not signed off at the current RTL.** Figures come from the runs named beside them
+coverage and mutants (peu-26-rtl) but is not yet in a routed layout, so the
+top is not signed off at the current RTL. The fourth ECO round now makes
+the mend as a functional ECO; a trial of its edits on top-21 passed
+sign-off's equivalence and RTL checks against the current RTL, and the
+chain of rounds that leads to it is being rebuilt on this machine (see
+Open).** Figures come from the runs named beside them
 (`runs/runs.csv`, with a record of each run under `runs/`); the README
 itself is current at the commit that last changed it.
 
@@ -197,24 +201,26 @@ team's notes are in `doc/integration.rst`.
 
 Open:
 
-- The mend in the top's layout. top-24c holds the top's RTL of commit
-  13785d1, so its netlist would fail sign-off's equivalence and the new
-  gate-level tests against the current RTL, and `make signoff` at this
-  commit would synthesise the mended RTL, to which the four ECO rounds'
-  scripts, written for top-21's netlist, do not apply. The planned route
-  is a fifth ECO round on top-24c: move the clock pins of
-  `u_tap.g_flop[0]` and `[1]` to the inverted TCK that clocks `u_tap.u_tdo`,
-  add the status beat's condition to the permit's clear term, list the two
-  flops as falling-edge flops in the chain file, and check where the
-  fourth round placed them, since two falling-edge flops next to each other
-  on a chain shift one cycle later than the chain file's count says. It
-  needs top-24c rebuilt first: this machine's build folder started empty,
-  so the chain was started again in a checkout of commit 13785d1 (the
-  partition's results shared, `make top-eco4`), and had rebuilt top-21, whose first ECO round then reported the
-  same figures as before (`runs/peu/closure.rst`), and was routing that round
-  when this commit landed. The rounds took about 9.4 hours at 7 threads
-  before, more than a session allows. Until that round runs, top-24c's
-  figures below are those of the RTL before the mend.
+- The mend in the top's layout (issue 24's last part). top-24c holds the
+  top's RTL of commit 13785d1, so its netlist fails sign-off's
+  equivalence against the current RTL: in a trial, the check on the
+  unmended top-21 failed on exactly `u_decoder.permit_pending`'s next
+  state and the two BIST_CONTROL flops' clock edge. The mend now goes
+  into the fourth ECO round as a functional ECO (`flow/top/eco_mend.tcl`:
+  the permit's clear gated by the opcode at the status beat, an inverter
+  on BIST_CONTROL's clock pins), ahead of the round's scan edits, which
+  put the three falling-edge TAP flops each between two rising-edge ones
+  (`flow/top/eco_scan.tcl`). The base and the first three rounds run in a
+  checkout of 13785d1 (`make top-frozen`), and the round's `files.synth`
+  is the current RTL synthesised anew. That trial of the round's edits on
+  top-21 passed sign-off's equivalence and RTL checks and the scan shift
+  of all 68 chains (`runs/peu/closure.rst`, "Top-27"). The chain was
+  rebuilt on this machine through round 1 (the same closing figures as
+  top-22q) and was in round 2 when this commit landed; rounds 2 and 3
+  take about 3 hours, the fourth about 2.7 hours and its sign-off about
+  40 minutes, so the new hand-off (top-27) and its sign-off are for the
+  next session. Until then top-24c's figures below are those of the RTL
+  before the mend, and no layout of the current RTL is signed off.
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
 - The ATPG's class "detected by the chain test" (26% of the partition's
@@ -230,21 +236,24 @@ Open:
   balance to.
 - `make top-eco` to `top-eco4` have not run one after the other in one
   sequence from a clean build. The first three rounds take about 6.7
-  hours at 7 threads, and the fourth 2.7 hours, more than a session
-  allows for. The fourth ran in the build folder from top-23e's
-  results (`make top-eco4 TOP4_ECO_AFTER=`). Each of the first three was
+  hours at 7 threads (about 5 with the second round's first try freeing
+  its known pin, as `make top-frozen` now does), and the fourth 2.7
+  hours, more than a session allows for. Each of the first three was
   run again in full at commit 117e28c from the recorded result of the
-  round before (round 1 as `make top-eco TOP_ECO_AFTER=` in the build
-  folder, rounds 2 and 3 with the commands that `make -n` prints, in a
-  scratch folder). Each gave the same layout as the run that it repeats,
+  round before, and gave the same layout as the run that it repeats,
   top-22q, top-23c and top-23e: DEF, netlist, SDC and scan chains byte for
   byte, SPEF but for its date and GDS but for its dates
-  (`runs/peu/closure.rst`, `runs/peu/eco_rerun_excerpt.txt`). The
-  partition's ECO round, run again in full the same way at commit 194b968,
-  and once more in the build folder with the flow of 4fe176f, gave the
-  same layout as slice-14-eco, and its views byte for byte. `make -n signoff` on a clean clone
-  names the whole chain, the partition through its ECO round and views,
-  the top through its four rounds, and no path outside the checkout.
+  (`runs/peu/closure.rst`, `runs/peu/eco_rerun_excerpt.txt`). On this
+  machine the base top and round 1 were rebuilt in the checkout of
+  13785d1 with the same figures as before; nothing of them was compared
+  byte for byte, since the earlier machine's results are gone. The
+  partition's ECO stage, run again here after a stamp mismatch emptied
+  its folder, gave a database and DEF byte for byte those of slice-26.
+  `make -n signoff` on a clean clone names the whole chain, the
+  partition through its ECO round and views, the top's base and first
+  three rounds in the checkout of 13785d1 that `git archive` writes
+  under the build folder, and its fourth round; it needs the clone's
+  history for that commit.
 
 The README's figures are at the commit that last changed it; top-22g's
 come from commit 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and
@@ -276,7 +285,7 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, function of both levels, mutants, the partition through placement with its early sign-off and target check, the top's early sign-off on its synthesised netlist, and the self-tests of the project's scripts |
-| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's scripts; top-24c, the top's hand-off, is rebuilt by it at commit 13785d1, whose top RTL it holds (see Open) |
+| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's scripts; the top's base and first three ECO rounds are built from the top RTL of commit 13785d1 (`make top-frozen`), and the fourth round brings the layout to the current RTL (see Open) |
 | `make views` | hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, and one SDC a mode with the port budgets resolved on the routed tree (`flow/common/write_mode_sdc.tcl`), each read back and timed against the project's constraints |
 | `make slice-final slice-views-top` | the partition from RTL to GDS and its views for the top |
 | `make top-final` | the top to GDS against the partition's views |
@@ -284,7 +293,8 @@ OpenSTA and Python 3. `make model` also installs rumur.
 | `make top-eco` | the ECO stage on the routed top, with its clock edits (`flow/top/eco_clock.tcl`) and the scan inputs' hold margins (`flow/top/scan_hold.sdc`); keeps the unchanged wires (`TOP_ECO_KEEP_WIRES=1`) and reads the routed top's extraction; routes the changed nets with the detailed router's incremental mode (`TOP_ECO_ROUTE=incremental`, `flow/common/eco_route_incr.sh`), the round's clock nets on M6 and M7, at 7 threads (top-22q's count); its closing check lists what it leaves for the second round and goes on (`ECO_FINAL_NEXT`); `TOP_ECO_ROUTE=held` routes around held wires in sessions instead (`flow/common/eco_route_held.sh`), and `TOP_ECO_KEEP_WIRES=0` routes every net again (top-22g); its runs top-22j to top-22q were scratch copies, and the target itself, run on top-21 at commit 117e28c, gave top-22q's layout |
 | `make top-eco2` | the second ECO round, on `top-eco`'s result: swaps in place to SLVT for setup and one clock buffer to RVT (`flow/top/eco_swaps.tcl`, `flow/common/eco_vt.tcl`), the 97-load net's far half behind a buffer and the slices' `scan_out` nets held from repair (`flow/top/eco_setup.tcl`), the constraints read again after the SPEF (`ECO_SDC_AGAIN`), the scan inputs' margins of `flow/top/scan_hold2.sdc`, hold margin 5 ps, setup margin 10 ps, the sliver rule only near the routed nets; run as scratch copies (top-23a to top-23c, `runs/peu/closure.rst`); its command run again from top-22q at commit 117e28c gave top-23c's layout |
 | `make top-eco3` | the third ECO round, on `top-eco2`'s result: the nine top scan flops behind the slices' end latches take a later clock through BUFx2 chains, sized in the round's timing to what flat timing lacks there plus 10 ps (`flow/top/eco_skew.tcl`); hold repair only; the route frees the nets of the pins in `flow/top/eco3_access_pins.txt` from its first try. Its result, top-23e, which its command run again from top-23c at commit 117e28c gave once more, feeds the fourth round |
-| `make top-eco4` | the fourth ECO round, on `top-eco3`'s result: the flip-flops without a scan cell (the TAP's and the reset synchronisers') go on the chains behind an AO21 scan mux, in runs cut into chain links with lockup latches at both ends, and the chain file is written again (`flow/top/eco_scan.tcl`); the four TAP D paths that the mux leaves short in the flow's superset mode are sized; hold repair only. Its result is the top's hand-off, top-24c |
+| `make top-frozen` | the top's base and its first three ECO rounds, built in a checkout of commit 13785d1 (`TOP_FROZEN_COMMIT`, by `git archive` under `build/`, its partition folder a link to this build's), whose top RTL they hold; the second round's first try frees the pin of `flow/top/eco3_access_pins.txt` |
+| `make top-eco4` | the fourth ECO round, on the third round's result from `make top-frozen`: first the mend of the top RTL as a functional ECO (`flow/top/eco_mend.tcl`), then the flip-flops without a scan cell (the TAP's and the reset synchronisers') go on the chains behind an AO21 scan mux, in runs cut into chain links with lockup latches at both ends, the falling-edge flops each between two rising-edge ones, and the chain file is written again (`flow/top/eco_scan.tcl`); the TAP D paths that the mux leaves short in the flow's superset mode are sized; hold repair only. Its `files.synth` is the current RTL synthesised anew (`make top-synth`). Before the mend its result was top-24c |
 | `make top-scan-hold` | regenerates `flow/top/scan_hold.sdc` from flat timing and the round's own session on the base top |
 | `make top-scan-hold2` | regenerates `flow/top/scan_hold2.sdc` for the second round, from the first round's sign-off folder (`TOP_SCAN_HOLD2_SIGNOFF`) and the second round's session |
 | `make model` | the Murphi models (outside CI) |
