@@ -249,11 +249,12 @@ Open:
   byte for byte, since the earlier machine's results are gone. The
   partition's ECO stage, run again here after a stamp mismatch emptied
   its folder, gave a database and DEF byte for byte those of slice-26.
-  `make -n signoff` on a clean clone names the whole chain, the
-  partition through its ECO round and views, the top's base and first
-  three rounds in the checkout of 13785d1 that `git archive` writes
-  under the build folder, and its fourth round; it needs the clone's
-  history for that commit.
+  On a clean clone `make signoff` runs the whole chain: the partition
+  through its ECO round and views, the top's base and first three rounds
+  in the checkout of 13785d1 that `git archive` writes under the build
+  folder (it needs the clone's history for that commit), and the fourth
+  round. `make -n signoff` prints the chain up to that checkout and stops
+  there, since a dry run does not write it.
 
 The README's figures are at the commit that last changed it; top-22g's
 come from commit 7e468ad's flow, top-22k's from 08b3e4b's, top-22m's and
