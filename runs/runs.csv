@@ -73,3 +73,5 @@ flat-24c,peu,4fe176f,flat-timing-stitched,6.0,0,4.8,,,,runs/peu/closure.rst
 slice-26,peu_slice,d18d335,rebuild-new-machine-signoff-pass,63.6,0,11.3,,0,,runs/peu_slice/signoff.rst
 peu-26-rtl,peu,64b9205,rtl-mend-bench-coverage-mutants,,,,,,,runs/peu/rtl_mend.rst
 top-21-rebuild,peu,13785d1,base-rebuilt-new-machine-eco1-report-equal,-0.0,,-29.9,,,,runs/peu/closure.rst
+top-22q-rebuild,peu,13785d1,eco-rebuilt-new-machine-closing-report-equal,-5.9,,4.8,,0,,runs/peu/closure.rst
+top-27-trial,peu,a2f06ac,eco4-mend-edits-on-top-21-unrouted-equiv-rtl-gatesim-scan-pass,,,,,,,runs/peu/closure.rst

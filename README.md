@@ -213,8 +213,8 @@ Open:
   (`flow/top/eco_scan.tcl`). The base and the first three rounds run in a
   checkout of 13785d1 (`make top-frozen`), and the round's `files.synth`
   is the current RTL synthesised anew. That trial of the round's edits on
-  top-21 passed sign-off's equivalence and RTL checks and the scan shift
-  of all 68 chains (`runs/peu/closure.rst`, "Top-27"). The chain was
+  top-21 passed sign-off's equivalence, RTL and gate-level simulation
+  checks and the scan shift of all 68 chains (`runs/peu/closure.rst`, "Top-27"). The chain was
   rebuilt on this machine through round 1 (the same closing figures as
   top-22q) and was in round 2 when this commit landed; rounds 2 and 3
   take about 3 hours, the fourth about 2.7 hours and its sign-off about
