@@ -274,7 +274,9 @@ PASS), with the same figures (`runs/peu/signoff.rst`,
 `runs/peu_slice/signoff.rst`). The top's RTL checks after the mend (peu-26-rtl)
 ran at commit 64b9205, and the partition, rebuilt from RTL on a new
 machine, was signed off again at d18d335 (slice-26, SIGNOFF PASS, 28
-checks, the same figures).
+checks, the same figures). The trial of the fourth round's edits with the
+mend (top-27-trial) and the rebuilt round 1 (top-22q-rebuild) come from
+a2f06ac's scripts and the checkout of 13785d1.
 
 ## Using it
 
