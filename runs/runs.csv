@@ -75,3 +75,4 @@ peu-26-rtl,peu,64b9205,rtl-mend-bench-coverage-mutants,,,,,,,runs/peu/rtl_mend.r
 top-21-rebuild,peu,13785d1,base-rebuilt-new-machine-eco1-report-equal,-0.0,,-29.9,,,,runs/peu/closure.rst
 top-22q-rebuild,peu,13785d1,eco-rebuilt-new-machine-closing-report-equal,-5.9,,4.8,,0,,runs/peu/closure.rst
 top-27-trial,peu,a2f06ac,eco4-mend-edits-on-top-21-unrouted-equiv-rtl-gatesim-scan-pass,,,,,,,runs/peu/closure.rst
+top-23c-rebuild,peu,13785d1,eco2-rebuilt-new-machine-one-try-closing-report-equal,3.9,,5.1,,0,,runs/peu/closure.rst

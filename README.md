@@ -215,11 +215,11 @@ Open:
   is the current RTL synthesised anew. That trial of the round's edits on
   top-21 passed sign-off's equivalence, RTL and gate-level simulation
   checks and the scan shift of all 68 chains (`runs/peu/closure.rst`, "Top-27"). The chain was
-  rebuilt on this machine through round 1 (the same closing figures as
-  top-22q) and was in round 2 when this commit landed; rounds 2 and 3
-  take about 3 hours, the fourth about 2.7 hours and its sign-off about
-  40 minutes, so the new hand-off (top-27) and its sign-off are for the
-  next session. Until then top-24c's figures below are those of the RTL
+  rebuilt on this machine through rounds 1 and 2, with top-22q's and
+  top-23c's closing figures (round 2 in one try of its route, 1 h 50 min
+  in all); round 3 was stopped unfinished. Round 3 takes about 1.6
+  hours, the fourth about 2.7 and its sign-off about 40 minutes, so the
+  new hand-off (top-27) and its sign-off are for the next session. Until then top-24c's figures below are those of the RTL
   before the mend, and no layout of the current RTL is signed off.
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
@@ -244,8 +244,8 @@ Open:
   top-22q, top-23c and top-23e: DEF, netlist, SDC and scan chains byte for
   byte, SPEF but for its date and GDS but for its dates
   (`runs/peu/closure.rst`, `runs/peu/eco_rerun_excerpt.txt`). On this
-  machine the base top and round 1 were rebuilt in the checkout of
-  13785d1 with the same figures as before; nothing of them was compared
+  machine the base top and rounds 1 and 2 were rebuilt in the checkout
+  of 13785d1 with the same figures as before; nothing of them was compared
   byte for byte, since the earlier machine's results are gone. The
   partition's ECO stage, run again here after a stamp mismatch emptied
   its folder, gave a database and DEF byte for byte those of slice-26.
@@ -275,8 +275,8 @@ PASS), with the same figures (`runs/peu/signoff.rst`,
 ran at commit 64b9205, and the partition, rebuilt from RTL on a new
 machine, was signed off again at d18d335 (slice-26, SIGNOFF PASS, 28
 checks, the same figures). The trial of the fourth round's edits with the
-mend (top-27-trial) and the rebuilt round 1 (top-22q-rebuild) come from
-a2f06ac's scripts and the checkout of 13785d1.
+mend (top-27-trial) comes from a2f06ac's scripts, and the rebuilt rounds 1
+and 2 (top-22q-rebuild, top-23c-rebuild) from the checkout of 13785d1.
 
 ## Using it
 
