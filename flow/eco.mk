@@ -229,7 +229,9 @@ TOP3_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP
 # files.synth. The second round's first try frees the net of the pin that
 # stopped it on DRT-1231 in top-23c's and in the rerun's first tries
 # (flow/top/eco3_access_pins.txt names the same pin), which saves that try
-# and routes as the second try did.
+# and routes as the second try did. Its path is given physical (pwd -P), as
+# the checkout's make sees its own folder, so that the stage hash, which
+# writes the checkout's folder as '.', is the same wherever build/ points.
 TOP_FROZEN_COMMIT ?= 13785d1
 TOP_FROZEN_TREE ?= build/frozen-$(TOP_FROZEN_COMMIT)
 TOP_FROZEN_RESULTS = $(TOP_FROZEN_TREE)/build/flow/peu/results/asap7/peu
@@ -240,7 +242,7 @@ $(TOP_FROZEN_TREE)/Makefile:
 	ln -sfn $(abspath $(SLICE_WORK)) $(TOP_FROZEN_TREE)/build/flow/peu_slice
 top-frozen: $(TOP_FROZEN_TREE)/Makefile
 	$(MAKE) -C $(TOP_FROZEN_TREE) top-eco3 SIGNOFF=$(SIGNOFF) \
-	  TOP2_ECO_ACCESS_PINS=$(abspath $(TOP_FROZEN_TREE))/flow/top/eco3_access_pins.txt
+	  TOP2_ECO_ACCESS_PINS=$$(cd $(TOP_FROZEN_TREE) && pwd -P)/flow/top/eco3_access_pins.txt
 
 # The top's fourth round (top-eco4) starts from the third round's result
 # (top-23e's layout, in the frozen checkout) and makes two kinds of edit
