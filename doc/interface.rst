@@ -183,6 +183,8 @@ Operand stream
 Tile words and linear operands are accepted only for a job that the
 scheduler has announced with a FETCH command, and only as many as that job
 takes. Any other data beat is accepted and dropped, and sets error STRAY.
+Inside a job, a data beat of the other kind is taken as the job's next beat
+and sets TILE_TAG.
 ``tlast`` is read only on configuration beats.
 
 Tile beat order
@@ -253,7 +255,8 @@ The PROGRAM packet carries 14 instructions of 32 bits in each beat,
 instruction n in bits 32(n mod 14) + 31 to 32(n mod 14) of beat n / 14, up
 to 32 instructions (a third beat holds instructions 28 to 31 in its low 128
 bits). The program starts at instruction 0 on the cycle after the last beat
-is accepted. Instructions that the packet does not carry read as END.
+is accepted. Instructions that the packet does not carry read as END. A
+program with no END ends after instruction 31, as at END.
 
 SETTINGS applies to every later job. Its reset value is one limb and one
 tile.
@@ -274,7 +277,9 @@ with ``s_axis_tready`` low, while the packet may not yet take effect:
    * - PROGRAM, SETTINGS
      - a program is running, or a BIST run is active
 
-A permit is pending from the acceptance of a COMMIT packet until the
+A program runs from the cycle after the last beat of its PROGRAM packet
+until its status beat has been transferred on ``m_axis``. A permit is
+pending from the acceptance of the COMMIT packet's first beat until the
 scheduler starts the job that uses it, or until a status beat clears it as
 described below. Each COMMIT permits one job, so the
 configuration of a job is always complete before the job starts and never
@@ -286,7 +291,7 @@ are never held by these rules.
 A program that reaches END has used one COMMIT for each of its jobs, so its
 status beat leaves a pending permit in place for the next program. A
 program that stops on an error may leave its permit unused. Its status beat
-clears a permit whose COMMIT was accepted on ``s_axis`` in or before the
+clears a permit whose COMMIT's first beat was accepted on ``s_axis`` in or before the
 cycle in which the status beat is transferred on ``m_axis``, so no job
 starts on a COMMIT sent for a failed program. A COMMIT accepted after that
 cycle stands. The source cannot see the status beat, so after an error stop
@@ -331,6 +336,8 @@ Instruction format:
    * - 5:0
      - scale (SET)
 
+An opcode ignores the fields that it does not use.
+
 .. list-table::
    :header-rows: 1
 
@@ -354,7 +361,7 @@ Instruction format:
      - linear job dst[p] = k + a1 x a[p] + a2 x b[p]; level is the aligned level, scale is scale(a)
    * - 5
      - BABY
-     - baby-step job, basis T1 to T8 in slots a to a + 7, sums S0 to S7 into slots dst to dst + 7
+     - baby-step job, basis T1 to T8 in slots a to a + 7, sums S0 to S7 into slots dst to dst + 7; each sum's level is the aligned level, scale is scale(a)
    * - other
      - illegal
      - sets error BAD_INSTR and stops the program
@@ -387,7 +394,8 @@ RESCALE of a slot at level 0, or a BABY whose source or destination range
 passes slot 31, sets error LEVEL or BAD_INSTR and stops the program. A BABY
 whose permit is pending while the scalars are not valid sets error
 STALE_SCALARS and stops the program. The check waits for the permit because
-the scalars arrive with the job's configuration. LIN sets error SCALE if its sources' scales differ, and runs.
+the scalars arrive with the job's configuration. A BABY that stops with
+STALE_SCALARS issues none of its DROPs. LIN sets error SCALE if its sources' scales differ, and runs.
 
 A stopped or ended program waits until every outstanding command has
 completed and the active job has ended, and then sends the status beat.
@@ -413,7 +421,7 @@ Commands are 64 bits on ``cmd_data``:
      - dst
      - first destination slot
    * - 50:46
-     - a
+     - a (DROP: the dropped slot, a = dst)
      - a (x1, or T1)
    * - 45:41
      - b (MUL), else 0
@@ -435,7 +443,8 @@ where the results go. The source must not read a job's operands from the
 scratchpad before that job's FETCH.
 
 MUL, RESCALE and DROP each carry a tag from 0 to 15, the lowest tag that is
-free when the command is issued. The engine returns one completion for each
+free before the clock edge that puts the command on ``cmd_data``, so a
+completion accepted on that edge does not free its tag for it. The engine returns one completion for each
 of them, in any order:
 
 .. list-table::
@@ -664,7 +673,7 @@ request by the fifth rising ``clk`` edge after the falling ``tck`` edge in
 Update-DR (the crossing's bound of one ``clk`` period, two synchroniser
 stages with one edge for metastability, and the request register). A request is taken only when no program is running, no partition job
 is active, no permit is pending, no configuration packet is partly
-accepted and no command is outstanding. Otherwise REFUSED is set and
+accepted, no command is outstanding and no run is active. Otherwise REFUSED is set and
 nothing else changes. A request that meets a beat on ``s_axis`` may be
 refused, whatever the beat. The beat is handled as usual. A run that is taken clears DONE, REFUSED and every
 FAIL bit, runs March C- on all 72 memories at once at the core clock, sets
@@ -674,8 +683,9 @@ While a run is active, ``s_axis_tready`` is 0 for every beat, and the
 scheduler starts no job.
 
 DONE is passed to the TCK domain through a synchroniser and the other bits
-are captured as they are, so FAIL and REFUSED are meaningful only when DONE
-reads 1. The core reset reaches the BIST sequencer through the reset
+are captured as they are, so FAIL is meaningful only when DONE reads 1.
+REFUSED is set by the sixth rising ``clk`` edge after the falling ``tck``
+edge in Update-DR and can be read whatever DONE reads. The core reset reaches the BIST sequencer through the reset
 pipeline on the fourth rising ``clk`` edge after ``rst_n`` falls. Until
 then the bits keep the last run's result, and from then on every FAIL bit
 reads 1, so a read that races the reset shows a true result or a failure,
@@ -699,8 +709,8 @@ Where requests meet
      - waits until the readers have completed
    * - completion and a new command in the same cycle
      - the freed tag is not reissued before the next cycle
-   * - BIST request during a program or a job
-     - refused, REFUSED set
+   * - BIST request during a program, a job or a run
+     - refused, REFUSED set; a run goes on unchanged
    * - COMMIT for the next program and the status beat of the running one
      - the permit stands if the program reached END; if it stopped on an error, the permit is cleared when the COMMIT was accepted in or before the status beat's cycle
    * - data beat and configuration at the decoder

@@ -242,7 +242,8 @@ specification, and we propose the exact wording.
    The same holds with one MAC, where a position takes 128 cycles.
 
    The full-size RTL keeps the plan's rule and the workload run measures
-   16,384 cycles per limb tile (``FIGURE tile_cycles``), so this finding does
+   32,768 cycles per limb tile with one MAC, 128 for each position
+   (``FIGURE tile_cycles``), so this finding does
    not hold for the design as built. A word that is written behind the reads
    belongs to the next tile, which reaches that position a whole tile later.
    The operand buffer holds the next tile's words, so the stream stays a tile

@@ -165,23 +165,13 @@ Readings of the specification
 Where *PEU interface* leaves a detail open, the bench and the model take
 these readings:
 
-* A DROP carries the dropped slot as dst and a, 0 as b, the new level and
-  the slot's scale.
-* The destinations of a BABY take the aligned level and the scale of slot a.
 * A MUL with a = b aligns nothing and counts two reader references.
 * The slot table is kept across PROGRAM packets. Every program that the bench
   sends declares the slots it reads with SET, so the other reading passes too.
-* The hold of PROGRAM and SETTINGS ends when the status beat first shows on
-  ``m_axis``.
 * A BABY whose range passes slot 31 stops the program when it is reached.
   The bench sends a COMMIT first, so a design that waits for the permit
   passes too.
 * A data beat after the last operand of a running job is a stray beat.
-* The throughput and gap figures of *PEU interface* (16,384 cycles per limb
-  tile, 120 cycles of pipeline in the gap between jobs) are those of two
-  MACs. With ``MACS`` = 1 a position takes 128 cycles instead of 64, so the
-  bench takes 32,768 for ``tile_cycles`` and allows 64 more cycles of
-  pipeline in the gap, both derived from ``peu_pkg::MACS``.
 * The first beat of a held configuration packet is not taken at all, as
   the Holding rules state (``s_axis_tready`` low on that beat), so a decoder
   that parks the beat in its input register fails the check.
@@ -195,6 +185,11 @@ these readings:
   read or written while ``test_mode`` is 1, so that scan shift and capture
   never disturb the memory contents, and checks that a SCALARS packet sent
   then leaves the scalar memories unchanged.
+
+The bench takes its limits for ``tile_cycles`` (32,768 cycles) and for the
+pipeline in the gap between jobs (184 cycles) from ``peu_pkg::MACS``, as
+*PEU interface* (Throughput and latency) gives them for one MAC and halves
+them for two.
 
 No sequence that the specification allows reads a memory word with bad
 parity from healthy memories: a SCALARS packet that makes the scalars valid

@@ -201,7 +201,8 @@ team's notes are in `doc/integration.rst`.
 
 Open:
 
-- The mend in the top's layout (issue 24's last part). top-24c holds the
+- The mend of the decoder's permit and the TAP's BIST_CONTROL in the
+  top's layout. top-24c holds the
   top's RTL of commit 13785d1, so its netlist fails sign-off's
   equivalence against the current RTL: in a trial, the check on the
   unmended top-21 failed on exactly `u_decoder.permit_pending`'s next
