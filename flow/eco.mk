@@ -235,6 +235,7 @@ TOP3_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP
 TOP_FROZEN_COMMIT ?= 13785d1
 TOP_FROZEN_TREE ?= build/frozen-$(TOP_FROZEN_COMMIT)
 TOP_FROZEN_RESULTS = $(TOP_FROZEN_TREE)/build/flow/peu/results/asap7/peu
+TOP_FINAL_PLACEMENT = $(TOP_FROZEN_RESULTS)/base/3_place.odb
 .PHONY: top-frozen
 $(TOP_FROZEN_TREE)/Makefile:
 	rm -rf $(TOP_FROZEN_TREE) && mkdir -p $(TOP_FROZEN_TREE)/build/flow $(SLICE_WORK)

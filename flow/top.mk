@@ -178,9 +178,11 @@ top-targets: top-place
 	  --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_RESULTS)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
+# The hand-off's placement is that of the base flow in the checkout of
+# TOP_FROZEN_COMMIT (TOP_FINAL_PLACEMENT, flow/eco.mk).
 top-targets-final: top-eco4
 	python3 scripts/check_targets.py --level top --design $(TOP_HANDOFF)/6_final.odb \
-	  --placement $(TOP_RESULTS)/3_place.odb --config flow/top/config.mk --limits signoff/peu.limits.toml \
+	  --placement $(TOP_FINAL_PLACEMENT) --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_HANDOFF)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json
 
 # sign-off's feed points under the bump array, from the floorplan's M9 straps
