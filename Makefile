@@ -47,7 +47,7 @@ signoff:
 signoff-slice: slice-views-top slice-views
 	$(SIGNOFF) run signoff/peu_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: top-eco4
+signoff-top: top-eco5
 	$(SIGNOFF) run signoff/peu.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of both levels, gathered under build/handoff

@@ -260,6 +260,8 @@ top-frozen: $(TOP_FROZEN_TREE)/Makefile
 # buffers inside the incremental route and stopped on GRT-0703), the
 # slices' scan_out nets held. Its route's first try frees the net of the
 # pin that stopped top-24c's first try (flow/top/eco4_access_pins.txt).
+# Its result feeds the fifth round (top-eco5), which judges: its closing
+# check lists the misses and goes on (ECO_FINAL_NEXT, as in the first round).
 TOP_ECO4_VARIANT ?= eco4
 TOP4_ECO_CORES ?= $(TOP_ECO_CORES)
 TOP4_ECO_AFTER ?= top-frozen top-synth
@@ -278,7 +280,41 @@ TOP4_ECO_INPUTS = $(TOP_BACKEND) flow/top/route_adjust.tcl flow/top/eco4_edits.t
   flow/top/eco_scan.tcl flow/top/eco_keep_scan_out.tcl $(TOP4_ECO_ACCESS_PINS)
 TOP4_ECO_ARGS ?= PRE_GLOBAL_ROUTE_TCL=$(abspath flow/top/route_adjust.tcl) $(TOP_CLOSURE) \
   ECO_EDIT_TCL=$(abspath flow/top/eco4_edits.tcl) ECO_SCAN_FLOPS=$(TOP4_ECO_SCAN_FLOPS) ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=0 \
-  $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT)
+  $(TOP_ECO_ROUTE_ARGS) ECO_INCR_SLIVER_NEAR=7 ECO_SDC_AGAIN=1 $(TOP2_ECO_VT) ECO_FINAL_NEXT=1
+
+# The top's fifth round (top-eco5) starts from the fourth round's result
+# and swaps cells between flavours alone (flow/common/eco_swap_only.tcl,
+# with flow/top/eco5_swaps.tcl, which gives the reason): a swap moves no
+# pin, so every wire is kept, no route runs, and the round reads the fourth
+# round's extraction. Setup margin 10 ps, hold kept over 5 ps through each
+# swapped cell, the flavours' views of the second round.
+TOP_ECO5_VARIANT ?= eco5
+TOP5_ECO_FROM_RESULTS = $(patsubst %/base,%/$(TOP_ECO4_VARIANT),$(TOP_RESULTS))
+TOP5_ECO_RESULTS = $(patsubst %/base,%/$(TOP_ECO5_VARIANT),$(TOP_RESULTS))
+TOP5_ECO_REPORTS = $(patsubst %/base,%/$(TOP_ECO5_VARIANT),$(TOP_REPORTS))
+TOP5_ECO_LOGS = $(patsubst %/base,%/$(TOP_ECO5_VARIANT),$(TOP_LOGS))
+TOP5_ECO_SDC ?= $(TOP4_ECO_SDC)
+TOP5_ECO_SPEF = slow $(abspath $(TOP5_ECO_FROM_RESULTS))/6_final.spef fast $(abspath $(TOP5_ECO_FROM_RESULTS))/6_final.spef
+TOP5_ECO_INPUTS = $(TOP_BACKEND) flow/common/eco_swap_only.tcl flow/common/eco_vt.tcl flow/common/eco_figures.tcl \
+  flow/common/eco_final.tcl flow/common/stage.py flow/top/eco5_swaps.tcl $(TOP5_ECO_SDC) $(TOP_ECO_FINAL_SDC)
+TOP5_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=$(TOP_ECO5_VARIANT) \
+  ECO_SOURCE=$(abspath $(TOP5_ECO_FROM_RESULTS))/6_final.odb ECO_SDC='$(abspath $(TOP5_ECO_SDC))' \
+  ECO_FINAL_SDC='$(abspath $(TOP_ECO_FINAL_SDC))' ECO_SPEF='$(TOP5_ECO_SPEF)' \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SWAP_TCL=$(abspath flow/top/eco5_swaps.tcl) \
+  $(TOP_CLOSURE) $(TOP2_ECO_VT)
+.PHONY: top-eco5
+top-eco5: top-eco4
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/$(TOP_ECO5_VARIANT) --after $(TOP_STAMPS)/$(TOP_ECO4_VARIANT) \
+	  --inputs $(TOP5_ECO_INPUTS) \
+	  --outputs $(addprefix $(TOP5_ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc \
+	    1_2_yosys.v scan_chains.json) $(TOP5_ECO_REPORTS)/eco.rpt -- \
+	  bash -c "rm -rf $(TOP5_ECO_RESULTS) $(TOP5_ECO_REPORTS) $(TOP5_ECO_LOGS) \
+	    && mkdir -p $(TOP5_ECO_RESULTS) \
+	    && cp $(TOP5_ECO_FROM_RESULTS)/1_2_yosys.v $(TOP5_ECO_FROM_RESULTS)/scan_chains.json $(TOP5_ECO_RESULTS)/ \
+	    && $(TOP5_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_swap_only.tcl) RUN_LOG_NAME_STEM=6_eco_swap \
+	    && cp $(TOP5_ECO_RESULTS)/6_1_fill.sdc $(TOP5_ECO_RESULTS)/6_final.sdc \
+	    && $(TOP5_ECO_ORFS) do-6_report do-gds \
+	    && $(TOP5_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_final.tcl) RUN_LOG_NAME_STEM=6_eco_final"
 
 $(eval $(call eco_round,SLICE,slice-eco,SLICE,base,$(ECO_VARIANT)))
 $(eval $(call eco_round,TOP,top-eco,TOP,base,$(ECO_VARIANT)))

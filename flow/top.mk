@@ -13,9 +13,9 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/peu/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/peu/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/peu/base
-# The top that is handed off and signed off: the fourth ECO round's result
-# (make top-eco4, flow/eco.mk)
-TOP_HANDOFF_VARIANT := eco4
+# The top that is handed off and signed off: the fifth ECO round's result
+# (make top-eco5, flow/eco.mk)
+TOP_HANDOFF_VARIANT := eco5
 TOP_HANDOFF := $(TOP_WORK)/results/asap7/peu/$(TOP_HANDOFF_VARIANT)
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
@@ -123,7 +123,7 @@ TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl)
 # the keep-out's size, as the floorplan takes it
 TOP_KEEPOUT_UM := $(shell sed -n 's/^export TOP_KEEPOUT *= *//p' flow/top/config.mk)
 
-top-views: top-eco4
+top-views: top-eco5
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/views --after $(TOP_STAMPS)/$(TOP_HANDOFF_VARIANT) \
 	  --inputs $(TOP_BACKEND) flow/common/write_views.tcl constraints/peu.sdc constraints/peu_scan.sdc \
 	    flow/top/keepout_lef.py $(TOP_HANDOFF)/6_final.odb $(TOP_HANDOFF)/6_final.spef \
@@ -140,7 +140,7 @@ TOP_MODE_SDCS = $(foreach mode,$(SDC_MODES),$(TOP_HANDOFF)/peu_$(mode).sdc)
 TOP_SDC_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) \
   VIEW_SDC=$(abspath constraints/peu.sdc) FLOW_VARIANT=$(TOP_HANDOFF_VARIANT) $(TOP2_ECO_VT) CORNERS='slow fast'
 
-top-sdc: top-eco4
+top-sdc: top-eco5
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/sdc --after $(TOP_STAMPS)/$(TOP_HANDOFF_VARIANT) \
 	  --inputs $(TOP_BACKEND) flow/common/write_mode_sdc.tcl constraints/peu.sdc constraints/peu_scan.sdc \
 	    $(TOP_HANDOFF)/6_final.odb $(TOP_HANDOFF)/6_final.spef \
@@ -180,7 +180,7 @@ top-targets: top-place
 
 # The hand-off's placement is that of the base flow in the checkout of
 # TOP_FROZEN_COMMIT (TOP_FINAL_PLACEMENT, flow/eco.mk).
-top-targets-final: top-eco4
+top-targets-final: top-eco5
 	python3 scripts/check_targets.py --level top --design $(TOP_HANDOFF)/6_final.odb \
 	  --placement $(TOP_FINAL_PLACEMENT) --config flow/top/config.mk --limits signoff/peu.limits.toml \
 	  --chains $(TOP_HANDOFF)/scan_chains.json --chains $(TOP_SLICE_VIEWS)/scan_chains.json

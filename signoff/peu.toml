@@ -5,8 +5,8 @@ design = "design.json"
 # of an earlier stage can stand in with -D slice=FOLDER.
 [vars]
 slice = "build/flow/peu_slice/results/asap7/peu_slice/eco"
-top = "build/flow/peu/results/asap7/peu/eco4"
-top_db = "build/flow/peu/results/asap7/peu/eco4/6_final.odb"
+top = "build/flow/peu/results/asap7/peu/eco5"
+top_db = "build/flow/peu/results/asap7/peu/eco5/6_final.odb"
 
 [files]
 synth = "$top/1_2_yosys.v"
