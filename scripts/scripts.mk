@@ -103,4 +103,5 @@ scripts-selftest: $(ATPG_ENGINE)
 	$(SCRIPTS_PYTHON) tests/scan_hold/test_scan_hold.py
 	$(SCRIPTS_PYTHON) tests/eco_route_held/test_eco_route_held.py
 	$(SCRIPTS_PYTHON) tests/eco_vt/test_eco_vt.py
+	$(SCRIPTS_PYTHON) tests/eco_swap_only/test_eco_swap_only.py
 	$(SCRIPTS_PYTHON) tests/atpg/test_atpg.py --engine $(ATPG_ENGINE)

@@ -5,9 +5,9 @@
 # checks the footprint), so every wire is kept and no route runs: the round
 # reads the routed database and its extraction (ECO_SPEF, corner and file
 # pairs), sources ECO_SWAP_TCL, which makes the swaps and may add lines for
-# the report to ::eco_swap_notes, places the fill again (the filler placer
-# fills beside an SLVT cell only with SLVT fill) and writes the database
-# and its constraints. ORFS's final report and GDS steps and
+# the report to ::eco_swap_notes, places the fill again from the flavours'
+# fill cells (with LVT fill alone the filler placer stopped on DPL-0050
+# beside SLVT cells, top-23c) and writes the database and its constraints. ORFS's final report and GDS steps and
 # flow/common/eco_final.tcl follow, as in every round.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -46,11 +46,23 @@ puts $report [format "hold margin %s ps, setup margin %s ps" $::env(ECO_HOLD_MAR
 puts $report "\nworst slack (ps) and pins over their limits"
 eco_figures $report routed
 
+# every cell but the fill: its master, place and the net on each pin
+proc eco_swap_only_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
 set masters [dict create]
 set places [dict create]
+set pins [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set pins [$inst getName] [eco_swap_only_pins $inst]
 }
 
 set ::eco_swap_notes {}
@@ -63,19 +75,31 @@ foreach line $::eco_swap_notes {
 eco_vt_report $report
 
 # Nothing but the swapped cells' masters may have changed: no cell added,
-# removed or moved.
+# removed or moved, and no pin on another net.
 set changed 0
+set seen 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isFiller]} continue
   if {![dict exists $places $name]} {
     error "eco_swap_only.tcl: $name was added"
   }
+  incr seen
   if {[dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
     error "eco_swap_only.tcl: $name moved"
   }
+  if {[dict get $pins $name] ne [eco_swap_only_pins $inst]} {
+    error "eco_swap_only.tcl: a pin of $name changed net"
+  }
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr changed
+  }
+}
+if {$seen != [dict size $places]} {
+  foreach name [dict keys $places] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco_swap_only.tcl: $name was removed"
+    }
   }
 }
 if {$changed != [llength $::eco_vt_swaps]} {
