@@ -10,11 +10,11 @@ chains. These notes give what a chip team needs to place, connect, time,
 power and test it. What the ports and registers show is specified in *PEU
 interface*, and this document does not repeat it.
 
-Every figure below comes from the hand-off layout, the top of run top-24c
-(the fourth ECO round on the routed top) with the partition of run
-slice-14-eco, or from their sign-off runs. The partition is signed off.
-The top is not, because its sign-off passes 28 checks but stays open on
-the throughput goal (see "Open items and limits").
+Every figure below comes from the hand-off layout, the top of run top-27
+(the fifth ECO round on the routed top, at the current RTL) with the
+partition of run slice-14-eco, or from their sign-off runs. The partition
+is signed off. The top is not, because its sign-off stays open on the
+throughput goal (see "Open items and limits").
 
 Hand-off files
 --------------
@@ -215,7 +215,7 @@ partition, since their drops add.
      - run
    * - power at the workload, function mode, TT
      - 216.2 mW, of which 204.0 mW are the eight partitions at 25.5 mW each and 12.2 mW the top's own cells
-     - top-24c, slice-14-eco
+     - top-27, slice-14-eco
    * - the same at 1.25 times
      - 270.2 mW
      - derived
@@ -224,7 +224,7 @@ partition, since their drops add.
      - the specification's figures
    * - static drop, top
      - 1.89% on VDD (13.3 mV at 0.70 V), 1.79% on VSS, limit 1.9%
-     - top-24c
+     - top-27
    * - static drop, partition
      - 0.42%, limit 0.5%
      - slice-14-eco
@@ -260,9 +260,9 @@ Clocks and resets
      - south, x 368.8 um, M5
      - 20 ns (50 MHz)
      - 28 ps, 8 ps
-     - 263.3, 197.8, 160.6 ps
+     - 263.7, 198.2, 160.9 ps
 
-The arrivals are those that the top-24c sign-off measured from the pin,
+The arrivals are those that the top-27 sign-off measured from the pin,
 with the partitions' insertion delay included. Our tree balances the top's
 own registers to the partitions' registers, so ``clk`` has a single
 insertion delay to balance to, and the chip's tree must deliver the clock
@@ -370,9 +370,9 @@ every corner.
 Timing is signed off with 5% on-chip variation (early 0.95, late 1.05 on
 cells and nets), setup at SS 0.63 V 100 C and hold at SS and FF, and
 reported at TT too. The memories have one nominal Liberty view, derated by
-10% at every corner. Top-24c's worst slacks are +6.0 ps for setup (SS) and
-+4.8 ps for hold (FF), in every mode, and the same in flat timing through
-all eight partitions. The block's part of each port path is closed against
+10% at every corner. Top-27's worst slacks are +10.1 ps for setup (SS) and
++4.9 ps for hold (FF), in every mode; in flat timing through
+all eight partitions +8.9 ps for setup and +4.9 ps for hold. The block's part of each port path is closed against
 the budgets above, so the chip's part must fit them.
 
 Test
@@ -415,18 +415,18 @@ through chain i of ``u_slice k`` and then through a segment of top
 flip-flops. The chains hold 788 to 795 flip-flops (mean 789.8, at most
 0.66% from it), 53,704 in all, and they invert once for each flip-flop
 because the scan cells have only an inverting output. Chain 54, which
-passes through ``u_slice6``, holds the TAP's TDO flip-flop, which takes the
-falling edge. It copies its neighbour at each falling edge, so that chain
-delivers one cycle early, after 794 of its 795 flip-flops. The chain file
-lists it under ``falling_edge``. A negative-level lockup latch (DLLx1) ends
+passes through ``u_slice6``, holds the TAP's three falling-edge flip-flops,
+TDO and BIST_CONTROL's two, each between two rising-edge ones. Each copies
+its neighbour at the falling edge, so that chain delivers three cycles
+early. The chain file lists them under ``falling_edge``. A negative-level lockup latch (DLLx1) ends
 every chain inside each partition and every chain of the block, and 44 more
 stand inside the top's chains where a chain changes clock branch or enters
 a run of the flip-flops that have no scan cell. The scan shift simulation
-passes through all 68 chains on top-24c's final netlist with the
+passes through all 68 chains on top-27's final netlist with the
 partition's.
 
 The stuck-at figures of both levels' final netlists (top 94.51% fault and
-99.96% test coverage in 6,958 patterns, partition 93.54% and 99.95% in
+99.96% test coverage in 7,052 patterns on top-27, partition 93.54% and 99.95% in
 1,420) and the protocol that the patterns
 assume, including when ``scan_en`` switches around the capture pulse, are
 in *PEU production test*. There are no at-speed scan patterns.
@@ -438,9 +438,8 @@ the core is idle, and a request at any other time only sets REFUSED.
 BIST_CONTROL takes its value on the falling ``tck`` edge in Update-DR. A run
 takes 2,620 core cycles on the RTL as the bench measures it, from that edge
 to the Capture-DR that reads DONE (run peu-26-rtl). The partition's final
-netlist passes the BIST run in gate-level simulation. The top's laid-out
-netlist (top-24c) holds the TAP from before BIST_CONTROL moved to the
-falling edge. BIST_STATUS (IR 1001, 74 bits) then gives DONE,
+netlist passes the BIST run in gate-level simulation, and so does the
+top's (top-27, with the tests of BIST_CONTROL's falling edge). BIST_STATUS (IR 1001, 74 bits) then gives DONE,
 REFUSED and one FAIL bit for each memory. The TAP has IDCODE and BYPASS
 but no boundary-scan register, and the manufacturer field of its IDCODE
 (0x10E70001) is 0, to be set at chip integration.
@@ -448,8 +447,9 @@ but no boundary-scan register, and the manufacturer field of its IDCODE
 Open items and limits
 ---------------------
 
-- The top is not signed off. Its sign-off (top-24c) passes every check but
-  ``goals``, where ``tile_cycles`` is 32,768 against a locked limit of
+- The top is not signed off. Its sign-off (top-27) passes every check but
+  ``goals`` (and ``levels``, which passed on its own once the partition's
+  regenerated GDS was signed off), where ``tile_cycles`` is 32,768 against a locked limit of
   16,384. The partitions are built with one multiply-add unit each, which
   the requirements accept at half throughput, but the locked limit keeps
   the two-unit figure. The chip sees one limb tile every 32,768 cycles
@@ -458,9 +458,10 @@ Open items and limits
 - Power, IR drop and the memories' timing rest on the memory model, which
   is the specification's 1.5 and 0.9 mW and one nominal memory Liberty
   view for every corner. These results are estimates.
-- The top's four ECO rounds have not run one after the other from a clean
+- The top's five ECO rounds have not run one after the other from a clean
   build. The first three were each run again from the recorded result of
-  the round before and gave the same layout, and the fourth has run once.
+  the round before and gave the same layout; the fourth and fifth have run
+  once.
 - DRC ran on 422 of the die's 2,106 windows, which the tool draws, and 312,227
   markers in 18 rules that stock blocks also break were not judged. The
   kit has no LVS deck, so LVS traced the metal and vias to the cells' pins

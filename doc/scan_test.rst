@@ -195,7 +195,14 @@ Results
 -------
 
 Both levels were run with ``make atpg`` at seed 1 on the hand-off's final
-netlists: the partition of slice-14-eco and the top of top-24c.
+netlists: the partition of slice-14-eco and the top of top-24c. The
+table's top column is top-24c's. On top-27, the hand-off with the RTL
+mend, ``make atpg-top`` gives 99.96% test coverage (94.51% fault
+coverage) in 7,052 patterns, 735 faults aborted at the backtrack limit,
+and 8 patterns agree with Verilator bit for bit
+(``runs/peu/atpg_27_excerpt.txt``); the two BIST_CONTROL flops now take
+the falling edge, and their loaded state follows the flop before them on
+the chain, as the TDO flop's does.
 
 .. list-table::
    :header-rows: 1

@@ -76,3 +76,9 @@ top-21-rebuild,peu,13785d1,base-rebuilt-new-machine-eco1-report-equal,-0.0,,-29.
 top-22q-rebuild,peu,13785d1,eco-rebuilt-new-machine-closing-report-equal,-5.9,,4.8,,0,,runs/peu/closure.rst
 top-27-trial,peu,a2f06ac,eco4-mend-edits-on-top-21-unrouted-equiv-rtl-gatesim-scan-pass,,,,,,,runs/peu/closure.rst
 top-23c-rebuild,peu,13785d1,eco2-rebuilt-new-machine-one-try-closing-report-equal,3.9,,5.1,,0,,runs/peu/closure.rst
+top-23e-rebuild,peu,13785d1,eco3-rebuilt-new-machine-closing-report-equal,9.3,,4.6,,0,,runs/peu/closure.rst
+top-27a,peu,acba01e,eco4-mend-functional-eco-and-scan-routed-one-try-setup-miss,-64.9,,4.9,,0,,runs/peu/closure.rst
+top-27,peu,40bb8ce,eco5-slvt-swaps-in-place-handoff,10.1,,4.9,,0,7601.9,runs/peu/closure.rst
+peu-27,peu,40bb8ce,signoff-one-run-record-27-pass-levels-fail-goals-open,10.1,0,4.9,,0,7601.9,runs/peu/signoff.rst
+slice-27,peu_slice,eb1f61f,signoff-on-current-gds-pass,63.6,0,11.3,,0,4368.1,runs/peu_slice/signoff.rst
+peu-27-levels,peu,eb1f61f,levels-check-alone-after-slice-27-pass,,,,,,,runs/peu/signoff.rst

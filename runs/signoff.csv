@@ -1,19 +1,19 @@
 name,figure,value
 peu,bench_bist_cycles,2620
 peu,bench_tile_cycles,32768
-peu,cell_area_um2,7601.62
+peu,cell_area_um2,7601.87
 peu,core_area_um2,205295
 peu,die_area_um2,205856
 peu,excepted_endpoints,1144
 peu,exceptions,11
-peu,hold_slack_ns,0.004788
+peu,hold_slack_ns,0.004867
 peu,max_delays_ns,10.9434
 peu,period_ns,0.9434
-peu,power_mw,216.179
-peu,setup_slack_ns,0.005972
-peu,synth_cells,27297
+peu,power_mw,216.18
+peu,setup_slack_ns,0.010115
+peu,synth_cells,27375
 peu,timed_endpoints,89251
-peu,wire_length_um,735765
+peu,wire_length_um,736170
 peu_slice,bench_bist_cycles,2620
 peu_slice,bench_tile_cycles,32768
 peu_slice,cell_area_um2,4368.1

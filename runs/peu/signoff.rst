@@ -1,6 +1,94 @@
 Sign-off of the top
 ===================
 
+Top-27
+------
+
+Top-27, the fifth ECO round (``closure.rst``, "Top-27: rounds 3 to 5,
+the mend in the layout"), is the hand-off: the fourth round carries the
+mend of the decoder's permit and the TAP's BIST_CONTROL as a functional
+ECO and the 95 flip-flops without a scan cell onto the chains, and the
+fifth swaps 23 cells to SLVT in place. Its sign-off ran in one run with
+``--record`` (``signoff run signoff/peu.toml -j 10 --record --out
+build/signoff/peu-27``, 48 minutes, excerpt ``signoff_27_excerpt.txt``):
+``SIGNOFF FAIL peu (not signed off): 27 passed; failed: levels; open:
+goals``. ``goals`` is the pending ``bench_tile_cycles`` as before.
+``levels`` failed because no run of the partition's own had judged its
+GDS: the partition's ECO stage was run again on this machine (``closure.rst``,
+"Top-27: the mend folded into the fourth round"), which wrote the same
+database and DEF as slice-26's but a GDS with new dates, and slice-26's
+sign-off had judged the old one. The partition was then signed off again
+on its current GDS (slice-27, ``runs/peu_slice/signoff.rst``), and the
+top's ``levels`` check run again on its own (below). Every other check
+passed in the one run, equivalence (6 of 6) and gate-level simulation
+(24 of 24) against the current RTL among them. The run wrote its 15
+figures to ``runs/signoff.csv`` in place of top-24c's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-27
+     - top-24c
+   * - slack
+     - setup +10.1 ps at SS, +81.7 ps at TT, +99.5 ps at FF (func, bist,
+       tap), +732.7 ps at SS in shift; hold +23.5 ps at SS, +14.0 ps at TT
+       (+11.8 ps in shift), +4.9 ps at FF in every mode
+     - setup +6.0 / +82.8 / +100.4 ps, +731.2 ps in shift; hold +23.6 /
+       +14.1 (+11.8 in shift) / +4.8 ps
+   * - clocks
+     - every item passes; ``port_skew_ns`` 0.0612, ``clock_slew_ps`` 58.5
+     - 0.0611, 58.5
+   * - power, ir
+     - 216.2 mW; 1.89% (limit 1.9%, estimates)
+     - the same
+   * - drc, lvs, routing
+     - pass; 0 router violations, DRC on the tool's 422 windows
+     - pass
+   * - equiv, rtl, gatesim
+     - pass against the current RTL (the mend's); gatesim 24 of 24 on
+       top-27's netlists, with the mend's tests
+     - pass against the RTL of 13785d1, before the mend
+   * - bench, coverage, mutants
+     - 16 of 16, lines 100% and branches 99.6%, mutants 100% and 95%
+       (control)
+     - 16 of 16, 100% and 99.6%, 29 of 30 and 19 of 20
+   * - cells, wire
+     - 59,025 placed cells, 7,601.9 um2, 736,170 um, 68 SLVT cells
+     - 59,022, 7,601.6 um2, 735,765 um, 45 SLVT cells
+
+Setup's worst path is ``s_axis_tdata[40]`` to
+``u_stream_input.u_register/out_data[40]``, a port budget path; the
+opcode paths into the scheduler that the mend had slowed are at +10 ps
+or more after the swaps. The worst hold is at
+``u_scheduler/program_select[3]``'s SI pin, as in top-24c.
+
+The project's scripts on top-27's final netlist, with the partition's
+(``SCRIPTS_TOP_SIGNOFF=build/signoff/peu-27
+SCRIPTS_SLICE_SIGNOFF=build/signoff/peu_slice-26``; the partition's
+netlist is that of its unchanged database): ``make scan-shift-top``
+shifts all 68 chains (788 to 795 flops, chain 54 three cycles short for
+its three falling-edge flops, as its file states), ``make xprop-netlist``
+passes, the target check passes with every flip-flop on a chain, and
+``make atpg-top`` gives 99.96% test coverage (94.51% fault coverage) in
+7,052 patterns, 8 of them checked in Verilator bit for bit. ``make flat-timing-top``
+passes in every mode (``flat_timing.txt``): setup +8.9 ps at SS, on a
+half-cycle scan path from ``u_slice0``'s end latch into the stream
+input's ``skid_data[88]`` SI, whose wire inside the partition the
+partition's Liberty view does not see; hold +4.9 ps at FF at sign-off's
+worst pin.
+
+After the partition's sign-off on its current GDS (slice-27,
+``SIGNOFF PASS peu_slice: 27 passed``), the top's ``levels`` check was
+run alone (``signoff run signoff/peu.toml --only levels --out
+build/signoff/peu-27-levels``): ``PASS levels 1 of 1 items passed``. A
+first try with ``--only lock,levels,goals`` passed ``lock`` and
+``levels`` and gave ``goals`` an error, since a run without ``bench``
+measures no cycle figures; ``goals`` stands as peu-27 judged it (OPEN on
+``bench_tile_cycles``). With the other 27 checks of peu-27, which were
+not run again, the top stands open on ``goals`` alone. Excerpt:
+``signoff_27_levels_excerpt.txt``.
+
 Top-24c
 -------
 

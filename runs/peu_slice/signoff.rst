@@ -170,3 +170,23 @@ slice-14-eco. A first run had failed ``record`` alone, on ``bist_cycles``
 (2,620 against 2,726), which the mended START crossing moves. That figure
 was recorded again with ``--only lock,design,bench,record --record``
 before this run. Excerpt: ``runs/peu_slice/signoff_26_excerpt.txt``.
+
+On its current GDS (slice-27)
+-----------------------------
+
+The partition's ECO stage was run again on this machine after a stamp
+mismatch had emptied its folder (``../peu/closure.rst``, "Top-27: the
+mend folded into the fourth round"). It wrote a database and DEF byte for
+byte those of slice-26, and a GDS with new dates, so the top's ``levels``
+check failed in peu-27: no run of the partition's own had judged that GDS.
+Sign-off of the partition on it (``signoff run signoff/peu_slice.toml
+--record --out build/signoff/peu_slice-27``, at commit eb1f61f) gave
+``SIGNOFF PASS peu_slice: 27 passed``, with the same figures as slice-26
+(setup +63.6 ps, hold +11.3 ps, 25.5 mW, 1.5724e5 um of wire, 21,282
+placed cells, ``bist_cycles`` 2,620), so ``runs/signoff.csv`` kept its
+partition rows. It was the 27 checks of slice-26's 28 less ``record``,
+which ``--record`` writes and does not compare. Mutants: 90% of all
+modules and 100% of the control logic by the design's own bench alone,
+the two survivors those listed in ``doc/verification.rst``. The top's
+``levels`` check then passed alone (``../peu/signoff.rst``, "Top-27").
+Excerpt: ``signoff_27_excerpt.txt``.
