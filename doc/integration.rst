@@ -447,10 +447,9 @@ but no boundary-scan register, and the manufacturer field of its IDCODE
 Open items and limits
 ---------------------
 
-- The top is not signed off. Its sign-off (top-27) passes every check but
-  ``goals`` (and ``levels``, which passed on its own once the partition's
-  regenerated GDS was signed off), where ``tile_cycles`` is 32,768 against a locked limit of
-  16,384. The partitions are built with one multiply-add unit each, which
+- The top is not signed off. Its sign-off (top-27, run peu-27b) passes
+  every check but ``goals``, where ``tile_cycles`` is 32,768 against a
+  locked limit of 16,384. The partitions are built with one multiply-add unit each, which
   the requirements accept at half throughput, but the locked limit keeps
   the two-unit figure. The chip sees one limb tile every 32,768 cycles
   (30.9 us), in which the operand source sends 2,048 beats and the result

@@ -82,3 +82,5 @@ top-27,peu,40bb8ce,eco5-slvt-swaps-in-place-handoff,10.1,,4.9,,0,7601.9,runs/peu
 peu-27,peu,40bb8ce,signoff-one-run-record-27-pass-levels-fail-goals-open,10.1,0,4.9,,0,7601.9,runs/peu/signoff.rst
 slice-27,peu_slice,eb1f61f,signoff-on-current-gds-pass,63.6,0,11.3,,0,4368.1,runs/peu_slice/signoff.rst
 peu-27-levels,peu,eb1f61f,levels-check-alone-after-slice-27-pass,,,,,,,runs/peu/signoff.rst
+peu-27-bench,peu,992d8c6,bench-alone-idle-machine-57s-over-40s,,,,,,,README.md
+peu-27b,peu,992d8c6,signoff-one-run-after-slice-27-open-goals-29-passed,10.1,0,4.9,,0,7601.9,runs/peu/signoff.rst

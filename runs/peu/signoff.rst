@@ -89,6 +89,17 @@ measures no cycle figures; ``goals`` stands as peu-27 judged it (OPEN on
 not run again, the top stands open on ``goals`` alone. Excerpt:
 ``signoff_27_levels_excerpt.txt``.
 
+The whole sign-off was then run once more on the same files, without
+``--record`` so that ``record`` compares the figures (``signoff run
+signoff/peu.toml -j 12 --out build/signoff/peu-27b``, at commit 992d8c6,
+47 minutes, excerpt ``signoff_27b_excerpt.txt``): ``SIGNOFF OPEN peu (not
+signed off): 29 passed; open: goals``. ``levels`` passes, ``record``
+passes with all 17 figures within their bounds of ``runs/signoff.csv``,
+and every figure equals peu-27's. ``goals`` is the pending
+``bench_tile_cycles``. The bench's runs took 46 s in all there, against
+64 s in peu-27 and 57 s alone on an idle machine (peu-27-bench,
+``bench_27_idle_excerpt.txt``).
+
 Top-24c
 -------
 

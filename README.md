@@ -32,8 +32,8 @@ sign-off in one run with `--record` passes 27 checks, equivalence and
 gate-level simulation against the current RTL among them, stays open on
 `goals` alone, the misstated throughput limit, and failed `levels` only
 until the partition's own run had judged its regenerated GDS (slice-27);
-`levels` then passed alone (peu-27-levels), so the top stands open on
-`goals` alone; flat timing across both levels, the
+run once more after it (peu-27b), the whole sign-off gives SIGNOFF OPEN
+with 29 checks passed, `record` among them, open on `goals` alone; flat timing across both levels, the
 scan shift through all 68 chains, the four-state run, the target check
 and the ATPG pass on its final netlist.** Figures come from the runs named beside them
 (`runs/runs.csv`, with a record of each run under `runs/`); the README
@@ -61,7 +61,8 @@ own scripts pass on its final netlist: scan shift through all 8 chains
 (+63.6 / +11.3 ps) and the floorplan and scan targets.
 
 The top (top-27, `runs/peu/signoff.rst`, excerpt
-`runs/peu/signoff_27_excerpt.txt`): setup +10.1 ps at SS, +81.7 ps at TT
+`runs/peu/signoff_27_excerpt.txt`, and peu-27b's,
+`runs/peu/signoff_27b_excerpt.txt`): setup +10.1 ps at SS, +81.7 ps at TT
 and +99.5 ps at FF; hold +23.5 ps at SS, +14.0 ps at TT (+11.8 ps in
 shift) and +4.9 ps at FF, in every mode; no slew, capacitance or clock
 miss; IR 1.89% at 216.2 mW (limit 1.9%); LVS, gatesim, equivalence
@@ -175,8 +176,13 @@ netlists and mutants of both levels pass on it (`peu-tb2` and
 took 38.2 s there, inside the 40 s that sign-off's gate and mutant runs
 allow for. With the mend's tests they took 48 to 51 s in peu-26-rtl and
 peu-26-record, on a machine that a place and route run was loading, and
-their simulated time grew by 3.7%, so whether they stay within 40 s on an
-idle machine is not measured.
+their simulated time grew by 3.7%. On an idle machine (`signoff run
+signoff/peu.toml --only bench`, run peu-27-bench at commit 992d8c6) they
+took 57 s together (46 s in peu-27b, 64 s in peu-27), over the 40 s that sign-off's gate-level and mutant
+checks allow for, since they repeat the runs: reset_sweep 12.5 s, stalls
+8.7 s, completions 7.1 s, workload 6.6 s, the other eight 22.3 s. Those
+checks still pass, more slowly (mutants ended 32 minutes into peu-27);
+the runs were not shortened. This stays open.
 
 ### RTL freeze
 
@@ -197,7 +203,7 @@ four modes at both levels, the partition signed off (SIGNOFF PASS,
 slice-14-eco) with its views for the top, the top routed to GDS and put
 through five ECO rounds on the routed database; the hand-off (top-27)
 with every flip-flop on a chain, passing every sign-off check but `goals`
-in one run with `--record`, flat timing across both levels, the scan
+in one run (peu-27b: SIGNOFF OPEN, 29 passed), flat timing across both levels, the scan
 shift through all 68 chains, the four-state run and the target check on
 its final netlist; and the same scripts on the partition's final
 results. Stuck-at ATPG of both final netlists (`make atpg`,
@@ -212,14 +218,6 @@ team's notes are in `doc/integration.rst`.
 
 Open:
 
-- The top's sign-off run on top-27 failed `levels` alone besides
-  `goals`: the partition's GDS had been written again on this machine
-  (same database and DEF, new dates) after slice-26's sign-off judged the
-  old one. The partition's own run on the current GDS (slice-27) and the
-  top's `levels` check run again on its own (peu-27-levels) both pass,
-  so the top stands open on `goals` alone; the top's other 27 checks were
-  not run again after it, and no single run has given the top's verdict
-  with `levels` passing.
 - Top-27's fifth round ran with the first version of
   `flow/common/eco_swap_only.tcl`; its self-test then showed that a
   removed cell and a reconnected pin went through, and the script now
@@ -229,6 +227,9 @@ Open:
   (`runs/peu/closure.rst`, "Top-27: rounds 3 to 5").
 - `tile_cycles` (pending): the locked limit keeps the two-MAC figure
   (below). The top cannot give SIGNOFF PASS while it stays pending.
+- The top's 12 bench runs take 46 to 64 s together (57 s on an idle
+  machine), over the 40 s that sign-off's gate-level and mutant checks
+  allow for; those checks pass, more slowly (below).
 - The ATPG's class "detected by the chain test" (26% of the partition's
   faults and 29% of the top's: scan paths, lockup latches, scan enables, clock pins) rests
   on the argument that such a fault breaks the shift; the scan shift
@@ -289,7 +290,10 @@ to 3 (top-22q-rebuild, top-23c-rebuild, top-23e-rebuild) from the checkout
 of 13785d1. The fourth round with the mend (top-27a) ran at acba01e, the
 fifth (top-27) and top-27's sign-off (peu-27) at 40bb8ce, and its flat
 timing, scan shift, four-state run, target check and ATPG, and the
-partition's sign-off on its current GDS (slice-27), at eb1f61f.
+partition's sign-off on its current GDS (slice-27), at eb1f61f; the
+top's `levels` check alone (peu-27-levels) on eb1f61f's files, and the
+top's whole sign-off once more (peu-27b) and its bench alone
+(peu-27-bench) at 992d8c6.
 
 ## Using it
 
