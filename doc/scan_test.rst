@@ -195,14 +195,11 @@ Results
 -------
 
 Both levels were run with ``make atpg`` at seed 1 on the hand-off's final
-netlists: the partition of slice-14-eco and the top of top-24c. The
-table's top column is top-24c's. On top-27, the hand-off with the RTL
-mend, ``make atpg-top`` gives 99.96% test coverage (94.51% fault
-coverage) in 7,052 patterns, 735 faults aborted at the backtrack limit,
-and 8 patterns agree with Verilator bit for bit
-(``runs/peu/atpg_27_excerpt.txt``); the two BIST_CONTROL flops now take
-the falling edge, and their loaded state follows the flop before them on
-the chain, as the TDO flop's does.
+netlists: the partition of slice-14-eco and the top of top-27, the
+hand-off with the RTL mend. At the top, 8 patterns agree with Verilator
+bit for bit; the two BIST_CONTROL flops take the falling edge, and their
+loaded state follows the flop before them on the chain, as the TDO
+flop's does.
 
 .. list-table::
    :header-rows: 1
@@ -212,34 +209,34 @@ the chain, as the TDO flop's does.
      - top (``peu``, eight partitions flattened in)
    * - faults
      - 195,652
-     - 1,899,708
+     - 1,899,728
    * - detected by patterns
      - 131,389
-     - 1,247,898
+     - 1,247,833
    * - detected by the chain test
      - 51,633
-     - 547,596
+     - 547,600
    * - unused
      - 1,840
-     - 17,143
+     - 17,227
    * - tied by tie cells
      - 0
-     - 127
+     - 125
    * - blocked by the test-mode constants
      - 192
-     - 2,064
+     - 2,061
    * - blocked by the memories
      - 9,782
      - 78,260
    * - redundant
      - 721
-     - 5,871
+     - 5,884
    * - untestable, reason search aborted
      - 0
      - 3
    * - aborted
      - 95
-     - 746
+     - 735
    * - fault coverage
      - 93.54%
      - 94.51%
@@ -248,17 +245,19 @@ the chain, as the TDO flop's does.
      - 99.96%
    * - patterns (random kept, all)
      - 1,074, 1,420
-     - 2,898, 6,958
+     - 3,053, 7,052
    * - run time (ATPG, then with the Verilator check)
      - 12 s, 101 s
-     - 155 s, 722 s
+     - 199 s, 799 s
 
-Both levels' figures come from commit 00ba34d's scripts, in the runs kept
-in ``runs/peu_slice/atpg_excerpt.txt`` and ``runs/peu/atpg_excerpt.txt``. The gap between fault and test coverage is
+Both levels' figures come from the scripts of commit 00ba34d, unchanged
+since: the partition's from the run kept in
+``runs/peu_slice/atpg_excerpt.txt``, the top's from the run on top-27 at
+commit eb1f61f kept in ``runs/peu/atpg_27_excerpt.txt``. The gap between fault and test coverage is
 mostly the memories' own logic (4 to 5% of all faults), which only the
 March BIST reaches, and the clock tree's dummy loads. The aborted faults
-sit in the partition's arithmetic and in the scheduler and decoder. We
-have not looked at them one by one.
+sit in the partition's arithmetic and in the scheduler and decoder. They
+were not examined one by one.
 
 Check of the good machine
 -------------------------

@@ -263,15 +263,12 @@ reach the partition: workload, stalls, two_jobs, misorder, completions,
 resets, bist, parity and faults. The partition's sign-off also runs
 ``tests/unit/slice/slice_tb.sv`` as an extra bench, which counts for its
 coverage and mutants but not at a release. The figures below come from
-two runs of ``signoff run ... --only bench,coverage,gatesim,mutants`` on
-the bench with the sweep of 512 programs, ``peu-tb2`` on the top (gatesim
-on top-24c's synthesised and final netlists) and ``peu_slice-tb2`` on the
-partition (gatesim on slice-14-eco's), each in its folder under
-``build/signoff/``. The times are sign-off's ``rtl_simulation_s`` on a
-machine shared with a detailed route and the other level's run. The earlier
-bench with the sweep of 122 programs gave the same coverage, mutant and
-gatesim results in ``peu-tb`` and ``peu_slice-tb``, at 32.7 s and 20.9 s,
-and in the hand-off top-24c's own sign-off run (``peu-24c``), at 29.8 s.
+the whole sign-off runs of the hand-off at both levels on the current
+RTL and bench, ``peu-27b`` on the top (gatesim on top-27's synthesised
+and final netlists) and ``peu_slice-27`` on the partition (gatesim on
+slice-14-eco's, whose database slice-27's GDS holds), each in its folder
+under ``build/signoff/``. The times are sign-off's ``rtl_simulation_s``
+in those runs, each on a machine shared with other checks of its run.
 The workload run alone also passed gatesim on the older partition build
 slice-3b2d87a (``v-gatesim-slice``), once the resets were held from time 0.
 
@@ -282,8 +279,8 @@ slice-3b2d87a (``v-gatesim-slice``), once the resets were held from time 0.
      - top (``signoff/peu.toml``)
      - partition (``signoff/peu_slice.toml``)
    * - bench, time of all runs
-     - 12 runs, 38.2 s
-     - 9 runs and the partition bench, 26.5 s
+     - 12 runs, 45.5 s (57 s alone on an idle machine, below)
+     - 9 runs and the partition bench, 36.1 s
    * - coverage, lines
      - 100.0%
      - 100.0%, also by the design's own bench alone
@@ -291,13 +288,13 @@ slice-3b2d87a (``v-gatesim-slice``), once the resets were held from time 0.
      - 99.6%, one unreachable point left out
      - 100.0%, also by the design's own bench alone
    * - mutants, all modules
-     - 29 of 30
+     - 30 of 30 (2 others proved equivalent)
      - 28 of 30, 27 of 30 by the design's own bench alone
    * - mutants, control logic
      - 19 of 20
      - 20 of 20
    * - gatesim
-     - every run passes on the synthesised and the final netlist of top-24c, from three random starts and from all ones (24 items); on top-19 the runs had passed although five registers sat behind unclocked gate clones (below)
+     - every run passes on the synthesised and the final netlist of top-27, from three random starts and from all ones (24 items); on top-19 the runs had passed although five registers sat behind unclocked gate clones (below)
      - every run passes on the synthesised and the final netlist of slice-14-eco, from three random starts and from all ones (18 items)
 
 The top's gate-level runs passed on top-19 with five registers unclocked
@@ -383,16 +380,20 @@ program table is held at its old 32 entries. After both changes all 12
 runs pass with seeds 1, 2 and 3 on the RTL.
 
 The bench times are the sum of the runs' own wall times with Verilator at
-``-O1`` on a shared machine. The top's 38.2 s in ``peu-tb2`` stay inside
-the 40 s that gatesim and mutants allow for, but with little room. The
-sweep of 512 programs added about 5 s to the completions run, which now
-takes about 101,000 cycles. The 18 program streams of the evaluate run,
-the START tests of the reset_sweep and tap runs and the shorter COMMIT
-sweep of the bist run take the top's simulated time from 888 us to 921 us
-(3.7%), which scales 38.2 s to about 39.6 s. On a machine that a place
-and route run was loading, the twelve runs took 74 s, and 75 s without
-these additions, so the load set that figure. All 12 runs pass with seed 1,
-and the four that these additions change pass with seeds 2 and 3.
+``-O1``. The sweep of 512 programs added about 5 s to the completions
+run, which now takes about 101,000 cycles. The 18 program streams of the
+evaluate run, the START tests of the reset_sweep and tap runs and the
+shorter COMMIT sweep of the bist run take the top's simulated time from
+888 us to 921 us (3.7%). Run alone on an idle machine (``signoff run
+signoff/peu.toml --only bench``, run peu-27-bench at commit 992d8c6), the
+twelve runs take 57 s together: reset_sweep 12.5 s, stalls 8.7 s,
+completions 7.1 s, workload 6.6 s, evaluate 4.9 s, two_jobs 4.2 s and the
+other six 13.2 s (``runs/peu/bench_27_idle_excerpt.txt``). Inside whole
+sign-off runs they took 46 s (peu-27b) and 64 s (peu-27). That is over
+the 40 s that gatesim and mutants allow for; both pass, more slowly
+(mutants took 1,776 s in peu-27b), and the item is open. All 12 runs
+pass with seed 1, and the four that the mend's tests change pass with
+seeds 2 and 3.
 
 The top's coverage leaves out the scheduler's ``default`` state branch. The
 state register has three bits for seven states, reset gives ``IDLE`` and

@@ -164,25 +164,23 @@ are most of it. The clock tree then added 11,400 hold buffers and about
 The testbench passes all 12 runs of the top and 9 runs of the partition on
 the RTL, and the coverage and mutant figures of both levels are in
 `doc/verification.rst` (top: 100% of lines, 99.6% of branches, mutants 30
-of 30 and 19 of 20 on the mended RTL, run peu-26-rtl). The completions run ends with a sweep of 512
-programs, one for each tag and slot (commit fbb6ecd), that shows every
+of 30 and 19 of 20, run peu-27b; partition: 100% and 100%, mutants 28 of
+30 and 20 of 20, run slice-27). The completions run ends with a sweep of
+512 programs, one for each tag and slot (commit fbb6ecd), that shows every
 slot's stored level and scale and every tag's whole record at the ports,
 and deadlocks if a reader set holds a slot that it should not. A scratch
 draw of 1,632 scheduler mutants (every reader bit held at 0, every record
 and slot bit held at 1) is killed in full by it; the sweep of 122 programs
 before it missed 569 of them. Bench, coverage, gatesim on the hand-off
-netlists and mutants of both levels pass on it (`peu-tb2` and
-`peu_slice-tb2`, `runs/peu/signoff_tb2_excerpt.txt`); the top's 12 runs
-took 38.2 s there, inside the 40 s that sign-off's gate and mutant runs
-allow for. With the mend's tests they took 48 to 51 s in peu-26-rtl and
-peu-26-record, on a machine that a place and route run was loading, and
-their simulated time grew by 3.7%. On an idle machine (`signoff run
-signoff/peu.toml --only bench`, run peu-27-bench at commit 992d8c6) they
-took 57 s together (46 s in peu-27b, 64 s in peu-27), over the 40 s that sign-off's gate-level and mutant
-checks allow for, since they repeat the runs: reset_sweep 12.5 s, stalls
-8.7 s, completions 7.1 s, workload 6.6 s, the other eight 22.3 s. Those
-checks still pass, more slowly (mutants ended 32 minutes into peu-27);
-the runs were not shortened. This stays open.
+netlists and mutants of both levels pass in the hand-off's sign-off runs
+(peu-27b, slice-27). On an idle machine (`signoff run signoff/peu.toml
+--only bench`, run peu-27-bench at commit 992d8c6) the top's 12 runs took
+57 s together (46 s in peu-27b, 64 s in peu-27), over the 40 s that
+sign-off's gate-level and mutant checks allow for, since they repeat the
+runs: reset_sweep 12.5 s, stalls 8.7 s, completions 7.1 s, workload
+6.6 s, the other eight 22.3 s. Those checks still pass, more slowly
+(mutants took 30 minutes in peu-27b); the runs were not shortened. This
+stays open.
 
 ### RTL freeze
 
