@@ -24,7 +24,7 @@ scripts_netlist = $(if $(filter %.odb,$(1)),--odb,--netlist) $(1)
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
   flat-timing flat-timing-slice flat-timing-top flat-timing-placed scripts-selftest \
-  atpg atpg-slice atpg-top atpg-engine
+  atpg atpg-slice atpg-top atpg-engine chain-faults-slice
 
 scan-shift: scan-shift-slice scan-shift-top
 
@@ -95,6 +95,22 @@ atpg-top: $(ATPG_ENGINE)
 	  --netlist $(ATPG_TOP_NETLIST) --netlist $(SCRIPTS_SLICE_NETLIST) \
 	  --block-chains peu_slice=$(SCRIPTS_SLICE_RESULTS)/scan_chains.json --validate 8 --work build/atpg/peu
 
+# A sample of the faults that the partition's ATPG counts as detected by the chain test, each simulated in the
+# scan shift of the final netlist. The fault list is atpg-slice's, which runs first when the list is missing.
+CHAIN_FAULTS_SLICE_LIST ?= build/atpg/peu_slice/faults.txt.gz
+CHAIN_FAULTS_SAMPLE ?= 100
+CHAIN_FAULTS_SEED ?= 1
+CHAIN_FAULTS_JOBS ?= 4
+
+$(CHAIN_FAULTS_SLICE_LIST):
+	$(MAKE) --no-print-directory atpg-slice
+
+chain-faults-slice: | $(CHAIN_FAULTS_SLICE_LIST)
+	$(SCRIPTS_PYTHON) scripts/chain_faults.py --chains $(SCRIPTS_SLICE_RESULTS)/scan_chains.json \
+	  $(call scripts_netlist,$(SCRIPTS_SLICE_NETLIST)) --faults $(CHAIN_FAULTS_SLICE_LIST) \
+	  --sample $(CHAIN_FAULTS_SAMPLE) --seed $(CHAIN_FAULTS_SEED) --jobs $(CHAIN_FAULTS_JOBS) --timeout 600 \
+	  --work build/chain-faults/peu_slice
+
 # each script is seen to fail on bad inputs and settings
 scripts-selftest: $(ATPG_ENGINE)
 	$(SCRIPTS_PYTHON) tests/scan_shift/test_scan_shift.py
@@ -105,3 +121,4 @@ scripts-selftest: $(ATPG_ENGINE)
 	$(SCRIPTS_PYTHON) tests/eco_vt/test_eco_vt.py
 	$(SCRIPTS_PYTHON) tests/eco_swap_only/test_eco_swap_only.py
 	$(SCRIPTS_PYTHON) tests/atpg/test_atpg.py --engine $(ATPG_ENGINE)
+	$(SCRIPTS_PYTHON) tests/chain_faults/test_chain_faults.py
