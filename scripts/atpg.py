@@ -28,6 +28,7 @@ CLASSES = [
     ("M", "blocked by the memories (inputs unobserved, outputs X)", "untestable"),
     ("R", "redundant", "untestable"),
     ("Q", "untestable, reason search aborted", "untestable"),
+    ("L", "lockup latch held transparent (shifts at zero delay)", "undetected"),
     ("A", "aborted (backtrack limit)", "undetected"),
     ("N", "not targeted (time limit)", "undetected"),
 ]
@@ -181,6 +182,7 @@ class Cell:
         self.preset = None
         self.both = None
         self.enable_pins = []       # clock gate: enable and test pins
+        self.enable = None          # latch: enable function
 
 
 def liberty_cells(kit, wanted):
@@ -263,7 +265,8 @@ def read_cell(name, text):
                 raise CheckError(f"{name}: ff group has no clocked_on")
             cell.clock_pins = variables(parse_function(attributes["clocked_on"], name))
         else:
-            cell.clock_pins = variables(parse_function(attributes.get("enable", "0"), name))
+            cell.enable = parse_function(attributes.get("enable", "0"), name)
+            cell.clock_pins = variables(cell.enable)
         if "clear" in attributes:
             cell.clear = parse_function(attributes["clear"], name)
         if "preset" in attributes:
@@ -1336,9 +1339,14 @@ class Builder:
             output = cell.outputs[0]
             tree = cell.functions[output] if kind == "comb" else self.latch_output(cell, output)
             order = list(cell.inputs) if kind == "comb" else variables(tree)
+            # A lockup latch held transparent still shifts in a zero-delay simulation, so it counts as undetected.
             if kind == "latch":
                 for pin in cell.clock_pins:
-                    add_pin_faults(index, pin, "S" if index in self.chain_cells else "U", None)
+                    if index not in self.chain_cells:
+                        add_pin_faults(index, pin, "U", None)
+                        continue
+                    add_pin_faults(index, pin, lambda value, cell=cell, pin=pin:
+                                   "L" if self.held_transparent(cell, {pin: (value, value)}) else "S", None)
             net = pins[output]
             out = signal(net) if net is not None else virtual(f"{name}/{output}")
             number = gate(tree, order, [signal(pins[pin]) for pin in order], out)
@@ -1445,8 +1453,15 @@ class Builder:
                     code = self.clock_effect(changed) if changed else "C"
                 self.faults_extra.append((name, pin, value, code, None))
 
+    @staticmethod
+    def held_transparent(cell, pulses):
+        """True when the latch's enable is 1 in both phases of the given clock pin pulses."""
+        return all(evaluate(cell.enable, {pin: pulse[phase] for pin, pulse in pulses.items()}) == 1
+                   for phase in (0, 1))
+
     def clock_effect(self, changed):
-        """Where changed pulses on clock nets end: S at a flop or latch, M at memories alone, C nowhere."""
+        """Where changed pulses on clock nets end: S at a flop or latch, L at lockup latches held transparent
+        alone, M at memories alone, C nowhere."""
         design = self.design
         overlay = {}
         queue = []
@@ -1455,11 +1470,19 @@ class Builder:
                 overlay[net] = value
                 queue.append(net)
         memory = False
+        transparent = False
         while queue:
             net = queue.pop()
             for sink, pin in self.sinks[net]:
                 kind = self.kind[sink]
                 name, cell_name, pins = design.instances[sink]
+                if kind == "latch" and pin in self.cells[cell_name].clock_pins:
+                    cell = self.cells[cell_name]
+                    if sink in self.chain_cells and len(cell.clock_pins) == 1 and \
+                            self.held_transparent(cell, {pin: overlay[net]}):
+                        transparent = True
+                        continue
+                    return "S"
                 if kind in ("ff", "latch"):
                     if pin in self.cells[cell_name].clock_pins:
                         return "S"
@@ -1484,6 +1507,8 @@ class Builder:
                     if new != overlay.get(pins[output], self.pulse[pins[output]]):
                         overlay[pins[output]] = new
                         queue.append(pins[output])
+        if transparent:
+            return "L"
         return "M" if memory else "C"
 
 

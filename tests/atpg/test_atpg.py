@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The ATPG must classify the faults of two small netlists as counted by hand and fail every bad input."""
+"""The ATPG must classify the faults of three small netlists as counted by hand and fail every bad input."""
 import argparse
 import json
 import os
@@ -64,6 +64,14 @@ def main():
          "detected 30 of 36: fault coverage 83.33%, test coverage 100.00% (untestable 6)"),
         ("redundant fault of the absorbed AND", netlist("redundant"), chains(), [], 0,
          "redundant                                              6"),
+        ("lockup latch held transparent", netlist("lockup"), chains(), [], 0,
+         "detected 35 of 36: fault coverage 97.22%, test coverage 97.22% (untestable 0)"),
+        ("lockup latch held transparent by its clock buffer",
+         netlist("lockup", (" wire q0_held;", " wire q0_held;\n wire lockup_clk;"),
+                 (" DLLx1_ASAP7_75t_L u_lockup (.CLK(clk),",
+                  " BUFx2_ASAP7_75t_L u_lockup_clock (.A(clk),\n    .Y(lockup_clk));\n"
+                  " DLLx1_ASAP7_75t_L u_lockup (.CLK(lockup_clk),")), chains(), [], 0,
+         "lockup latch held transparent (shifts at zero delay)   3"),
         ("captured values agree with Verilator", netlist("detectable"), chains(), ["--validate", "4"], 0,
          "9 of 9 known bits agree"),
         ("captured values differ from the simulation", netlist("detectable"), chains(), ["--validate", "4"], 1,
