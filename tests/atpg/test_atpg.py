@@ -24,6 +24,11 @@ def netlist(name, *edits):
     return edited(os.path.join(INPUTS, f"{name}.v"), *edits)
 
 
+# a DLLx1 lockup latch between the two flops of the detectable netlist
+LOCKUP = [(" wire q1;", " wire q1;\n wire q0_held;"),
+          ("    .SI(q0));", "    .SI(q0_held));\n DLLx1_ASAP7_75t_L u_lockup (.CLK(clk),\n    .D(q0),\n    .Q(q0_held));")]
+
+
 # A stand-in for Verilator whose bench prints scan_out and the outputs at 0 in every cycle.
 WRONG_SIMULATOR = r"""
 for argument in "$@"; do
@@ -64,10 +69,10 @@ def main():
          "detected 30 of 36: fault coverage 83.33%, test coverage 100.00% (untestable 6)"),
         ("redundant fault of the absorbed AND", netlist("redundant"), chains(), [], 0,
          "redundant                                              6"),
-        ("lockup latch held transparent", netlist("lockup"), chains(), [], 0,
+        ("lockup latch held transparent", netlist("detectable", *LOCKUP), chains(), [], 0,
          "detected 35 of 36: fault coverage 97.22%, test coverage 97.22% (untestable 0)"),
         ("lockup latch held transparent by its clock buffer",
-         netlist("lockup", (" wire q0_held;", " wire q0_held;\n wire lockup_clk;"),
+         netlist("detectable", *LOCKUP, (" wire q0_held;", " wire q0_held;\n wire lockup_clk;"),
                  (" DLLx1_ASAP7_75t_L u_lockup (.CLK(clk),",
                   " BUFx2_ASAP7_75t_L u_lockup_clock (.A(clk),\n    .Y(lockup_clk));\n"
                   " DLLx1_ASAP7_75t_L u_lockup (.CLK(lockup_clk),")), chains(), [], 0,
