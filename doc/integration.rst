@@ -425,8 +425,8 @@ a run of the flip-flops that have no scan cell. The scan shift simulation
 passes through all 68 chains on top-27's final netlist with the
 partition's.
 
-The stuck-at figures of both levels' final netlists (top 94.51% fault and
-99.96% test coverage in 7,052 patterns on top-27, partition 93.54% and 99.95% in
+The stuck-at figures of both levels' final netlists (top 94.50% fault and
+99.94% test coverage in 7,052 patterns on top-27, partition 93.54% and 99.94% in
 1,420) and the protocol that the patterns
 assume, including when ``scan_en`` switches around the capture pulse, are
 in *PEU production test*. There are no at-speed scan patterns.

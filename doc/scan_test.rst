@@ -137,7 +137,7 @@ every member the class's result.
      - seen at an observed point by at least one pattern
    * - detected by the chain test
      - detected
-     - scan inputs (SI, the data pin of the AO21 scan muxes), the lockup latches and the buffers of the scan path, the stems of scan-path nets that the patterns do not catch, the flops' clock pins, every fault that stops a clock pulse at a flop or latch, and a stuck-at at the capture value (0) on the scan enable pins of scan cells, clock gates and scan muxes and on the buffer tree that drives them. Each of these breaks the shift, which the flush test of the scan shift simulation shows passing on both netlists
+     - scan inputs (SI, the data pin of the AO21 scan muxes), the lockup latches (except a clock held at the transparent level) and the buffers of the scan path, the stems of scan-path nets that the patterns do not catch, the flops' clock pins, every fault that stops a clock pulse at a flop or latch, and a stuck-at at the capture value (0) on the scan enable pins of scan cells, clock gates and scan muxes and on the buffer tree that drives them. Each of these breaks the shift, which a sample of the partition's faults shows in simulation (below)
    * - unused
      - untestable
      - no path to any observed point or memory input: unconnected outputs, the clock tree's dummy loads, the TDO flop's capture
@@ -156,6 +156,9 @@ every member the class's result.
    * - untestable, reason search aborted
      - untestable
      - proven untestable, but one of the searches for the reason gave up
+   * - lockup latch held transparent
+     - not detected
+     - a lockup latch's clock stuck at its transparent level (0 on a DLLx1), at the latch or on a clock branch of its own. The latch then passes its input straight through, so the chain still shifts in a zero-delay simulation and only hold margin between the clock branches is lost, which no stuck-at test sees
    * - aborted
      - not detected
      - the search gave up at its backtrack limit
@@ -165,6 +168,68 @@ every member the class's result.
 
 Fault coverage is detected faults over all faults. Test coverage is
 detected faults over all faults less the untestable ones.
+
+Chain test faults in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain test class rests on the argument that each of its faults breaks
+the shift. ``scripts/chain_faults.py`` checks this on a random sample of
+the class in ``faults.txt.gz``. Each sampled fault is injected into a copy
+of the final netlist as a pin stuck-at. An input pin is tied to the
+constant, and an output pin is disconnected and its net driven by the
+constant. The scan shift simulation of ``scripts/scan_shift.py`` then runs
+with that fault alone. Every fault sits behind a mux in one Icarus build,
+and a plusarg selects one per run. The run with no fault selected must
+pass every chain first. A fault counts as detected when the flush of at
+least one chain comes out wrong, and the check fails when a sampled fault
+leaves every chain passing.
+
+The partition was run with ``make chain-faults-slice
+SCRIPTS_SLICE_SIGNOFF=build/signoff/peu_slice-27`` at commit 85a1cbb, at
+the default sample of 100 and seed 1, on the hand-off's final netlist and
+the fault list that ``make atpg-slice`` wrote for it at the same commit.
+All 100 sampled faults broke the shift. The run took 372 s with four
+simulations at a time, and its report is kept in
+``runs/peu_slice/chain_faults_excerpt.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sampled faults (100 of 51,625, seed 1)
+     - faults
+     - broke the shift
+   * - hold buffers on the scan path (A, Y)
+     - 44
+     - 44
+   * - flop clock pins
+     - 25
+     - 25
+   * - scan inputs (SI)
+     - 14
+     - 14
+   * - clock tree buffers (A, Y)
+     - 8
+     - 8
+   * - scan enables stuck at 0 (SE)
+     - 7
+     - 7
+   * - a flop output on the scan path (QN)
+     - 1
+     - 1
+   * - a scan-out buffer (A)
+     - 1
+     - 1
+
+A sample of 100 with none passing bounds the share of wrongly classed
+faults at about 3% (95% confidence). The lockup latches were run on their
+own, since a latch held transparent was expected to shift. With all 48
+of the eight latches' faults in the chain test class, the eight
+``scan_lockup_0/CLK`` to ``scan_lockup_7/CLK`` stuck-at-0 left the shift
+passing. The ATPG now counts a lockup latch held transparent in a class
+of its own as not detected, and the 40 lockup faults left in the chain
+test class all broke the shift in the same way (177 s, in the same
+excerpt). The top's chain test faults have not been simulated, since the
+script injects faults only into the netlist's top module.
 
 Pattern generation
 ------------------
@@ -200,6 +265,10 @@ hand-off with the RTL mend. At the top, 8 patterns agree with Verilator
 bit for bit; the two BIST_CONTROL flops take the falling edge, and their
 loaded state follows the flop before them on the chain, as the TDO
 flop's does.
+The top's 272 faults of a lockup latch held transparent are the clock
+pins of its 176 lockup latches (the chains' end latches, the partitions'
+and those of the fourth ECO round) and 96 faults on the own clock
+branches of the chains' end latches.
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +283,8 @@ flop's does.
      - 131,389
      - 1,247,833
    * - detected by the chain test
-     - 51,633
-     - 547,600
+     - 51,625
+     - 547,328
    * - unused
      - 1,840
      - 17,227
@@ -234,26 +303,28 @@ flop's does.
    * - untestable, reason search aborted
      - 0
      - 3
+   * - lockup latch held transparent
+     - 8
+     - 272
    * - aborted
      - 95
      - 735
    * - fault coverage
      - 93.54%
-     - 94.51%
+     - 94.50%
    * - test coverage
-     - 99.95%
-     - 99.96%
+     - 99.94%
+     - 99.94%
    * - patterns (random kept, all)
      - 1,074, 1,420
      - 3,053, 7,052
    * - run time (ATPG, then with the Verilator check)
-     - 12 s, 101 s
-     - 199 s, 799 s
+     - 13 s, 108 s
+     - 181 s, 719 s
 
-Both levels' figures come from the scripts of commit 00ba34d, unchanged
-since: the partition's from the run kept in
-``runs/peu_slice/atpg_excerpt.txt``, the top's from the run on top-27 at
-commit eb1f61f kept in ``runs/peu/atpg_27_excerpt.txt``. The gap between fault and test coverage is
+Both levels' figures come from the scripts of commit 85a1cbb, in the
+runs kept in ``runs/peu_slice/atpg_excerpt.txt`` and
+``runs/peu/atpg_27_excerpt.txt``. The gap between fault and test coverage is
 mostly the memories' own logic (4 to 5% of all faults), which only the
 March BIST reaches, and the clock tree's dummy loads. The aborted faults
 sit in the partition's arithmetic and in the scheduler and decoder. They
@@ -313,11 +384,13 @@ Not covered
 - The patterns are not compacted beyond dropping those that detect no new
   fault, and the top's patterns are not merged with the partition's for a
   hierarchical flow.
-- Only a sample of the patterns (40 of 8,378) has been simulated in
-  Verilator, and no faulty machine has.
-- The clock network's faults rest on the argument that a stopped pulse
-  breaks the shift, which the passing scan shift simulation stands behind
-  for the fault-free netlist only.
+- Only a sample of the patterns (40 of 8,472) has been simulated in
+  Verilator. The only faulty machines simulated are the partition's chain
+  test faults above, in the scan shift alone.
+- The chain test class, the clock network's faults included, rests on the
+  argument that each of its faults breaks the shift. At the partition a
+  sample of 100 and the lockup latches' faults have been simulated. At the
+  top none has.
 
 Running it
 ----------
@@ -335,6 +408,8 @@ Running it
      - the top on ``ATPG_TOP_NETLIST`` (the hand-off's netlist) and ``SCRIPTS_TOP_CHAINS``, with the partition's netlist and chain file, and the Verilator check of 8 patterns
    * - ``atpg``
      - both
+   * - ``chain-faults-slice``
+     - the scan shift of ``SCRIPTS_SLICE_NETLIST`` with each of ``CHAIN_FAULTS_SAMPLE`` (100) faults of the chain test class, drawn with ``CHAIN_FAULTS_SEED`` (1) from ``build/atpg/peu_slice/faults.txt.gz``, which ``atpg-slice`` writes first when it is missing
 
 Each run writes ``report.txt`` under ``build/atpg/NAME`` and ends on a line
 that starts with ``ATPG PASS`` or ``ATPG FAIL``. It fails when the check
@@ -343,6 +418,24 @@ without a Liberty function, a netlist that does not match the chain file,
 an undriven net, an engine crash or time-out, or the engine's time limit
 (``--time-limit``, 3,000 s) reached before every fault was targeted. A
 mismatch in the Verilator check fails it too. ``make scripts-selftest``
-runs ``tests/atpg/test_atpg.py``, whose two small netlists were counted by
-hand (30 faults all detected, 14 of them by patterns; 36 faults with 6
-redundant) and whose bad inputs must each fail.
+runs ``tests/atpg/test_atpg.py``, whose three small netlists were counted
+by hand (30 faults all detected, 14 of them by patterns; 36 faults with 6
+redundant; 36 faults with a lockup latch, one of them its clock held
+transparent, and three such faults when the latch has a clock buffer of
+its own) and whose bad inputs must each fail.
+
+``chain-faults-slice`` runs outside CI, since it needs the routed
+partition. It writes ``report.txt`` under ``build/chain-faults/peu_slice``
+and ends on ``CHAIN FAULTS PASS`` or ``CHAIN FAULTS FAIL``. Besides a
+sampled fault that leaves the shift passing, it fails on a missing or
+unreadable fault list or netlist, an unparsed line in the fault list, a
+class with no faults, a fault whose instance or pin is not in the netlist,
+a shift that fails with no fault selected, and a build failure, crash,
+short output or time-out of the simulator. Note that the fault list must
+come from the same netlist. A stale list fails only where its instance
+names no longer match. ``make scripts-selftest`` runs
+``tests/chain_faults/test_chain_faults.py`` on the two-chain netlist of
+the scan shift test. Ten chain test faults on its scan path must all be
+detected, and a functional pin listed in the class, a scan enable stuck at
+0 on a flop whose D and SI share a net, a lockup latch held transparent
+and each bad input must fail the check.

@@ -84,3 +84,6 @@ slice-27,peu_slice,eb1f61f,signoff-on-current-gds-pass,63.6,0,11.3,,0,4368.1,run
 peu-27-levels,peu,eb1f61f,levels-check-alone-after-slice-27-pass,,,,,,,runs/peu/signoff.rst
 peu-27-bench,peu,992d8c6,bench-alone-idle-machine-57s-over-40s,,,,,,,README.md
 peu-27b,peu,992d8c6,signoff-one-run-after-slice-27-open-goals-29-passed,10.1,0,4.9,,0,7601.9,runs/peu/signoff.rst
+atpg-slice-27,peu_slice,85a1cbb,atpg-lockup-held-transparent-undetected-test-coverage-99.94,,,,,,,runs/peu_slice/atpg_excerpt.txt
+atpg-top-27,peu,85a1cbb,atpg-lockup-held-transparent-undetected-test-coverage-99.94,,,,,,,runs/peu/atpg_27_excerpt.txt
+chain-faults-slice-27,peu_slice,85a1cbb,chain-test-sample-100-of-51625-all-break-shift-lockups-40-of-40,,,,,,,runs/peu_slice/chain_faults_excerpt.txt

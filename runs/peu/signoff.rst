@@ -70,8 +70,11 @@ netlist is that of its unchanged database): ``make scan-shift-top``
 shifts all 68 chains (788 to 795 flops, chain 54 three cycles short for
 its three falling-edge flops, as its file states), ``make xprop-netlist``
 passes, the target check passes with every flip-flop on a chain, and
-``make atpg-top`` gives 99.96% test coverage (94.51% fault coverage) in
-7,052 patterns, 8 of them checked in Verilator bit for bit. ``make flat-timing-top``
+``make atpg-top`` gave 99.96% test coverage (94.51% fault coverage) in
+7,052 patterns, 8 of them checked in Verilator bit for bit. Run again at
+commit 85a1cbb, where a lockup latch's clock held at its transparent
+level counts as not detected (272 faults at the top), it gives 99.94%
+(94.50%) with the same patterns (``atpg_27_excerpt.txt``). ``make flat-timing-top``
 passes in every mode (``flat_timing.txt``): setup +8.9 ps at SS, on a
 half-cycle scan path from ``u_slice0``'s end latch into the stream
 input's ``skid_data[88]`` SI, whose wire inside the partition the
