@@ -23,7 +23,8 @@ at 0, and the chains are unloaded with ``scan_en`` at 1 while the next
 pattern is loaded. The shift runs at 10 ns, as in the shift mode of the
 constraints. ``scan_en`` falls while ``clk`` is low after the last shift
 edge and rises again while ``clk`` is high after the capture edge, so the
-falling edge of the capture cycle already shifts (see the TDO flop below).
+falling edge of the capture cycle already shifts (see the falling-edge
+flops below).
 The inputs that the protocol holds are these.
 
 .. list-table::
@@ -68,14 +69,18 @@ and is set by the load like any other state.
 
 In capture, a clock gate passes the pulse when ``ENA`` or ``SE`` is high,
 so a gated flop either takes its D or keeps the state that was loaded.
-The TAP's TDO flop takes the falling edge, in the middle of chain 54.
-Each falling edge of the shift copies its chain neighbour
-(``u_tap/g_flop[83]``) into it, which is why that chain delivers one cycle
-early. After the load it holds its neighbour's bit, so the ATPG does not
-load it on its own. Since ``scan_en`` is back at 1 at the falling edge of
-the capture cycle, it then takes its neighbour's captured bit and never
-captures its own D, so it is not observed. Its neighbour's capture is
-unloaded through it.
+Three of the TAP's flops take the falling edge, all on chain 54: the TDO
+flop and BIST_CONTROL's two flops, each between two rising-edge flops.
+Each falling edge of the shift copies the flop before it on the chain
+into it: ``u_tap/g_flop[83]`` into ``u_tap/g_flop[0]``,
+``u_tap/g_flop[79]`` into the TDO flop (``u_tap/u_tdo``) and
+``u_tap/g_flop[85]`` into ``u_tap/g_flop[1]``, as the chain file gives
+them. That is why chain 54 delivers three cycles early. After the load
+each holds the bit of the flop before it, so the ATPG does not load any
+of them on its own. Since ``scan_en`` is back at 1 at the falling edge of
+the capture cycle, each then takes the captured bit of the flop before it
+and never captures its own D, so none of the three is observed. The
+capture of the flop before each is unloaded through it.
 
 Capture model
 -------------
@@ -140,7 +145,7 @@ every member the class's result.
      - scan inputs (SI, the data pin of the AO21 scan muxes), the lockup latches (except a clock held at the transparent level) and the buffers of the scan path, the stems of scan-path nets that the patterns do not catch, the flops' clock pins, every fault that stops a clock pulse at a flop or latch, and a stuck-at at the capture value (0) on the scan enable pins of scan cells, clock gates and scan muxes and on the buffer tree that drives them. Each of these breaks the shift, which a sample of the partition's faults shows in simulation (below)
    * - unused
      - untestable
-     - no path to any observed point or memory input: unconnected outputs, the clock tree's dummy loads, the TDO flop's capture
+     - no path to any observed point or memory input: unconnected outputs, the clock tree's dummy loads, the falling-edge flops' capture
    * - tied by tie cells
      - untestable
      - a test exists only with a tie cell's output free
@@ -366,7 +371,7 @@ and each output at the capture.
 
 The top's check covers its own constructs as well: the AO21 scan muxes of
 the asynchronous flops, the test clock mux, the clock gates and chain 54
-with the falling-edge TDO flop. The check is seen to fail when the
+with its three falling-edge flops. The check is seen to fail when the
 simulation returns other values (the self-test's stand-in for Verilator).
 It checks the good machine only. That a fault's effect reaches the
 observed point is the engine's own result.

@@ -115,13 +115,15 @@ sampled 1 ns before each rising edge. The script then searches each output
 for its pattern at every delay and in both polarities. The pattern must
 appear exactly once, after exactly the chain's length, and inverted when
 the chain has an odd number of inversions. A flop on the falling edge
-between rising-edge neighbours (the TAP's TDO flop, listed under
-``falling_edge`` in the chain file) takes half a cycle on each side, so
-its chain delivers one cycle earlier. Every flop on a chain has only
-an inverting output (SDFH, and DFFASRHQNx1 behind its AO21 scan mux at the
+between rising-edge neighbours takes half a cycle on each side, so its
+chain delivers one cycle earlier for each such flop. At the top there are
+three, all on chain 54 and listed under ``falling_edge`` in the chain
+file: the TAP's TDO flop and BIST_CONTROL's two flops
+(``u_tap.g_flop[1:0]``), so chain 54 delivers three cycles earlier.
+Every flop on a chain has only an inverting output (SDFH, and DFFASRHQNx1 behind its AO21 scan mux at the
 top), so a chain inverts once for each flop. The lockup latches
 and port buffers neither invert nor add a cycle, so a chain of N flops
-delivers after N cycles. A chain at the top that passes through a
+delivers after N cycles, less one for each falling-edge flop. A chain at the top that passes through a
 partition is one chain from ``scan_in[4 + 8k + i]`` to
 ``scan_out[4 + 8k + i]``: chain i of ``u_slice<k>``, its lockup latch and
 the top segment, and its length in the file is the sum.

@@ -34,6 +34,11 @@ START written 8 to 15 cycles into a 16-cycle core reset started a run::
 
     BENCH FAIL [cycle 31050] START written 8 cycles into a core reset: a beat waited 40 cycles, so a run started
 
+START written in the first cycle after ``cpl_ready`` rises must start a
+run. That test passes on both RTLs; it fails ("DONE not seen after 60
+polls") on a scratch bench that moves the release 12 cycles later, so that
+the write lands in reset.
+
 The bist run's COMMIT sweep had to follow the mend. START now reaches the
 core about 3 cycles after the falling TCK edge instead of 14, so the
 sweep's offsets moved, and its programs stop on an illegal opcode so that

@@ -39,16 +39,11 @@ and the ATPG pass on its final netlist.** Figures come from the runs named besid
 (`runs/runs.csv`, with a record of each run under `runs/`); the README
 itself is current at the commit that last changed it.
 
-The mend (`runs/peu/rtl_mend.rst`): the decoder clears a pending permit
-at the status beat only after a program that stopped on an error, and
-BIST_CONTROL's two flops take the inverted TCK, as the TDO flop does,
-under the names they had (`u_tap.g_flop[1:0]`). The bench's new tests (18
-program streams with the next COMMIT before the status beat, START with
-TCK stopped in Update-DR, START written in each cycle of the last half TCK
-period of a core reset and just after `cpl_ready` rises) fail on the RTL
-before the mend and pass on it, and the reset_sweep run now checks DONE
-and FAIL at all 43 offsets of its Capture-DR sweep with every basis macro
-faulty. The partition's RTL is unchanged, and its layout stands.
+The top's RTL holds the mend recorded in `runs/peu/rtl_mend.rst`: the
+decoder clears a pending permit at the status beat only after a program
+that stopped on an error, and BIST_CONTROL's two flops
+(`u_tap.g_flop[1:0]`) take the inverted TCK, while the partition's RTL is
+unchanged.
 
 The partition (slice-14-eco, `runs/peu_slice/signoff.rst`): slice-14
 routed to GDS and then put through the scripted ECO round on the routed
